@@ -9,7 +9,7 @@ abstract: $(RESULTS)/p2p_initiator.lef
 
 # stage inputs
 cts_inputs = flow/config.mk flow/config_backend.mk flow/cts_pre.tcl flow/cts_post.tcl $(SDC_FILE) $(SCAN_SDC_FILE)
-route_inputs = flow/config.mk flow/config_backend.mk flow/route_pre.tcl flow/route_post.tcl $(SCAN_SDC_FILE)
+route_inputs = flow/config.mk flow/config_backend.mk flow/route_pre.tcl flow/detail_route_pre.tcl flow/route_post.tcl $(SCAN_SDC_FILE)
 finish_inputs = flow/config.mk flow/config_backend.mk flow/final_pre.tcl flow/final_post.tcl $(SCAN_SDC_FILE)
 hold_inputs = flow/config.mk flow/config_backend.mk flow/macro_clock.tcl flow/hold.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
 abstract_inputs = flow/abstract.tcl
@@ -39,11 +39,14 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/4_cts_tree.odb $(STAMPS)/hold
 	  HOLD_INPUT=4_4_hold_slow_shift HOLD_OUTPUT=4_5_hold_slow_func
 	cp $(RESULTS)/4_5_hold_slow_func.odb $@
 
+# routing and finishing run on more threads than the stages before them, a
+# fixed count, so that a run repeats exactly
+ROUTE_CORES = 14
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
-	$(ORFS) do-route
+	$(ORFS) do-route NUM_CORES=$(ROUTE_CORES)
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/finish
-	$(ORFS) do-finish do-gds
+	$(ORFS) do-finish do-gds NUM_CORES=$(ROUTE_CORES)
 
 $(RESULTS)/p2p_initiator.lef: $(RESULTS)/6_final.gds $(STAMPS)/abstract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract
