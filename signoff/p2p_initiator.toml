@@ -35,12 +35,6 @@ stages = 3
 reason = "Asynchronous reset inputs. Each enters only three-flop reset synchronizers in the domains that it resets."
 
 [[crossing]]
-scheme = "other"
-from = ["por_n", "rst_core_n", "rst_div2_n", "rst_div4_n"]
-modes = ["shift"]
-reason = "In shift mode scan_mode holds the output of each reset synchronizer inactive and scan_en deselects the functional input of its first stage, so a reset input reaches no register."
-
-[[crossing]]
 scheme = "static"
 from = ["scan_mode", "scan_en"]
 reason = "Test controls, held by case analysis at 0 in func and at 1 in shift."
