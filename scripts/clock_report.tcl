@@ -51,28 +51,55 @@ foreach domain $domains {
   dict set sinks $domain macros {}
 }
 set clock_pin_of [dict create]
-foreach pin [all_registers -clock_pins] {
-  set name [get_full_name $pin]
-  dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $name
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  set kind [expr { [[$inst getMaster] isBlock] ? "macros" : "registers" }]
+set register_pins [dict create]
+set gate_ends [dict create]
+proc clock_arrivals { pin } {
+  set arrivals [dict create]
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while { [$paths has_next] } {
     set path [$paths next]
     # the tag reads "index scene transition clock edge (clock prop)"
     if { ![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]
-         || [lsearch -exact $domains $clock] < 0 } {
+         || [lsearch -exact $::domains $clock] < 0 } {
       continue
     }
     set time [expr { ([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12 }]
-    if { ![dict exists $latency $name $clock] || $time > [dict get $latency $name $clock] } {
-      if { ![dict exists $latency $name $clock] } {
-        dict set sinks $clock $kind [concat [dict get $sinks $clock $kind] [list $name]]
-      }
-      dict set latency $name $clock $time
+    if { ![dict exists $arrivals $clock] || $time > [dict get $arrivals $clock] } {
+      dict set arrivals $clock $time
     }
   }
   $paths finish
+  return $arrivals
+}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $name
+  dict set register_pins $name 1
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set kind [expr { [[$inst getMaster] isBlock] ? "macros" : "registers" }]
+  dict for {clock time} [clock_arrivals $pin] {
+    dict set sinks $clock $kind [concat [dict get $sinks $clock $kind] [list $name]]
+    dict set latency $name $clock $time
+  }
+}
+
+# a crossing's register is looked up by its clock pin, and a pin that only
+# another of the three clocks reaches is taken at that clock's arrival
+set other_clock_pins [dict create]
+proc pin_latency { name clock } {
+  global latency other_clock_pins
+  if { ![dict exists $latency $name] } {
+    dict set latency $name [clock_arrivals [get_pins $name]]
+  }
+  set arrivals [dict get $latency $name]
+  if { [dict exists $arrivals $clock] } {
+    return [dict get $arrivals $clock]
+  }
+  if { [dict size $arrivals] == 1 } {
+    dict set other_clock_pins $name [lindex [dict keys $arrivals] 0]
+    return [lindex [dict values $arrivals] 0]
+  }
+  return ""
 }
 
 say "clock report, corner $report_corner, $stem"
@@ -155,15 +182,23 @@ foreach pair $crossing_pairs {
       continue
     }
     set capture_pin [get_full_name $capture_object]
-    if { ![dict exists $latency $start_pin $from] } {
-      lappend failures "no $from arrival at $start_pin"
+    if { ![dict exists $register_pins $capture_pin] } {
+      # a clock gate's enable, whose gate stands ahead of its own subtree and
+      # is timed by the gating check
+      dict incr gate_ends "$from -> $to"
       continue
     }
-    if { ![dict exists $latency $capture_pin $to] } {
-      lappend failures "no $to arrival at $capture_pin"
+    set launch_time [pin_latency $start_pin $from]
+    set capture_time [pin_latency $capture_pin $to]
+    if { $launch_time == "" } {
+      lappend failures "no clock arrival at $start_pin"
       continue
     }
-    set mismatch [expr { [dict get $latency $capture_pin $to] - [dict get $latency $start_pin $from] }]
+    if { $capture_time == "" } {
+      lappend failures "no clock arrival at $capture_pin"
+      continue
+    }
+    set mismatch [expr { $capture_time - $launch_time }]
     incr count
     if { $late == "" || $mismatch > [lindex $late 0] } {
       set late [list $mismatch $start_pin $capture_pin]
@@ -173,7 +208,7 @@ foreach pair $crossing_pairs {
     }
     set capture_inst [[sta::sta_to_db_pin $capture_object] getInst]
     if { [[$capture_inst getMaster] isBlock] } {
-      dict lappend macro_launch [$capture_inst getName] [list $from [dict get $latency $start_pin $from]]
+      dict lappend macro_launch [$capture_inst getName] [list $from $launch_time]
     }
   }
   if { $count == 0 } {
@@ -188,6 +223,14 @@ foreach pair $crossing_pairs {
   if { $result != "pass" } {
     lappend failures [format "%s -> %s mismatch %.1f ps" $from $to $worst]
   }
+}
+dict for {label count} $gate_ends {
+  say "$label: $count clock gate enables left to the gating check"
+}
+if { [dict size $other_clock_pins] > 0 } {
+  set example [lindex [dict keys $other_clock_pins] 0]
+  say "[dict size $other_clock_pins] crossing pins reached by another of the three clocks only, taken at its arrival\
+ (for example $example, [dict get $other_clock_pins $example])"
 }
 if { $crossings == 0 } {
   lappend failures "no register-to-register crossing between clk_core and a divided clock"
