@@ -93,10 +93,12 @@ check_final: $(RESULTS)/6_final.odb
 # so that every miss is reported before the target fails
 SIGNOFF_OUT = build/signoff/p2p_initiator
 OWN_CHECKS = check_final xcheck clock_report check_m7_reservation views
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 .PHONY: signoff check_final
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/p2p_initiator.lef
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
