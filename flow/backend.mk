@@ -89,19 +89,21 @@ check_final: $(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory scan_sim SCAN_SIM_ODB=$(RESULTS)/6_final.odb
 
 # sign-off
-# the command runs on the streamed layout, and the project's own checks follow,
-# so that every miss is reported before the target fails
+# the command runs on the streamed layout while the project's own checks run
+# beside it, and every miss is reported before the target fails
 SIGNOFF_OUT = build/signoff/p2p_initiator
 OWN_CHECKS = check_final xcheck clock_report check_m7_reservation views
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 .PHONY: signoff check_final
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/p2p_initiator.lef
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	@mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & run=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	wait $$run || status=1; \
+	cat $(SIGNOFF_OUT).log; \
 	exit $$status
 
 # layout picture of the streamed layout for the README: M3 to M7
