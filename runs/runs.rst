@@ -95,3 +95,23 @@ Runs
      - 61,098 after the first detailed pass, 13,053 after the second
      - as run 007
      - route from the tree
+   * - 009
+     - 83a74e9
+     - global route, first detailed pass, fill, GDS, whole sign-off run
+     - final report: -376.4 (SS); sign-off: see run record
+     - -21,232 (SS, final report)
+     - final report: SS -128.8, FF -128.6 (TNS -29,490)
+     - 0 at global route, 30.1% of resources used
+     - 53,132 after the first detailed pass (stopped there)
+     - core 57,891 um2, 128,443 cells without fill and taps, 56.0% of the core
+     - first routed pass and first whole sign-off run
+   * - 010
+     - 5747e01
+     - detailed placement (own build folder)
+     - clk_core -29.5, clk_div2 +2.0, clk_div4 +919.0
+     - -2,747
+     - not reported
+     - not routed
+     - not routed
+     - 113,609 core cells placed
+     - RTL changes after the freeze

@@ -6,54 +6,101 @@ the SSD's reads of those commands from its own SRAMs over the fabric, captures t
 completion on only after a one-dword flush read to the peer has returned. It is implemented flat in ASAP7 at
 1.125 GHz, with eleven SRAM macros and clk_div2 and clk_div4 divided on the block.
 
-![placed layout](doc/place.png)
+![routed layout](doc/layout.png)
 
-*Placement of run 007 (orange: SRAM macros, dark blue: scan flops, light blue: logic), made by `make picture`.*
+*Streamed layout of run 009, M3 to M7 (the SRAM macros are abstracts, empty in the GDS), made by `make
+picture_final`. The placement picture of run 007 is `doc/place.png`.*
 
 ## Status
 
-The design is placed, its clock tree is built and its hold is repaired before routing, but no routed layout has been
-finished yet, and the design is **not signed off**. The physical figures below come from run 007 (commits 9c9ba5f to
-2e9959a, from a clean build), the function figures from the sign-off command's function checks on commit 71b263c.
+The design has been routed once, streamed and judged by one whole sign-off run in both modes at both corners (run
+009), and it is **not signed off**. That layout is a first pass: the detailed router was stopped after its first
+pass to leave time for the sign-off run, so it still holds 53,132 routing violations. The physical figures below
+come from run 009 (commit 83a74e9, the frozen RTL of commit e031030 with run 007's synthesis, placement, tree and
+hold stage), unless a row names another run. Two RTL changes after the freeze (run 010, commit 5747e01) have been
+synthesized and placed only; the next pass carries them through the flow.
 
 | Item | Target | Measured | State |
 |---|---|---|---|
-| Clock clk_core at placement | 888.889 ps at SS with 5% OCV; aim about -44 ps | WNS -56.2 ps (6.3% of the period), ideal clocks, run 007 | open by 12 ps: completer current-slot register |
-| Clock clk_div2, clk_div4 at placement | aims -89 ps, -178 ps | WNS +73.6 ps, +946.5 ps | met |
-| Setup after the clock tree | all clocks met at SS | WNS 0.0 ps at both corners, placement parasitics | met before hold repair |
-| Hold at SS and FF | 8 ps uncertainty | after the hold stage: FF -11.0 ps (2 endpoints), SS -33.6 ps (4); at global route FF -114.0 ps (140), SS -114.6 ps (30) | open |
-| Setup at global route | all clocks met at SS | WNS -332.5 ps, 218 endpoints, after the hold stage's 10,186 delay cells | open |
-| Placed cells | about 50,000 | 114,017 core cells placed, 115,552 synthesized (104,418 logic cells) | over the specification's estimate; below the limit of 150,000 synthesized |
+| Clock clk_core at placement | 888.889 ps at SS with 5% OCV; aim about -44 ps | WNS -29.5 ps, ideal clocks (run 010); -56.2 ps before the RTL change (run 007) | met by run 010 |
+| Clock clk_div2, clk_div4 at placement | aims -89 ps, -178 ps | WNS +2.0 ps, +919.0 ps (run 010) | met |
+| Setup after routing | all clocks met at SS | WNS -376.4 ps, TNS -21,232 ps at SS; FF +117.2 ps (flow's final report, extracted) | open |
+| Hold after routing | 8 ps uncertainty | WNS -128.8 ps at SS, -128.6 ps at FF (TNS -29,490 ps at FF) | open |
+| Routing | no violation | 0 overflow at global route (30.1% of resources); 53,132 violations after the first detailed pass | open |
+| Placed cells | about 50,000 | 114,017 core cells placed, 115,550 synthesized; 128,443 cells after routing without fill and taps | over the specification's estimate; below the limit of 150,000 synthesized |
 | Utilization at the start of placement | 52% | 52.02% | met |
 | Outline | 1.4:1 | die 288.576 x 207.360 um, core 285.120 x 203.040 um | met |
-| SLVT share | at most 28% | 7.5% of placed core cells | met |
-| Skew in each domain | 80 ps | SS: clk_core 126.8, clk_div2 82.3, clk_div4 22.3 ps; FF: 72.0, 55.8, 16.3 ps (run 007, after the hold stage) | open at SS |
-| Insertion delay | 350 ps clk_core, 420 ps divided | SS: 554.8, 542.0, 508.0 ps; FF: 342.4, 339.2, 308.9 ps | open at SS |
-| Crossing mismatch | 80 ps | 78.3 ps at SS, 47.4 ps at FF | met before routing |
-| Macro clock offset | divided clocks 20 to 60 ps after the macros | 4 of 11 macros within it at SS | open |
-| Static IR drop | 3% per rail | not measured | open |
-| M7 reservation | one track in three free | obstruction on every reserved track, checked at placement | routed check open |
-| Scan | 16 chains by location | 16 chains of 1,179 to 1,180 flops, 2 lockup latches, scan_en buffered; shift simulation passes | met at placement |
+| SLVT share | at most 28% | 9.5% of the cells after routing | met |
+| Skew in each domain | 80 ps | SS: clk_core 132.3, clk_div2 216.4, clk_div4 25.6 ps; FF: 89.9, 194.7, 19.3 ps | open |
+| Insertion delay | 350 ps clk_core, 420 ps divided | SS: 573.8, 691.6, 521.6 ps; FF: 373.2, 492.5, 324.5 ps | open |
+| Crossing mismatch | 80 ps | SS: 200.9 ps (clk_div2 register to an SQE macro); FF: 171.4 ps | open |
+| Macro clock offset | divided clocks 20 to 60 ps after the macros | 2 of 11 macros within it at SS | open |
+| Static IR drop | 3% per rail | 0.42% on VDD, 0.37% on VSS in the flow's own analysis, fed over every top strap | see the sign-off run |
+| M7 reservation | one track in three free | 1,503 reserved tracks free in the GDS (5,856 M7 shapes) and in the abstract | met |
+| Scan | 16 chains by location | 16 chains of 1,179 to 1,180 flops, 2 lockup latches; shift simulation passes on the routed database | met |
 | Unknown outputs after reset | none | none of 22 outputs over 400 cycles | met |
 | completion_beat_interval | at most 2.0 clk_core cycles | 2.000 | met |
 | sqe_build_interval | at most 2.0 clk_div2 cycles | 1.993 | met |
 | completer_latency_cycles | at most 8 | 7 | met |
-| Testbench | every run passes | 10 runs pass | met |
+| Testbench | every run passes | 10 runs pass, also on the synthesized and the routed netlist | met |
 | Coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | met |
-| Early sign-off on the placed database | constraints, exceptions, taps | passes (79,409 endpoints, 7 exceptions) | met |
-| Routing, DRC, LVS, sign-off | SIGNOFF PASS in both modes at both corners | detailed routing of run 008 stopped at 13,053 violations after two passes | open |
+| Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF FAIL (run 009): 21 checks pass, 7 fail | open |
+
+The whole sign-off run of run 009, both modes at SS, TT and FF:
+
+| Sign-off check | Result | Figure or first miss |
+|---|---|---|
+| lock | PASS | 2 of 2 items |
+| design | PASS | 14 of 14 items |
+| bench | PASS | 14 of 14 items |
+| coverage | PASS | 3 of 3 items |
+| mutants | PASS | 2 of 2 items |
+| gatesim | PASS | 20 of 20 items |
+| size | PASS | 2 of 2 items |
+| equiv | PASS | 6 of 6 items |
+| rtl | FAIL | 3 of 6 items fail; outputs: 1 of 844 outputs differ from the RTL: fab_tx_hdr[25] |
+| structure | PASS | 7 of 7 items |
+| crossings | PASS | 4 of 4 items |
+| frozen | N/A | the configuration freezes nothing |
+| placement | PASS | 4 of 4 items |
+| macros | PASS | 11 of 11 items |
+| grid | PASS | 7 of 7 items |
+| routing | FAIL | 39 of 43 items fail; rules/Corner_Spacing/M2: 7 violations: _001008_ and net24568 at 151.623 82... |
+| antenna | N/A | the kit has no antenna rules |
+| power | PASS | 4 of 4 items |
+| ir | PASS | 2 of 2 items |
+| drc | FAIL | 16 of 19 items fail; rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm' |
+| lvs | FAIL | 1 of 7 items fail; shorts: 2399 shorts: axil_rdata[19] to clknet_3_7_0_u_window_translator.g_window[3].u_window_gate.gated_clk, clknet... |
+| corners | PASS | 11 of 11 items |
+| parasitics | PASS | 3 of 3 items |
+| slack | FAIL | 10 of 36 items fail; setup/func/SS: -0.37641 ns (at least 0), u_command_builder.list_page[17]$_DFF_P_/QN to u_command_builder.prp_wr_data[511]$... |
+| clocks | FAIL | 4 of 16 items fail; port_skew/func/SS/clk_core: 0.058952 ns (at most 0.044444), u_clock_reset.phase_error$_SDFFE_PN0P_/CLK at 0.4134, mean 0.4724 |
+| electrical | FAIL | 13 of 13 items fail; slew/func/SS: 557 pins over |
+| sdc | PASS | 21 of 21 items |
+| constrained | PASS | 19 of 19 items |
+| exceptions | PASS | 3 of 3 items |
+| rebuilt | N/A | no [[rebuilt]] view is listed |
+| levels | N/A | no macro is a hardened block with a gds and no netlist |
+| goals | PASS | 3 of 3 items |
+| faults | N/A | no [[fault]] is listed for this run |
+| record | N/A | 19 figures were written to runs/signoff.csv, not compared |
 
 What is still open, by cause:
 
-- Routing. Detailed routing of the tree stage's database (run 008) left 61,098 violations after its first pass (73
-  minutes on eight threads) and 13,053 after its second (80 minutes), and was stopped in its third. No layout has
-  been streamed, so the whole sign-off run has not been made. Two thirds of the first pass's violations were on M2,
-  and global routing now keeps half of M2 free, which moved a quarter of its demand up without overflow.
-- Hold repair costs setup. At FF the stage added 10,186 delay cells, most on scan inputs, which the functional mode
-  times too, and at global route setup at SS fell to -332.5 ps. The delay cells themselves cost the setup: after
-  them SS began at -286.9 ps with the macro clock repeaters that now leave the trunks alone, against -284.3 ps with
-  the first stage, whose long-wire repair had also buffered trunks of clk_core and clk_div2 (run 007).
+- Routing. The first pass of the detailed router takes about an hour of fourteen threads (9.1 CPU hours) and left
+  53,132 violations, 62% of them on M2, most of them end-of-line keep-outs at the cells' pins. The router's later
+  passes were not run in run 009.
+- Clock tree. At SS the tree is 220 ps deeper than the 350 ps target on clk_core, and the gated SQE leaf net of
+  the command builder reached 691.6 ps after routing, and this net had 101 ps of wire delay already at global
+  route. The macros' clock arrivals are not yet placed 20 to 60
+  ps ahead of the divided clocks.
+- Hold repair costs setup. The hold stage's 10,186 delay cells at FF, most of them on scan inputs, which the
+  functional mode times too, left setup at SS at -332.5 ps at global route and -376.4 ps after routing (runs 007
+  and 009).
+- The proof of the routed netlist against the RTL fails: 3,668 of 18,582 registers' next states, 1 output and 160
+  macro inputs differ or stay unproved, with 3,642 registers unmatched. The synthesized and the routed netlists are
+  proved equal, and the bench passes on both, so the cause is sought in how registers are matched, not yet found.
 - The control mutant that forces record 54's write-finish condition survives. It changes only the outstanding count
   of an inactive record, whose clock runs while the record is active only with scan_en high, so no functional test
   can see it.
@@ -63,12 +110,21 @@ What is still open, by cause:
 - The testbench reads the SQE rows back after power-on resets only. PRP rows and the CQE ring after a reset, and the
   core and clk_div2 resets alone, are not checked against the retained SRAM contents.
 
+Every miss of the sign-off run stands in `signoff/pending` with its figure.
+
 ## RTL freeze
 
 The RTL is frozen at commit e031030. Its last change removed the transmit credit grant's count from the 656-bit
 transmit select, which the placed timing of run 003 called for. The die that the 52% utilization at the start of
 placement and the 1.4:1 outline give is 288.576 x 207.360 um (59,839 um2), with a core of 285.120 x 203.040 um.
 Later RTL changes need a reason from a report, a review or a failing test.
+
+Changes after the freeze (run 010):
+
+| Commit | Change | Reason |
+|---|---|---|
+| 5747e01 | the PRP list's incremented 32 KB block is registered with the list page a cycle early | global route of run 007: -332.5 ps at SS on list_page through the 49-bit increment's carry to prp_wr_data |
+| 5747e01 | the completer decodes both header forms side by side, and the format bit selects last | placement of run 007: clk_core -56.2 ps at u_completer.current[39], through the format bit's 17-load buffer |
 
 ## Layout of the repository
 
@@ -101,7 +157,9 @@ The project needs OpenROAD, ORFS (`$FLOW_HOME`), Yosys with slang, Verilator, Ic
 | `make abstract`, `make views` | abstract LEF; hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes |
 | `make clock_report` | skew, insertion, crossing mismatch and macro offsets at SS and FF (`CLOCK_REPORT_STEM` picks the stage) |
 | `make check_m7_reservation` | every reserved M7 track free in the routed layout and in the abstract |
-| `make signoff` | the flow to the GDS from a clean checkout, then `signoff run` whole and every own check above on the final database |
+| `make signoff` | the flow to the GDS from a clean checkout, then `signoff run` whole with every own check above run beside it on the final database (`SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`) |
 
-`make ci` took 36 minutes on a clean checkout of commit cc163de with four threads for the flow (run 003).
+`make ci` took 36 minutes on a clean checkout of commit cc163de with four threads for the flow (run 003), and the
+continuous integration run of commit 3b236f7 took 62 minutes with its installation. In run 009 the detailed route took
+62 minutes, the finishing stage and the GDS 16 minutes, and the whole sign-off run 149 minutes.
 `build/` holds every result and is made afresh; a stage reruns when the content of one of its inputs changes.
