@@ -55,6 +55,7 @@ module command_builder
   // command fields
   logic [6:0]   last_block;
   logic [3:0]   page_count;
+  logic [63:15] block_next;
   logic [63:12] second_page;
   logic [63:0]  list_pointer;
   logic [63:0]  prp2;
@@ -89,7 +90,8 @@ module command_builder
   assign command_id = {7'd0, slot_gen[take_slot], take_slot};
   assign last_block = seg_blocks - 7'd1;
   assign page_count = 4'((7'(seg_addr[11:9]) + seg_blocks + 7'd7) >> 3);
-  assign second_page = seg_addr[63:12] + 52'd1;
+  assign block_next = seg_addr[63:15] + 49'd1;
+  assign second_page = {seg_addr[14:12] == 3'd7 ? block_next : seg_addr[63:15], seg_addr[14:12] + 3'd1};
   assign list_pointer = {aperture_base, 1'b0, seg_queue, 1'b1, take_index, 6'd0};
   assign namespace_id = nsid[32*seg_queue +: 32];
 
@@ -147,6 +149,7 @@ module command_builder
     sqe_wr_row <= take_slot;
     sqe_wr_data <= sqe_data;
     list_page <= seg_addr[63:12];
+    list_block_next <= block_next;
     list_count <= page_count;
   end
 
@@ -172,9 +175,8 @@ module command_builder
 
   // cycle b: prp list row
   // entry k holds page k + 1 of the segment, so only the carry out of the low three page bits reaches the
-  // upper bits, and one incrementer serves all eight entries
-  assign list_block_next = list_page[63:15] + 49'd1;
-
+  // upper bits. the incremented upper bits are registered with the list page, which keeps the 49-bit carry
+  // out of this cycle
   always_comb begin
     logic [3:0] low_page;
     prp_data = '0;

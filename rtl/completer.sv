@@ -56,14 +56,19 @@ module completer
   logic [9:0]    request_length;
   logic [15:2]   request_offset;
   logic          memory_read;
+  logic          length_ok;
   logic          hit_long;
   logic          hit_short;
-  logic          aperture_hit;
-  logic [10:0]   request_end;
+  logic [15:2]   form_offset [2];
+  logic [1:0]    form_hit;
+  logic [1:0]    form_in_window;
+  logic [7:0]    form_last [2];
+  logic [3:0]    form_rows [2];
+  logic [1:0]    form_short_span;
+  logic [1:0]    form_medium_span;
   logic [7:0]    last_position;
   logic          served;
   read_t         decoded;
-  logic [10:0]   span;
   logic [1:0]    incoming_rows;
   logic [3:0]    slot_ok;
 
@@ -116,24 +121,37 @@ module completer
   end
 
   // decode
+  // both header forms are decoded and fmt[0] picks one at the end, which keeps fmt[0] and its load off the
+  // adders
   assign request_fmt = np_hdr[30:29];
   assign request_type = np_hdr[28:24];
   assign request_length = np_hdr[9:0];
-  assign request_offset = request_fmt[0] ? np_hdr[111:98] : np_hdr[79:66];
+  assign request_offset = request_fmt[0] ? form_offset[1] : form_offset[0];
 
   assign memory_read = !request_fmt[1] && request_type == TYPE_MEMORY;
+  assign length_ok = request_length != 10'd0 && request_length <= 10'd128;
   assign hit_long = {np_hdr[95:64], np_hdr[127:112]} == aperture_base;
   assign hit_short = aperture_base[63:32] == 32'd0 && np_hdr[95:80] == aperture_base[31:16];
-  assign aperture_hit = request_fmt[0] ? hit_long : hit_short;
-  assign request_end = {1'b0, request_offset[11:2]} + {1'b0, request_length};
-  assign last_position = {4'd0, request_offset[5:2]} + request_length[7:0] - 8'd1;
 
-  assign served = memory_read
-               && aperture_hit
-               && !request_offset[15]
-               && request_length != 10'd0
-               && request_length <= 10'd128
-               && request_end <= 11'd1024;
+  assign form_offset[0] = np_hdr[79:66];
+  assign form_offset[1] = np_hdr[111:98];
+  assign form_hit = {hit_long, hit_short};
+
+  for (genvar f = 0; f < 2; f++) begin : g_form
+    logic [10:0] request_end;
+    logic [10:0] span;
+
+    assign request_end = {1'b0, form_offset[f][11:2]} + {1'b0, request_length};
+    assign span = {7'd0, form_offset[f][5:2]} + {1'b0, request_length};
+    assign form_last[f] = {4'd0, form_offset[f][5:2]} + request_length[7:0] - 8'd1;
+    assign form_rows[f] = form_last[f][7:4] + 4'd1;
+    assign form_in_window[f] = form_hit[f] && !form_offset[f][15] && request_end <= 11'd1024;
+    assign form_short_span[f] = span <= 11'd16;
+    assign form_medium_span[f] = span <= 11'd32;
+  end
+
+  assign last_position = request_fmt[0] ? form_last[1] : form_last[0];
+  assign served = memory_read && length_ok && form_in_window[request_fmt[0]];
 
   always_comb begin
     decoded.unsupported = !served;
@@ -142,7 +160,7 @@ module completer
     decoded.block = request_offset[11:6];
     decoded.first_dw = request_offset[5:2];
     decoded.last_dw = last_position[3:0];
-    decoded.rows = served ? last_position[7:4] + 4'd1 : 4'd1;
+    decoded.rows = served ? form_rows[request_fmt[0]] : 4'd1;
     decoded.byte_count = memory_read ? {request_length, 2'b00} : 12'd4;
     decoded.tag = {np_hdr[23], np_hdr[19], np_hdr[47:40]};
     decoded.requester_id = np_hdr[63:48];
@@ -153,14 +171,12 @@ module completer
   // edges after it, so no row may be waiting by then. the read being decoded counts as 1, 2, or 3 for
   // three or more rows, which is all that the comparison needs. the comparison is made for every count
   // ahead of the decode, which only selects one
-  assign span = {7'd0, request_offset[5:2]} + {1'b0, request_length};
-
   always_comb begin
     if (!np_valid) begin
       incoming_rows = 2'd0;
-    end else if (!served || span <= 11'd16) begin
+    end else if (!served || form_short_span[request_fmt[0]]) begin
       incoming_rows = 2'd1;
-    end else if (span <= 11'd32) begin
+    end else if (form_medium_span[request_fmt[0]]) begin
       incoming_rows = 2'd2;
     end else begin
       incoming_rows = 2'd3;
