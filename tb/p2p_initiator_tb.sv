@@ -2445,6 +2445,62 @@ module p2p_initiator_tb;
     window_flux = 1'b0;
   endtask
 
+  // the translated range of the large region straddles 0xfff8_0000_0000_0000, so the block after a segment gets bit 51
+  // either from a carry through bits 50 to 15 or from the segment itself. every 32 KiB peer block starts five pages
+  // into a translated block
+  localparam longint unsigned HIGH_EDGE = 64'hfff8_0000_0000_0000;
+  localparam longint unsigned HIGH_TRANS = HIGH_EDGE - 64'h80_0000 + 64'h5000;
+  localparam longint unsigned HIGH_EDGE_PEER = BIG_REGION + 64'h80_0000 - 64'h5000;
+
+  task automatic high_translation();
+    int ids[$];
+    int sid;
+    int pages;
+    longint unsigned trans;
+    longint unsigned next_block;
+    int last_page_pairs;
+    int crossing_lists;
+    int saved_full_row_pct;
+
+    saved_full_row_pct = prp_full_row_pct;
+    prp_full_row_pct = 100;
+    set_window(big_window(), BIG_REGION, BIG_REGION + 64'h100_0000, HIGH_TRANS);
+
+    // two pages from the last page of a block, and short lists into the next block
+    ids.push_back(new_request(HIGH_EDGE_PEER - 64'h200, 64'h30_0000, 2, 0, alloc_tag()));
+    ids.push_back(new_request(HIGH_EDGE_PEER + 64'h4_7800, 64'h30_0200, 8, 2, alloc_tag()));
+    ids.push_back(new_request(HIGH_EDGE_PEER + 64'h1_6200, 64'h30_0400, 20, 4, alloc_tag()));
+    wait_idle(20000, "windows: high translation, first group");
+
+    // these cover the same bytes below the edge, so they run one at a time to keep the peer data checkable
+    ids.push_back(new_request(HIGH_EDGE_PEER - 64'h1000, 64'h30_0100, 9, 1, alloc_tag()));
+    wait_idle(20000, "windows: high translation, page pair at the edge");
+    ids.push_back(new_request(HIGH_EDGE_PEER - 64'h1800, 64'h30_0300, 14, 3, alloc_tag()));
+    wait_idle(20000, "windows: high translation, short list at the edge");
+    ids.push_back(new_request(BIG_REGION + 64'h7e_0000, 64'h30_1000, 320, 5, alloc_tag()));
+    wait_idle(20000, "windows: high translation, full segments");
+
+    last_page_pairs = 0;
+    crossing_lists = 0;
+    foreach (ids[i]) begin
+      for (int k = 0; k < reqs[ids[i]].nseg; k++) begin
+        sid = reqs[ids[i]].first_seg + k;
+        trans = segs[sid].trans;
+        pages = segment_pages(trans, segs[sid].blocks);
+        next_block = ((trans >> 15) + 1) << 15;
+        if (!next_block[51] || ((trans + 64'(segs[sid].blocks) * 512 - 1) >> 15) == (trans >> 15)) continue;
+        if (pages == 2 && trans[14:12] == 3'd7) last_page_pairs++;
+        if (pages > 2) crossing_lists++;
+      end
+    end
+    check(last_page_pairs == 3 && crossing_lists == 4, $sformatf(
+        "bench: high translation made %0d two-page and %0d list segments into a block with bit 51 set, expected 3 and 4",
+        last_page_pairs, crossing_lists));
+
+    set_window(big_window(), BIG_REGION, BIG_REGION + 64'h100_0000, BIG_TRANS);
+    prp_full_row_pct = saved_full_row_pct;
+  endtask
+
   task automatic test_windows();
     bit [31:0] data;
     int id;
@@ -2533,6 +2589,9 @@ module p2p_initiator_tb;
     // one request of 32 segments, larger than its queue
     id = big_request(2048, 0);
     wait_idle(20000, "windows: split requests");
+
+    // translations with the upper address bits set
+    high_translation();
 
     // reprogram two windows while traffic runs
     fork
