@@ -9,8 +9,10 @@ abstract: $(RESULTS)/p2p_initiator.lef
 
 # stage inputs
 cts_inputs = flow/config.mk flow/config_backend.mk flow/cts_pre.tcl flow/cts_post.tcl $(SDC_FILE) $(SCAN_SDC_FILE)
-route_inputs = flow/config.mk flow/config_backend.mk flow/route_pre.tcl flow/route_post_global.tcl flow/detail_route_pre.tcl \
-               flow/route_post.tcl $(SCAN_SDC_FILE)
+global_route_inputs = flow/config.mk flow/config_backend.mk flow/route_pre.tcl flow/route_post_global.tcl $(SCAN_SDC_FILE)
+grt_repair_inputs = flow/config.mk flow/config_backend.mk flow/grt_repair.tcl constraints/shift.sdc $(SDC_FILE) \
+                    $(SCAN_SDC_FILE)
+route_inputs = flow/config.mk flow/config_backend.mk flow/detail_route_pre.tcl flow/route_post.tcl $(SCAN_SDC_FILE)
 finish_inputs = flow/config.mk flow/config_backend.mk flow/final_pre.tcl flow/final_post.tcl $(SCAN_SDC_FILE)
 hold_inputs = flow/config.mk flow/config_backend.mk flow/macro_clock.tcl flow/hold.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
 abstract_inputs = flow/abstract.tcl
@@ -43,8 +45,29 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/4_cts_tree.odb $(STAMPS)/hold
 # routing and finishing run on more threads than the stages before them, a
 # fixed count, so that a run repeats exactly
 ROUTE_CORES = 14
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
-	$(ORFS) do-route NUM_CORES=$(ROUTE_CORES)
+# global route, whose hook repairs slew and load on the global routes; its
+# database is kept as 5_1_0_grt.odb
+$(RESULTS)/5_1_0_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/global_route
+	$(ORFS) do-5_1_grt NUM_CORES=$(ROUTE_CORES)
+	cp $(RESULTS)/5_1_grt.odb $@
+
+# hold repair on the global routes, one corner and one mode a session, in the
+# hold stage's order; the last session, slow corner in func mode, also
+# repairs slew, load and setup. Detailed routing reads 5_1_grt.odb.
+GRT_REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl SHIFT_SDC_FILE=$(CURDIR)/constraints/shift.sdc
+$(RESULTS)/5_1_4_grt_slow_func.odb: $(RESULTS)/5_1_0_grt.odb $(STAMPS)/grt_repair
+	$(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_1_grt_fast_func CORNERS=fast GRT_REPAIR_MODE=func \
+	  GRT_REPAIR_INPUT=5_1_0_grt GRT_REPAIR_OUTPUT=5_1_1_grt_fast_func
+	$(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_2_grt_fast_shift CORNERS=fast GRT_REPAIR_MODE=shift \
+	  GRT_REPAIR_INPUT=5_1_1_grt_fast_func GRT_REPAIR_OUTPUT=5_1_2_grt_fast_shift
+	$(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_3_grt_slow_shift CORNERS=slow GRT_REPAIR_MODE=shift \
+	  GRT_REPAIR_INPUT=5_1_2_grt_fast_shift GRT_REPAIR_OUTPUT=5_1_3_grt_slow_shift
+	$(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_4_grt_slow_func CORNERS=slow GRT_REPAIR_MODE=func GRT_REPAIR_SETUP=1 \
+	  GRT_REPAIR_INPUT=5_1_3_grt_slow_shift GRT_REPAIR_OUTPUT=5_1_4_grt_slow_func
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_4_grt_slow_func.odb $(STAMPS)/route
+	cp $< $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES)
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/finish
 	$(ORFS) do-finish do-gds NUM_CORES=$(ROUTE_CORES)
