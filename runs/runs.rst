@@ -135,3 +135,24 @@ Runs
      - not routed
      - 470 delay buffers in the tree
      - clock balance after the tree; hold repair margin
+   * - 013
+     - 10f489f
+     - hold stage, global route, repair on the global routes, two detailed passes, fill, GDS, sign-off of the layout
+       checks and clocks (run 011's tree)
+     - global route after its repair: -105.7 (SS), +96.2 (FF); final report: -160.7 (SS), +88.4 (FF)
+     - -7,510 (SS, final report)
+     - final report: SS -85.4, FF -116.0 (TNS -29,274); 4,845 delay cells
+     - 0 at global route, 30.2% of resources used
+     - 11,215 after the second detailed pass (55,030 after the first)
+     - 123,171 cells without fill and taps, 31,876 um2, 55% of the core
+     - repair on the global routes; second detailed pass
+   * - 014
+     - 62d5269
+     - detailed placement (own work folder), sign-off rtl on the synthesized netlist
+     - clk_core -54.6, clk_div2 +100.6, clk_div4 +1,000.8
+     - -2,241
+     - not reported
+     - not routed
+     - not routed
+     - 115,932 cells after synthesis, 114,387 placed
+     - slot groups' arrays packed; the proof against the RTL passes

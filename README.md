@@ -8,46 +8,46 @@ completion on only after a one-dword flush read to the peer has returned. It is 
 
 ![routed layout](doc/layout.png)
 
-*Streamed layout of run 011, M3 to M7 (the SRAM macros are abstracts, empty in the GDS), made by `make
+*Streamed layout of run 013, M3 to M7 (the SRAM macros are abstracts, empty in the GDS), made by `make
 picture_final`. The placement picture of run 007 is `doc/place.png`.*
 
 ## Status
 
-The design is **not signed off**. Two layouts have been routed and streamed, each after the detailed router's first
-pass only, so both still hold over 50,000 routing violations:
+The design is **not signed off**. Three layouts have been routed and streamed:
 
-- Run 009: the RTL as frozen at commit e031030, with run 007's synthesis, placement, tree and hold stage, routed with
-  the flow of commit 83a74e9 and judged by one whole sign-off run in both modes at SS, TT and FF (SIGNOFF FAIL; run
-  011's misses have since replaced its own in `signoff/pending`).
+- Run 009: the RTL as frozen at commit e031030, routed after the detailed router's first pass with the flow of commit
+  83a74e9 and judged by one whole sign-off run in both modes at SS, TT and FF (SIGNOFF FAIL).
 - Run 011: the RTL after the freeze (commit 5747e01, synthesized and placed as run 010) through the tree, the hold
-  stage, routing and the stream with the flow of commit 4d1505a, which bounds the setup repair after the tree,
-  repairs hold without a margin of its own and repairs slew and load before the hold stage's last setup repair,
-  and judged by one whole sign-off run in both modes at SS, TT and FF from `make signoff` (SIGNOFF FAIL, every miss
-  in `signoff/pending`).
+  stage, the router's first pass and the stream with the flow of commit 4d1505a, and judged by one whole sign-off
+  run in both modes at SS, TT and FF from `make signoff` (SIGNOFF FAIL, 21 checks pass).
+- Run 013: run 011's tree database through the hold stage again, the repair stage on the global routes (hold one
+  corner and mode a session, setup at SS), the router's first two passes and the stream, with the flow of commit
+  10f489f. Sign-off was run on its layout for corners, parasitics, slack, electrical, drc, lvs, power, ir and
+  clocks, not whole, because the whole run takes about 100 minutes more than the session had left.
 
-Figures below come from run 011 unless a row names another run. The flow changes that run 011 and run 012 called for
-(a slew and load repair on the global routes, the macro clock stage's buffers) came after run 011 and have not
-been through a whole run yet.
+Figures below come from run 013 unless a row names another run; sign-off rows of checks that run 013 did not run
+are run 011's. The RTL change after run 013 (commit 62d5269) and the flow changes that run 013 called for (every
+repair after the tree with one corner loaded) have not been through layout yet.
 
 | Item | Target | Measured | State |
 |---|---|---|---|
-| Clock clk_core at placement | 888.889 ps at SS with 5% OCV; aim about -44 ps | WNS -29.5 ps, ideal clocks (run 010) | met |
-| Clock clk_div2, clk_div4 at placement | aims -89 ps, -178 ps | WNS +2.0 ps, +919.0 ps (run 010) | met |
-| Setup at global route | all clocks met at SS | WNS -589.2 ps, TNS -121,793 ps at SS; FF -157.4 ps; -241.6 ps at SS after a slew and load repair on the same routes (trial) | open |
-| Setup after routing | all clocks met at SS | WNS -627.8 ps, TNS -146,368 ps at SS; FF -144.6 ps (flow's final report, extracted) | open |
-| Hold after routing | 8 ps uncertainty | WNS -104.6 ps at SS, -116.0 ps at FF (TNS -46,526 ps at FF) | open |
-| Routing | no violation | 0 overflow at global route (31.1% of resources); 56,420 violations after the first detailed pass | open |
-| Placed cells | about 50,000 | 113,609 core cells placed (run 010); 121,842 cells after routing without fill and taps, 3,867 of them hold delay cells (run 009: 128,443 and about 10,000) | over the specification's estimate; below the limit of 150,000 synthesized |
+| Clock clk_core at placement | 888.889 ps at SS with 5% OCV; aim about -44 ps | WNS -29.5 ps, ideal clocks (run 010); -54.6 ps with the slot arrays packed (run 014, at the transmit credit counters) | met in run 010; 10.6 ps past the aim in run 014 |
+| Clock clk_div2, clk_div4 at placement | aims -89 ps, -178 ps | WNS +2.0 ps, +919.0 ps (run 010); +100.6 ps, +1,000.8 ps (run 014) | met |
+| Setup at global route | all clocks met at SS | after the repair on the global routes: WNS -105.7 ps, TNS -5,930 ps at SS; FF +96.2 ps (run 011, no repair: SS -589.2 ps, FF -157.4 ps) | open |
+| Setup after routing | all clocks met at SS | WNS -160.7 ps, TNS -7,510 ps at SS; FF +88.4 ps (flow's final report, extracted, both corners loaded; run 011: SS -627.8 ps, TNS -146,368 ps) | open |
+| Hold after routing | 8 ps uncertainty | WNS -85.4 ps at SS, -116.0 ps at FF (TNS -29,274 ps at FF) in the flow's final report; on the global routes after their repair -31.1 ps at FF (7 endpoints) and +2.7 ps at SS | open |
+| Routing | no violation | 0 overflow at global route (30.2% of resources); 11,215 violations after the detailed router's second pass, 55,030 after its first (run 011, first pass only: 56,420) | open |
+| Placed cells | about 50,000 | 113,609 core cells placed (run 010); 123,171 standard cells after routing without fill and taps, 4,845 of them hold delay cells | over the specification's estimate; below the limit of 150,000 synthesized |
 | Utilization at the start of placement | 52% | 51.83% (run 010) | met |
 | Outline | 1.4:1 | die 288.576 x 207.360 um, core 285.120 x 203.040 um | met |
-| SLVT share | at most 28% | 10.2% of the cells after routing (12,324 of 121,270 standard cells counted by the floorplan check) | met |
-| Skew in each domain | 80 ps | routed, extracted: SS clk_core 212.0, clk_div2 142.0, clk_div4 79.7 ps; FF 177.1, 135.9, 53.2 ps (after the tree, placement estimate: SS 103.6, 80.1, 29.1 ps) | open |
-| Insertion delay | 350 ps clk_core, 420 ps divided | routed: SS 684.4, 611.7, 544.0 ps; FF 476.2, 426.4, 333.5 ps | open |
-| Crossing mismatch | 80 ps | routed: SS 99.6 ps, FF 104.1 ps (clk_div2 to clk_core) | open |
-| Macro clock offset | divided clocks 20 to 60 ps after the macros | 1 of 11 macros within it at SS after routing; the macro clock stage makes the macros 13 to 83 ps later than the tree stage placed them | open |
-| Static IR drop | 3% per rail | 2.30 mV on VDD, 2.06 mV on VSS (0.37% and 0.33% of 0.63 V) in the flow's own analysis, fed over every top strap | see the sign-off run |
-| M7 reservation | one track in three free | 1,503 reserved tracks free in the GDS (6,561 M7 shapes) and in the abstract | met |
-| Scan | 16 chains by location | 16 chains of 1,182 to 1,183 scan flops and 2 lockup latches; shift simulation passes on the routed database | met |
+| SLVT share | at most 28% | 10.9% of the cells after routing (13,311 of 122,610 standard cells counted by the floorplan check) | met |
+| Skew in each domain | 80 ps | routed, extracted: SS clk_core 175.2, clk_div2 106.7, clk_div4 64.1 ps; FF 140.6, 82.0, 43.9 ps (run 011: SS 212.0, 142.0, 79.7 ps) | open |
+| Insertion delay | 350 ps clk_core, 420 ps divided | routed: SS 631.5, 555.9, 522.9 ps; FF 436.1, 366.1, 325.5 ps | open |
+| Crossing mismatch | 80 ps | routed: SS 95.1 ps, FF 78.1 ps (clk_div2 to clk_core) | open at SS, met at FF |
+| Macro clock offset | divided clocks 20 to 60 ps after the macros | none of 11 macros within it at SS after routing (from -81.8 ps, PRP bank 3, to +15.6 ps, SQE bank 0); the macro clock stage makes the macros 20 to 74 ps later than the tree stage placed them | open |
+| Static IR drop | 3% per rail | 2.40 mV on VDD, 1.87 mV on VSS (0.38% and 0.30% of 0.63 V) in the flow's own analysis, fed over every top strap | see the sign-off run |
+| M7 reservation | one track in three free | 1,503 reserved tracks free in the GDS (6,336 merged M7 shapes) and in the abstract | met |
+| Scan | 16 chains by location | 16 chains of 1,182 to 1,183 scan flops and 2 lockup latches; shift simulation passes on the routed database (18,927 flops, 1,279 shift cycles) | met |
 | Unknown outputs after reset | none | none of 22 outputs over 400 cycles | met |
 | completion_beat_interval | at most 2.0 clk_core cycles | 2.000 | met |
 | sqe_build_interval | at most 2.0 clk_div2 cycles | 1.993 | met |
@@ -98,27 +98,33 @@ The whole sign-off run of run 011, both modes at SS, TT and FF:
 
 What is still open, by cause:
 
-- Routing. The detailed router's first pass takes 41 to 57 minutes of fourteen threads and leaves 53,000 to 56,000
-  violations, about 60% of them on M2, most of them end-of-line keep-outs at the cells' pins. Its later passes have
-  not been run to the end: a second call of the router on a routed database does not continue from its routes (run
-  011), so the passes have to run in one call within the route stage, which at this size takes hours.
-- Slew, load and setup after global route. Nothing repairs the design between the hold stage and detailed routing,
-  and the placement estimate hides long, weakly driven nets: on run 011's global routes 837 pins were over the slew
-  limit and setup at SS read -589.2 ps, on control nets such as the completer's issue_group. A repair of slew and
-  load on those routes brought setup to -241.6 ps in a trial; it is now a global route hook, not yet run in the flow.
-- Clock tree. Routed, clk_core's latest register sees its clock 684.4 ps after the port at SS, against 350 ps; 113 ps
-  of that is the port wire from the bottom edge to the root cells at the sink centroid, on repair buffers. The tree
-  builder balances clock gates against ungated registers only at the root, so gated groups spread over about 90 ps;
-  a balance stage with delay chains halved the spread at SS but made hold at FF worse (run 012) and is not in the
-  flow. The macro clock stage's long-wire repeaters make the macros 13 to 83 ps later than the tree stage placed
-  them, so the 20 to 60 ps macro advance is not met, and its buffers were the smallest that serve (now the tree's
-  buffer).
-- Hold after routing. The hold stage now repairs without a margin of its own (3,867 delay cells in run 011 against
-  about 10,000 in run 009), and the routed layout misses hold by -104.6 ps at SS and -116.0 ps at FF; on the global
-  routes the worst misses were at scan inputs. The flow has no hold repair on the routed database yet.
-- The proof of the routed netlist against the RTL fails: 3,668 of 18,582 registers' next states, 1 output and 160
-  macro inputs differ or stay unproved, with 3,642 registers unmatched. The synthesized and the routed netlists are
-  proved equal, and the bench passes on both, so the cause is sought in how registers are matched, not yet found.
+- Routing. The route stage runs the detailed router's first two passes in one call, which take about 1 hour 35
+  minutes of fourteen threads at this size and leave 11,215 violations (run 013), mostly end-of-line keep-outs on M2
+  at the cells' pins. Later passes have not been run: a second call of the router on a routed database does not
+  continue from its routes (run 011), so they would lengthen the route stage by about 50 minutes each. Global
+  routing leaves M5 to M7 under 27% used while M2 to M4 carry 39 to 47%.
+- Setup. The repair on the global routes (run 013) took setup at SS from -176.7 to -105.7 ps there, and the routed
+  layout reads -160.7 ps in the flow's final report. Most failing endpoints are the transmit registers: their clock
+  arrives 124 ps ahead of clk_core's mean arrival, which the port budgets count from, so paths from the credit
+  inputs to the 656-bit transmit select miss by up to 37.5 ps on the global routes. The slot groups' clock gate
+  enables of the ordering tracker miss by up to 105.7 ps, since each enable is the OR of every slot's next-state
+  compare in the group. Every timing repair that loaded both corners took 13 to 30 s a move; the flow after run 013
+  repairs with one corner loaded only (commit 9bd00a6, not yet run as a whole).
+- Clock tree. Routed, clk_core's latest register sees its clock 631.5 ps after the port at SS, against 350 ps; about
+  113 ps of that is the port wire from the bottom edge to the root cells at the sink centroid (run 011). The tree
+  builder balances clock gates against ungated registers only at the root, so gated groups spread widely, and the
+  port registers are not balanced as a group. A balance stage with delay chains halved the spread at SS but made
+  hold at FF worse (run 012) and is not in the flow. The macro clock stage's long-wire repeaters make the macros 20
+  to 74 ps later than the tree stage placed them, so the 20 to 60 ps macro advance is met by none of the 11 macros.
+- Hold after routing. Hold is repaired after the tree and again on the global routes, one corner and mode a session
+  (4,845 delay cells in all), which left -31.1 ps at FF on the global routes; the routed layout reads -85.4 ps at SS
+  and -116.0 ps at FF in the flow's final report. The flow has no hold repair on the routed database yet.
+- The proof of the routed netlist against the RTL fails (run 011): 3,677 of 18,653 registers' next states, 1 output
+  and 160 macro inputs differ or stay unproved. The cause is the tracker's slot-group state and age arrays, which
+  were unpacked: synthesis named their bits per word and the sign-off command's reading of the RTL per element, so
+  1,337 RTL registers had no partner and the logic behind them could not be matched. They are packed arrays since
+  commit 62d5269, after which the proof of the synthesized netlist passes all 7 items (`signoff run --only rtl` on
+  that netlist; 10 of 59,200 compare points rest on 20,000 random cycles). No layout has been made from that RTL yet.
 - The control mutant that forces record 54's write-finish condition survives. It changes only the outstanding count
   of an inactive record, whose clock runs while the record is active only with scan_en high, so no functional test
   can see it.
@@ -128,7 +134,7 @@ What is still open, by cause:
 - The testbench reads the SQE rows back after power-on resets only. PRP rows and the CQE ring after a reset, and the
   core and clk_div2 resets alone, are not checked against the retained SRAM contents.
 
-Every miss of run 011's sign-off run stands in `signoff/pending` with its figure.
+Every miss of run 013's sign-off checks, and of run 011's whole sign-off run for the checks that run 013 did not run, stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -137,12 +143,13 @@ transmit select, which the placed timing of run 003 called for. The die that the
 placement and the 1.4:1 outline give is 288.576 x 207.360 um (59,839 um2), with a core of 285.120 x 203.040 um.
 Later RTL changes need a reason from a report, a review or a failing test.
 
-Changes after the freeze (run 010):
+Changes after the freeze:
 
 | Commit | Change | Reason |
 |---|---|---|
 | 5747e01 | the PRP list's incremented 32 KB block is registered with the list page a cycle early | global route of run 007: -332.5 ps at SS on list_page through the 49-bit increment's carry to prp_wr_data |
 | 5747e01 | the completer decodes both header forms side by side, and the format bit selects last | placement of run 007: clk_core -56.2 ps at u_completer.current[39], through the format bit's 17-load buffer |
+| 62d5269 | the slot groups' state and age arrays of the ordering tracker are packed | sign-off run of run 011: 3,677 registers unproved against the RTL, 1,337 RTL registers unmatched by name |
 
 ## Layout of the repository
 
@@ -171,7 +178,7 @@ The project needs OpenROAD, ORFS (`$FLOW_HOME`), Yosys with slang, Verilator, Ic
 | `make picture` | the layout picture above |
 | `make picture_final` | a picture of the streamed layout, M3 to M7 |
 | `make xcheck` | four-state Icarus simulation of the RTL: no control output unknown after reset |
-| `make cts`, `make route`, `make finish` | clock tree; macro clock wires, hold repair one corner and mode at a time, and routing; fill with the final report and the GDS |
+| `make cts`, `make route`, `make finish` | clock tree, macro clock wires, then setup and hold repair one corner and mode a session; global route, slew, load, hold and setup repair on the global routes one corner and mode a session, and the detailed router's first two passes; fill with the final report and the GDS |
 | `make abstract`, `make views` | abstract LEF; hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes |
 | `make clock_report` | skew, insertion, crossing mismatch and macro offsets at SS and FF (`CLOCK_REPORT_STEM` picks the stage) |
 | `make check_m7_reservation` | every reserved M7 track free in the routed layout and in the abstract |
@@ -181,5 +188,7 @@ The project needs OpenROAD, ORFS (`$FLOW_HOME`), Yosys with slang, Verilator, Ic
 continuous integration run of commit 3b236f7 took 62 minutes with its installation. In run 009 the detailed route took
 62 minutes, the finishing stage and the GDS 16 minutes, and the whole sign-off run 149 minutes. In run 011 the tree
 stage took 59 minutes, the hold stage about 20, global route 42 and the route stage's first detailed pass 52, on
-four threads up to the hold stage and fourteen after it.
+four threads up to the hold stage and fourteen after it. In run 013 the hold stage took 21 minutes, global route 68
+(30 of them in a slew and load repair with both corners loaded, which the flow no longer does), the repair on the
+global routes 20, the detailed router's two passes 95 and the finishing stage about 15.
 `build/` holds every result and is made afresh; a stage reruns when the content of one of its inputs changes.
