@@ -237,3 +237,52 @@ Next
   is reached without it. It has not been verified yet.
 - The transmit registers and the other port registers have to be balanced as a group at clk_core's mean arrival.
 - Hold needs a repair on the routed database.
+
+Sign-off
+--------
+
+A whole sign-off run takes about 100 minutes beyond the stream, more than was left, so the command was run on run
+013's layout in three parts side by side, each with its own results folder: the layout checks (corners,
+parasitics, slack, electrical, drc, lvs, power, ir), the netlist checks (placement, grid, structure, crossings, size,
+equiv, gatesim, antenna) and clocks. Lock, design, bench, coverage, mutants, rtl, macros, routing, sdc, constrained
+and exceptions were not run on it; their last results are run 011's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 013
+     - Run 011
+   * - slack, setup func SS
+     - -160.7 ps, 516 of 39,055 endpoints; worst from the timeout scan pointer to slot group 2's clock gate enable
+     - -627.8 ps
+   * - slack, setup func TT and FF, output setup
+     - pass
+     - fail
+   * - slack, hold func SS, TT, FF
+     - -25.7, -28.9, -32.8 ps (42, 68 and 482 endpoints)
+     - about -101 ps at each corner
+   * - slack, hold shift SS, TT, FF
+     - -42.3, -36.7, -39.8 ps (154, 202 and 586 endpoints)
+     - about -101 ps at each corner
+   * - electrical
+     - slew 105 pins over at SS (93 at FF); no load miss; 3 scan inputs without a port buffer
+     - slew 916 pins over at SS; 23 load misses; 5 scan inputs without a port buffer
+   * - drc
+     - 11 rules fail, such as 76 of M4.AUX.3 and 202 of M4.S.2
+     - 18 rules fail, such as 569 of M4.AUX.3
+   * - lvs
+     - 508 shorts
+     - 2,431 shorts
+   * - clocks
+     - port skew of clk_core 58.2 ps at SS (2 of 919 port registers over 44.4 ps), 53.2 at TT, 50.4 at FF; clock
+       slew 269.0 ps at TT (209 of 18,929 pins over 60 ps); 11 of 16 items pass
+     - port skew 53.8 ps at SS; clock slew 333.7 ps at TT; 11 of 17 items pass
+   * - power, ir, corners, parasitics, and the netlist checks
+     - pass
+     - pass
+
+Sign-off's hold at FF (-32.8 ps) is far from the flow's final report (-116.0 ps): the final report loads both
+corners, under which a divided clock takes the slow corner's delay up to its divider gate at the fast corner too.
+The checks also failed on the pending rows that no longer fail (setup at TT and FF, output setup, load, seven drc
+rules); those rows are gone from the pending list.

@@ -22,8 +22,8 @@ The design is **not signed off**. Three layouts have been routed and streamed:
   run in both modes at SS, TT and FF from `make signoff` (SIGNOFF FAIL, 21 checks pass).
 - Run 013: run 011's tree database through the hold stage again, the repair stage on the global routes (hold one
   corner and mode a session, setup at SS), the router's first two passes and the stream, with the flow of commit
-  10f489f. Sign-off was run on its layout for corners, parasitics, slack, electrical, drc, lvs, power, ir and
-  clocks, not whole, because the whole run takes about 100 minutes more than the session had left.
+  10f489f. Sign-off was run on it in three parts (the layout checks, the netlist checks and clocks), not whole:
+  lock, design, bench, coverage, mutants, rtl, macros, routing, sdc, constrained and exceptions were not run on it.
 
 Figures below come from run 013 unless a row names another run; sign-off rows of checks that run 013 did not run
 are run 011's. The RTL change after run 013 (commit 62d5269) and the flow changes that run 013 called for (every
@@ -55,46 +55,47 @@ repair after the tree with one corner loaded) have not been through layout yet.
 | Testbench | every run passes | 10 runs pass, also on the synthesized and the routed netlist | met |
 | Coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | met |
-| Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF FAIL (run 011): 21 checks pass; routing, drc, slack and clocks fail; rtl, lvs and electrical fail on items that the pending list held from run 009 (run 009: 21 pass, 7 fail) | open |
+| Sign-off | SIGNOFF PASS in both modes at both corners | run 013, in three parts: slack, drc, electrical fail, lvs and clocks open, 11 checks pass; run 011 whole: SIGNOFF FAIL, 21 checks pass | open |
 
-The whole sign-off run of run 011, both modes at SS, TT and FF:
+Sign-off of run 013's layout in three parts, both modes at SS, TT and FF, with run 011's whole run for the checks
+that run 013 did not run:
 
-| Sign-off check | Result | Figure or first miss |
-|---|---|---|
-| lock | PASS | 2 of 2 items |
-| design | PASS | 14 of 14 items |
-| bench | PASS | 14 of 14 items |
-| coverage | PASS | 3 of 3 items |
-| mutants | PASS | 2 of 2 items |
-| gatesim | PASS | 20 of 20 items |
-| size | PASS | 2 of 2 items |
-| equiv | PASS | 6 of 6 items |
-| rtl | OPEN | 3 of 6 items fail; outputs: 1 of 844 outputs differ from the RTL: fab_tx_hdr[25] |
-| structure | PASS | 7 of 7 items |
-| crossings | PASS | 4 of 4 items |
-| frozen | N/A | the configuration freezes nothing |
-| placement | PASS | 4 of 4 items |
-| macros | PASS | 11 of 11 items |
-| grid | PASS | 7 of 7 items |
-| routing | FAIL | 42 of 46 items fail; rules/Corner_Spacing/M2: 23 in /var/cache/p2p_build/signoff/p2p_initiator/routing/violations.txt: _001056_ and _037142_ at 87.971 14... |
-| antenna | N/A | the kit has no antenna rules |
-| power | PASS | 4 of 4 items |
-| ir | PASS | 2 of 2 items |
-| drc | FAIL | 18 of 21 items fail; rule/M2.S.6: 8 of 'Min. corner-to-corner spacing between two M2 : 20nm' |
-| lvs | OPEN | 1 of 7 items fail; shorts: 2431 shorts: VDD to VSS to _000047_ to _000246_, clknet_4_1__leaf_u_controller_queues.g_request_entry[1].u_... |
-| corners | PASS | 11 of 11 items |
-| parasitics | PASS | 3 of 3 items |
-| slack | FAIL | 14 of 39 items fail; setup/func/SS: -0.62776 ns (at least 0), u_completer.issue_group$_DFFE_PP_/QN to u_completer.g_capture[2].slice_data[62]$_... |
-| clocks | FAIL | 6 of 17 items fail; port_skew/func/SS/clk_core: 0.053787 ns (at most 0.044444), u_completer.g_capture[2].slice_data[11]$_DFF_P_/CLK at 0.5427, mean 0.4889 |
-| electrical | OPEN | 13 of 13 items fail; slew/func/SS: 916 pins over |
-| sdc | PASS | 21 of 21 items |
-| constrained | PASS | 19 of 19 items |
-| exceptions | PASS | 3 of 3 items |
-| rebuilt | N/A | no [[rebuilt]] view is listed |
-| levels | N/A | no macro is a hardened block with a gds and no netlist |
-| goals | PASS | 3 of 3 items |
-| faults | N/A | no [[fault]] is listed for this run |
-| record | N/A | 19 figures were written to runs/signoff.csv, not compared |
+| Sign-off check | Run | Result | Figure or first miss |
+|---|---|---|---|
+| lock | 011 | PASS | 2 of 2 items |
+| design | 011 | PASS | 14 of 14 items |
+| bench | 011 | PASS | 14 of 14 items |
+| coverage | 011 | PASS | 3 of 3 items |
+| mutants | 011 | PASS | 2 of 2 items |
+| gatesim | 013 | PASS | 20 of 20 items |
+| size | 013 | PASS | 2 of 2 items |
+| equiv | 013 | PASS | 6 of 6 items |
+| rtl | 011 | OPEN | 3 of 6 items fail; outputs: 1 of 844 outputs differ from the RTL: fab_tx_hdr[25] |
+| structure | 013 | PASS | 7 of 7 items |
+| crossings | 013 | PASS | 4 of 4 items |
+| frozen | 011 | N/A | the configuration freezes nothing |
+| placement | 013 | PASS | 4 of 4 items |
+| macros | 011 | PASS | 11 of 11 items |
+| grid | 013 | PASS | 7 of 7 items |
+| routing | 011 | FAIL | 41 of 46 items fail; rules/Corner_Spacing/M2: 23 markers |
+| antenna | 013 | N/A | the kit has no antenna rules |
+| power | 013 | PASS | 4 of 4 items |
+| ir | 013 | PASS | 2 of 2 items |
+| drc | 013 | FAIL | 11 of 21 items fail; rule/M4.AUX.3: 76 of 'M4 may not bend' |
+| lvs | 013 | OPEN | 1 of 7 items fail; shorts: 508 shorts: VDD to _002241_ to _003137_ to _028395_, VSS to _001515_ to _028732_ to _029708_, _057452_ to n... |
+| corners | 013 | PASS | 11 of 11 items |
+| parasitics | 013 | PASS | 3 of 3 items |
+| slack | 013 | FAIL | 7 of 40 items fail; setup/func/SS: -0.1607 ns (at least 0), u_ordering_tracker.scan[0]$_SDFFE_PN0P_/QN to u_ordering_tracker.g_slot_group[2].u... |
+| clocks | 013 | OPEN | 5 of 16 items fail; port_skew/func/SS/clk_core: 0.058229 ns (at most 0.044444), u_completer.g_capture[2].slice_data[11]$_DFF_P_/CLK at 0.5328, mean 0.4745 |
+| electrical | 013 | FAIL | 7 of 19 items fail; slew/func/SS: 105 pins over |
+| sdc | 011 | PASS | 21 of 21 items |
+| constrained | 011 | PASS | 19 of 19 items |
+| exceptions | 011 | PASS | 3 of 3 items |
+| rebuilt | 011 | N/A | no [[rebuilt]] view is listed |
+| levels | 011 | N/A | no macro is a hardened block with a gds and no netlist |
+| goals | 011 | PASS | 3 of 3 items |
+| faults | 011 | N/A | no [[fault]] is listed for this run |
+| record | 011 | N/A | 19 figures were written to runs/signoff.csv, not compared |
 
 What is still open, by cause:
 
