@@ -71,7 +71,11 @@ interface document. Testbench runs are named by their plusarg.
      - serious
      - A per-slot age from a shared tick ends the segment with TIMEOUT. The flush tag and command identifier carry a
        generation bit, and stale completions and CQEs are dropped and counted.
-     - ``+test=timeouts``: one flush completion withheld and delivered late, and a stale CQE
+     - ``+test=timeouts``: one flush completion withheld and delivered late, a stale CQE, and a dropped CQE or flush
+       completion on each queue that times out between three and four ticks and a scan after it started waiting.
+       ``+test=slots``: every slot waits through two scans, before and after another command of its queue finishes,
+       and none times out while the tick never comes. ``+test=workload``: no command times out under sustained
+       traffic with a limit of four ticks
    * - 8
      - With window 0 inside window 1, a request starting in window 1 below window 0 is cut only at window 1's end, so
        bytes that priority gives to window 0 go through window 1 to another device.

@@ -636,13 +636,13 @@ module ordering_tracker (
 
   // slot table, one clock gate per queue
   for (genvar q = 0; q < 8; q++) begin : g_slot_group
-    logic        group_clk;
-    logic [1:0]  group_state [32];
-    logic [31:0] group_gen;
-    logic [31:0] group_quarantined;
-    logic [2:0]  group_age [32];
-    logic [31:0] group_bank;
-    logic [31:0] group_orphan;
+    logic             group_clk;
+    logic [31:0][1:0] group_state;
+    logic [31:0]      group_gen;
+    logic [31:0]      group_quarantined;
+    logic [31:0][2:0] group_age;
+    logic [31:0]      group_bank;
+    logic [31:0]      group_orphan;
 
     clock_gate u_slot_gate (
       .clk         (clk_div2),

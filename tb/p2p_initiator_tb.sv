@@ -338,6 +338,9 @@ module p2p_initiator_tb;
     bit cqe_in;
     bit flush_out;
     bit final_in;
+    longint bind_edge;
+    longint cqe_edge;
+    longint flush_edge;
   } seg_t;
 
   typedef struct {
@@ -985,6 +988,7 @@ module p2p_initiator_tb;
     check(addr == flush_addr(segs[sid].trans, segs[sid].blocks), $sformatf(
         "flush read for slot %0d: address %h, expected %h", row, addr, flush_addr(segs[sid].trans, segs[sid].blocks)));
     segs[sid].flush_out = 1'b1;
+    segs[sid].flush_edge = edge_n + 1;
     peer_q.push_back('{PK_FLUSH, addr, 64'(addr), tag, sid, edge_n + 64'(peer_flush_delay)});
   endfunction
 
@@ -1004,6 +1008,7 @@ module p2p_initiator_tb;
     slot_free_ok[row] = 1'b0;
     segs[sid].row = row;
     segs[sid].bound = 1'b1;
+    segs[sid].bind_edge = edge_n + 1;
     sqe_known[row] = 1'b0;
     prp_known[row] = 1'b0;
   endfunction
@@ -1164,6 +1169,9 @@ module p2p_initiator_tb;
         s.cqe_in = 1'b0;
         s.flush_out = 1'b0;
         s.final_in = 1'b0;
+        s.bind_edge = -1;
+        s.cqe_edge = -1;
+        s.flush_edge = -1;
         if (fault_times_out(s.fault)) exp_timeouts++;
         for (int k = 0; k < s.blocks; k++) begin
           peer_mem.delete((s.trans >> 9) + 64'(k));
@@ -1302,6 +1310,7 @@ module p2p_initiator_tb;
           exp_stale_cqe++;
         end else if (sid >= 0) begin
           segs[sid].cqe_in = 1'b1;
+          segs[sid].cqe_edge = edge_n + 1;
           if (segs[sid].fault == F_CMD_ERROR || segs[sid].fault == F_LATE_CQE) segment_released(sid, 1'b0);
         end
       end
@@ -2260,6 +2269,9 @@ module p2p_initiator_tb;
 
   // workload: sustained traffic over every queue, then the throughput figures
 
+  // the timeout runs throughout, and no command of this traffic may reach the limit of four ticks
+  localparam int WORKLOAD_TICK = 1000;
+
   task automatic test_workload();
     realtime mixed_start;
     realtime mixed_end;
@@ -2275,7 +2287,7 @@ module p2p_initiator_tb;
     int rows;
     watchdog_edges = 60000;
     lively_models();
-    bring_up(APERTURE_HIGH, DOORBELLS_HIGH);
+    bring_up(APERTURE_HIGH, DOORBELLS_HIGH, WORKLOAD_TICK, 4);
     standard_windows();
     for (int i = 0; i < QUEUES; i++) enable_queue(i);
 
@@ -2754,6 +2766,39 @@ module p2p_initiator_tb;
 
   // timeouts: late and missing CQEs and flush completions, slot quarantine, one notice per request
 
+  localparam int WINDOW_TICK = 300;
+  localparam int NOTICE_SLACK = 64;
+
+  // the wait starts at allocation, after the request was taken and before its doorbell, or at the CQE, after the
+  // beat was taken and before the flush read. the notice trails the timeout by the finish stage and the crossing
+  task automatic check_timeout_window(int id, int limit);
+    int sid;
+    longint earliest;
+    longint latest;
+    sid = reqs[id].first_seg;
+    if (!reqs[id].noticed || reqs[id].nseg != 1) begin
+      fail($sformatf("timeouts: request %0d has no notice or more than one segment", id));
+      return;
+    end
+    if (segs[sid].fault == F_DROP_CQE) begin
+      earliest = reqs[id].accept_edge;
+      latest = segs[sid].bind_edge;
+    end else begin
+      earliest = segs[sid].cqe_edge;
+      latest = segs[sid].flush_edge;
+    end
+    if (earliest < 0 || latest < 0) begin
+      fail($sformatf("timeouts: request %0d on slot %0d: no doorbell or flush read before its notice", id, segs[sid].row));
+      return;
+    end
+    check(reqs[id].notice_edge - earliest >= 2 * (limit - 1) * WINDOW_TICK, $sformatf(
+        "timeouts: request %0d on slot %0d timed out %0d clk_core cycles after it started waiting, before %0d ticks of %0d clk_div2 cycles",
+        id, segs[sid].row, reqs[id].notice_edge - earliest, limit - 1, WINDOW_TICK));
+    check(reqs[id].notice_edge - latest <= 2 * (limit * WINDOW_TICK + 256) + NOTICE_SLACK, $sformatf(
+        "timeouts: request %0d on slot %0d timed out %0d clk_core cycles after it started waiting, after %0d ticks of %0d clk_div2 cycles and a scan",
+        id, segs[sid].row, reqs[id].notice_edge - latest, limit, WINDOW_TICK));
+  endtask
+
   task automatic test_timeouts();
     int id;
     int held;
@@ -2853,6 +2898,20 @@ module p2p_initiator_tb;
       id = new_request(tag_region(tag) + 64'h400, 64'h9000 + 64'(n) * 8, 4, (n % 2 == 0) ? 3 : 5, tag);
     end
     wait_idle(10000, "timeouts: re-enabled queues");
+
+    // one slot of each queue must time out, its CQE or its flush completion dropped, no earlier than three ticks
+    // and no later than four ticks and a scan after it last started waiting
+    axi_write(R_TIMEOUT_TICK, 32'(WINDOW_TICK));
+    axi_write(R_TIMEOUT_LIMIT, 32'd4);
+    ids.delete();
+    for (int q = 0; q < queue_count; q++) begin
+      tag = alloc_tag();
+      id = new_request(tag_region(tag) + 64'h3000, 64'hc000 + 64'(q) * 8, 8, q, tag);
+      plan(id, 0, (q % 2 == 0) ? F_DROP_CQE : F_DROP_FLUSH);
+      ids.push_back(id);
+    end
+    wait_idle(12000, "timeouts: window of a timeout");
+    foreach (ids[i]) check_timeout_window(ids[i], 4);
     check_counters("end of timeouts");
     check_credit_balance("end of timeouts");
   endtask
@@ -3381,6 +3440,28 @@ module p2p_initiator_tb;
 
   // slots: every slot and every tag through the paths that act on one entry alone
 
+  task automatic release_one_per_queue(bit lowest, output int released_reqs[$]);
+    int pick[QUEUES];
+    int row;
+    int best;
+    released_reqs.delete();
+    for (int q = 0; q < QUEUES; q++) pick[q] = -1;
+    foreach (cqe_held[i]) begin
+      if (cqe_held[i].seg >= 0) begin
+        row = segs[cqe_held[i].seg].row;
+        best = (pick[cqe_held[i].queue] < 0) ? -1 : segs[cqe_held[pick[cqe_held[i].queue]].seg].row;
+        if (best < 0 || (lowest ? row < best : row > best)) pick[cqe_held[i].queue] = i;
+      end
+    end
+    for (int i = cqe_held.size() - 1; i >= 0; i--) begin
+      if (cqe_held[i].seg >= 0 && pick[cqe_held[i].queue] == i) begin
+        released_reqs.push_back(segs[cqe_held[i].seg].req);
+        cqe_q[cqe_held[i].queue].push_back(cqe_held[i]);
+        cqe_held.delete(i);
+      end
+    end
+  endtask
+
   task automatic slot_round(int pass, int round);
     int ids[$];
     int id;
@@ -3411,7 +3492,15 @@ module p2p_initiator_tb;
 
     // the timeout scan passes every waiting slot while the tick never comes
     tick(600 + 40 * round + 20 * pass);
+
+    // one command of each queue finishes, which writes that queue's part of the slot table again, and the scan
+    // passes the other slots once more. the first pass lets the queue's lowest slot go and the second its highest,
+    // so that every slot waits through both scans once
     ssd_hold_cqe = 1'b0;
+    release_one_per_queue(pass == 0, gone);
+    foreach (gone[i]) wait_notice(gone[i], 2000, $sformatf("slots: pass %0d round %0d, early command", pass, round));
+    tick(600);
+
     release_held_cqes(64, gone);
     wait_idle(6000, $sformatf("slots: pass %0d round %0d", pass, round));
   endtask
