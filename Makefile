@@ -10,7 +10,7 @@ RESULTS   = $(WORK_HOME)/results/asap7/p2p_initiator/base
 STAMPS    = $(WORK_HOME)/stamps
 ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
             WORK_HOME=$(WORK_HOME) DESIGN_JSON=$(DESIGN_JSON) SDC_FILE=$(SDC_FILE) FUNC_SCAN_SDC_FILE=$(SCAN_SDC_FILE) \
-            POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_post_global.tcl PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/detail_route_pre.tcl \
+            PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/detail_route_pre.tcl \
             POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_post.tcl SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 .PHONY: all synth floorplan global_place place check_floorplan scan_sim xcheck model ci picture clean FORCE

@@ -9,7 +9,7 @@ abstract: $(RESULTS)/p2p_initiator.lef
 
 # stage inputs
 cts_inputs = flow/config.mk flow/config_backend.mk flow/cts_pre.tcl flow/cts_post.tcl $(SDC_FILE) $(SCAN_SDC_FILE)
-global_route_inputs = flow/config.mk flow/config_backend.mk flow/route_pre.tcl flow/route_post_global.tcl $(SCAN_SDC_FILE)
+global_route_inputs = flow/config.mk flow/config_backend.mk flow/route_pre.tcl $(SCAN_SDC_FILE)
 grt_repair_inputs = flow/config.mk flow/config_backend.mk flow/grt_repair.tcl constraints/shift.sdc $(SDC_FILE) \
                     $(SCAN_SDC_FILE)
 route_inputs = flow/config.mk flow/config_backend.mk flow/detail_route_pre.tcl flow/route_post.tcl $(SCAN_SDC_FILE)
@@ -24,48 +24,52 @@ $(RESULTS)/4_cts_tree.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 	$(ORFS) do-4_1_cts do-4_cts
 	cp $(RESULTS)/4_cts.odb $@
 
-# long clock wires to the macros buffered, then hold repair, one corner and
-# one mode a session: fast corner in func and in
-# shift mode, slow corner in shift mode, and last the slow corner in func mode,
-# which also repairs setup
+# long clock wires to the macros buffered, then repair one corner and one
+# mode a session: setup at the slow corner in func mode, hold at the fast
+# corner in func and in shift mode and at the slow corner in shift mode, and
+# last hold and setup at the slow corner in func mode
 HOLD = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl SHIFT_SDC_FILE=$(CURDIR)/constraints/shift.sdc
 $(RESULTS)/4_cts.odb: $(RESULTS)/4_cts_tree.odb $(STAMPS)/hold
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/macro_clock.tcl RUN_LOG_NAME_STEM=4_1_macro_clock CORNERS=slow \
 	  MACRO_CLOCK_INPUT=4_cts_tree MACRO_CLOCK_OUTPUT=4_1_macro_clock
-	$(HOLD) RUN_LOG_NAME_STEM=4_2_hold_fast_func CORNERS=fast HOLD_MODE=func \
-	  HOLD_INPUT=4_1_macro_clock HOLD_OUTPUT=4_2_hold_fast_func
-	$(HOLD) RUN_LOG_NAME_STEM=4_3_hold_fast_shift CORNERS=fast HOLD_MODE=shift \
-	  HOLD_INPUT=4_2_hold_fast_func HOLD_OUTPUT=4_3_hold_fast_shift
-	$(HOLD) RUN_LOG_NAME_STEM=4_4_hold_slow_shift CORNERS=slow HOLD_MODE=shift \
-	  HOLD_INPUT=4_3_hold_fast_shift HOLD_OUTPUT=4_4_hold_slow_shift
-	$(HOLD) RUN_LOG_NAME_STEM=4_5_hold_slow_func CORNERS=slow HOLD_MODE=func HOLD_REPAIR_SETUP=1 \
-	  HOLD_INPUT=4_4_hold_slow_shift HOLD_OUTPUT=4_5_hold_slow_func
-	cp $(RESULTS)/4_5_hold_slow_func.odb $@
+	$(HOLD) RUN_LOG_NAME_STEM=4_2_setup_slow_func CORNERS=slow HOLD_MODE=func HOLD_STEPS=setup \
+	  HOLD_INPUT=4_1_macro_clock HOLD_OUTPUT=4_2_setup_slow_func
+	$(HOLD) RUN_LOG_NAME_STEM=4_3_hold_fast_func CORNERS=fast HOLD_MODE=func HOLD_STEPS=hold \
+	  HOLD_INPUT=4_2_setup_slow_func HOLD_OUTPUT=4_3_hold_fast_func
+	$(HOLD) RUN_LOG_NAME_STEM=4_4_hold_fast_shift CORNERS=fast HOLD_MODE=shift HOLD_STEPS=hold \
+	  HOLD_INPUT=4_3_hold_fast_func HOLD_OUTPUT=4_4_hold_fast_shift
+	$(HOLD) RUN_LOG_NAME_STEM=4_5_hold_slow_shift CORNERS=slow HOLD_MODE=shift HOLD_STEPS=hold \
+	  HOLD_INPUT=4_4_hold_fast_shift HOLD_OUTPUT=4_5_hold_slow_shift
+	$(HOLD) RUN_LOG_NAME_STEM=4_6_hold_slow_func CORNERS=slow HOLD_MODE=func HOLD_STEPS="hold setup" \
+	  HOLD_INPUT=4_5_hold_slow_shift HOLD_OUTPUT=4_6_hold_slow_func
+	cp $(RESULTS)/4_6_hold_slow_func.odb $@
 
 # routing and finishing run on more threads than the stages before them, a
 # fixed count, so that a run repeats exactly
 ROUTE_CORES = 14
-# global route, whose hook repairs slew and load on the global routes; its
-# database is kept as 5_1_0_grt.odb
+# global route; its database is kept as 5_1_0_grt.odb
 $(RESULTS)/5_1_0_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/global_route
 	$(ORFS) do-5_1_grt NUM_CORES=$(ROUTE_CORES)
 	cp $(RESULTS)/5_1_grt.odb $@
 
-# hold repair on the global routes, one corner and one mode a session, in the
-# hold stage's order; the last session, slow corner in func mode, also
-# repairs slew, load and setup. Detailed routing reads 5_1_grt.odb.
+# slew, load, hold and setup repair on the global routes, one corner and one
+# mode a session: slew and load at the slow corner first, then hold in the
+# hold stage's order, and hold and setup at the slow corner in func mode
+# last. Detailed routing reads 5_1_grt.odb.
 GRT_REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl SHIFT_SDC_FILE=$(CURDIR)/constraints/shift.sdc
-$(RESULTS)/5_1_4_grt_slow_func.odb: $(RESULTS)/5_1_0_grt.odb $(STAMPS)/grt_repair
-	$(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_1_grt_fast_func CORNERS=fast GRT_REPAIR_MODE=func \
-	  GRT_REPAIR_INPUT=5_1_0_grt GRT_REPAIR_OUTPUT=5_1_1_grt_fast_func
-	$(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_2_grt_fast_shift CORNERS=fast GRT_REPAIR_MODE=shift \
-	  GRT_REPAIR_INPUT=5_1_1_grt_fast_func GRT_REPAIR_OUTPUT=5_1_2_grt_fast_shift
-	$(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_3_grt_slow_shift CORNERS=slow GRT_REPAIR_MODE=shift \
-	  GRT_REPAIR_INPUT=5_1_2_grt_fast_shift GRT_REPAIR_OUTPUT=5_1_3_grt_slow_shift
-	$(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_4_grt_slow_func CORNERS=slow GRT_REPAIR_MODE=func GRT_REPAIR_SETUP=1 \
-	  GRT_REPAIR_INPUT=5_1_3_grt_slow_shift GRT_REPAIR_OUTPUT=5_1_4_grt_slow_func
+$(RESULTS)/5_1_5_grt_slow_func.odb: $(RESULTS)/5_1_0_grt.odb $(STAMPS)/grt_repair
+	$(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_1_grt_slow_design CORNERS=slow GRT_REPAIR_MODE=func GRT_REPAIR_STEPS=design \
+	  GRT_REPAIR_INPUT=5_1_0_grt GRT_REPAIR_OUTPUT=5_1_1_grt_slow_design
+	$(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_2_grt_fast_func CORNERS=fast GRT_REPAIR_MODE=func GRT_REPAIR_STEPS=hold \
+	  GRT_REPAIR_INPUT=5_1_1_grt_slow_design GRT_REPAIR_OUTPUT=5_1_2_grt_fast_func
+	$(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_3_grt_fast_shift CORNERS=fast GRT_REPAIR_MODE=shift GRT_REPAIR_STEPS=hold \
+	  GRT_REPAIR_INPUT=5_1_2_grt_fast_func GRT_REPAIR_OUTPUT=5_1_3_grt_fast_shift
+	$(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_4_grt_slow_shift CORNERS=slow GRT_REPAIR_MODE=shift GRT_REPAIR_STEPS=hold \
+	  GRT_REPAIR_INPUT=5_1_3_grt_fast_shift GRT_REPAIR_OUTPUT=5_1_4_grt_slow_shift
+	$(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_5_grt_slow_func CORNERS=slow GRT_REPAIR_MODE=func GRT_REPAIR_STEPS="hold setup" \
+	  GRT_REPAIR_INPUT=5_1_4_grt_slow_shift GRT_REPAIR_OUTPUT=5_1_5_grt_slow_func
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_4_grt_slow_func.odb $(STAMPS)/route
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_5_grt_slow_func.odb $(STAMPS)/route
 	cp $< $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES)
 

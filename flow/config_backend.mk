@@ -13,9 +13,9 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_cluster
 # ports are constrained against the mean arrival of the built tree, so timing
 # is repaired only after the post-tree hook has read the constraints again
 export SKIP_CTS_REPAIR_TIMING = 1
-# setup repair moves after the tree and in the hold stage's slow-corner
-# session, each of which retimes the block (about 18 s a move in run 011)
-export CTS_SETUP_REPAIR_MOVES  = 60
+# setup repair moves in the hold stage's slow-corner sessions. With both
+# corners loaded a move took 13 to 30 s (runs 011 and 013), with one corner
+# about a second.
 export HOLD_SETUP_REPAIR_MOVES = 100
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
@@ -34,9 +34,9 @@ export SKIP_REPORT_METRICS = 1
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
-# with the port constraints' reference pins each repair move retimes the whole
-# block (about 10 s a move here), so timing is repaired after the tree and
-# only checked after routing
+# the flow's own repair here loads both corners, under which each setup move
+# takes 13 s or more, so the repair on the global routes is a stage of its
+# own with one corner a session
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # detailed route and fill

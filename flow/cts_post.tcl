@@ -409,19 +409,10 @@ read_sdc $::env(FUNC_SCAN_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# setup repair at both corners
-# hold is left to the hold stage that follows, one corner at a time, because
-# with both corners loaded the generated clocks take the other corner's delay
-# up to their divider gate, and hold repair here chased about 10,800
-# endpoints for over an hour without converging.
-# The repair is bounded: with the port constraints' reference pins each move
-# retimes the block, and on the RTL after the freeze (run 011) 200 moves took
-# an hour, from -181.7 ps to -32.9 ps, with the clock gate enables of the
-# tracker's slot groups worst. The slow-corner session of the hold stage
-# repairs setup again.
-repair_timing_helper -setup -max_iterations $::env(CTS_SETUP_REPAIR_MOVES)
-detailed_placement
-check_placement -verbose
+# setup and hold are repaired in the hold stage, one corner a session: with
+# both corners loaded the generated clocks take the other corner's delay up
+# to their divider gate, hold repair chased about 10,800 endpoints for over
+# an hour, and each setup move took 18 to 30 s (run 011)
 
 # trunk rule
 # nets that reach no register get double spacing on M5 and M6 and double

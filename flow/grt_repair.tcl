@@ -1,4 +1,5 @@
-# hold and setup repair on the global routes, one corner and one mode a session
+# slew, load, hold and setup repair on the global routes, one corner and one
+# mode a session
 #
 # The hold stage judges wires by the placement estimate. On run 011's global
 # routes the same netlist missed hold by 105.5 ps at SS and 116.3 ps at FF,
@@ -6,8 +7,14 @@
 # Each session here loads one corner and one mode's constraints, as the hold
 # stage does, reads the parasitics of the global routes, repairs hold with
 # the hold delay cells, legalizes, routes the changed nets again and writes
-# the database for the next session. The last session, slow corner in func
-# mode, also repairs setup.
+# the database for the next session. GRT_REPAIR_STEPS names what a session
+# repairs, in the order of the list: slew and load (design), hold, and setup
+# with slew and load before and after it. The first session, slow corner in
+# func mode, repairs slew and load before any hold cell goes in, and the
+# last, slow corner in func mode again, hold and setup. The slew and load
+# repair ran in the global route stage's own hook before (run 013), where
+# with both corners loaded it took about 30 minutes, against 2.5 minutes
+# with one corner on run 011's global routes.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 if { [llength $::env(CORNERS)] != 1 } {
@@ -64,18 +71,33 @@ proc repair_summary { label } {
 set before [llength [get_cells *]]
 repair_summary "before"
 global_route -start_incremental
-# no repair margin beyond the constraints' 8 ps hold uncertainty, as in the
-# hold stage
-repair_timing -hold -hold_margin 0.0 -max_buffer_percent 25 -verbose
-if { [info exists ::env(GRT_REPAIR_SETUP)] && $::env(GRT_REPAIR_SETUP) } {
-  # slew, load and setup repair buffer with the ordinary buffers only. On
-  # run 011's global routes the setup repair left 168 pins over the slew
-  # limit where the slew and load repair before it had left 37, so slew and
-  # load are repaired again after it.
-  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-  repair_design -verbose
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $setup_moves
-  repair_design -verbose
+foreach step $::env(GRT_REPAIR_STEPS) {
+  switch $step {
+    design {
+      # with the ordinary buffers only
+      set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+      repair_design -verbose
+      unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+    }
+    hold {
+      # no repair margin beyond the constraints' 8 ps hold uncertainty, as in
+      # the hold stage
+      repair_timing -hold -hold_margin 0.0 -max_buffer_percent 25 -verbose
+    }
+    setup {
+      # on run 011's global routes the setup repair left 168 pins over the
+      # slew limit where the slew and load repair before it had left 37, so
+      # slew and load are repaired again after it
+      set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+      repair_design -verbose
+      repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $setup_moves
+      repair_design -verbose
+      unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+    }
+    default {
+      utl::error FLW 985 "unknown repair step '$step'"
+    }
+  }
 }
 detailed_placement
 check_placement -verbose

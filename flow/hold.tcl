@@ -4,8 +4,10 @@
 # to its divider gate at the fast corner too, which shows hold misses on the
 # crossings that do not exist at either corner alone. Each session here loads
 # one corner and one mode's constraints, repairs hold with the hold delay
-# cells, and writes the database for the next session. A session may also
-# repair setup, which the last one, slow corner in func mode, does.
+# cells, and writes the database for the next session. HOLD_STEPS names what
+# a session repairs: setup (with slew and load), hold, or both in that order
+# of the list. The first session repairs setup at the slow corner before any
+# hold cell goes in, and the last, slow corner in func mode, both.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 if { [llength $::env(CORNERS)] != 1 } {
@@ -58,14 +60,25 @@ hold_summary "before"
 # between 0 and 10 ps; without it the same database took 3,464 (run 012),
 # and the margin did not keep run 009's routed hold misses of -129 ps away.
 set hold_margin 0.0
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25 \
-  -verbose
-if { [info exists ::env(HOLD_REPAIR_SETUP)] && $::env(HOLD_REPAIR_SETUP) } {
-  # slew and load limits first: the first whole sign-off run found 557 pins
-  # over the slew limit at SS and two drivers over their load limit, none of
-  # which any stage after placement had repaired
-  repair_design -verbose
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(HOLD_SETUP_REPAIR_MOVES)
+foreach step $::env(HOLD_STEPS) {
+  switch $step {
+    hold {
+      repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25 -verbose
+    }
+    setup {
+      # slew and load limits first: the first whole sign-off run found 557
+      # pins over the slew limit at SS and two drivers over their load limit,
+      # none of which any stage after placement had repaired
+      # with the ordinary buffers only
+      set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+      repair_design -verbose
+      repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(HOLD_SETUP_REPAIR_MOVES)
+      unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+    }
+    default {
+      utl::error FLW 944 "unknown repair step '$step'"
+    }
+  }
 }
 detailed_placement
 check_placement -verbose
