@@ -104,12 +104,12 @@ What is still open, by cause:
   at the cells' pins. Later passes have not been run: a second call of the router on a routed database does not
   continue from its routes (run 011), so they would lengthen the route stage by about 50 minutes each. Global
   routing leaves M5 to M7 under 27% used while M2 to M4 carry 39 to 47%.
-- Setup. The repair on the global routes (run 013) took setup at SS from -176.7 to -105.7 ps there, and the routed
-  layout reads -160.7 ps in the flow's final report. Most failing endpoints are the transmit registers: their clock
-  arrives 124 ps ahead of clk_core's mean arrival, which the port budgets count from, so paths from the credit
-  inputs to the 656-bit transmit select miss by up to 37.5 ps on the global routes. The slot groups' clock gate
-  enables of the ordering tracker miss by up to 105.7 ps, since each enable is the OR of every slot's next-state
-  compare in the group. Every timing repair that loaded both corners took 13 to 30 s a move; the flow after run 013
+- Setup. The repair on the global routes (run 013) took setup at SS from -176.7 to -105.7 ps there, and sign-off
+  reads -160.7 ps on the routed layout, 516 endpoints missing. The worst paths end at the slot groups' clock gate
+  enables of the ordering tracker, since each enable is the OR of every slot's next-state compare in the group. On
+  the global routes most failing endpoints were the transmit registers: their clock arrives 124 ps ahead of
+  clk_core's mean arrival, which the port budgets count from, so paths from the credit inputs to the 656-bit
+  transmit select missed by up to 37.5 ps. Every timing repair that loaded both corners took 13 to 30 s a move; the flow after run 013
   repairs with one corner loaded only (commit 9bd00a6, not yet run as a whole).
 - Clock tree. Routed, clk_core's latest register sees its clock 631.5 ps after the port at SS, against 350 ps; about
   113 ps of that is the port wire from the bottom edge to the root cells at the sink centroid (run 011). The tree
@@ -118,8 +118,9 @@ What is still open, by cause:
   hold at FF worse (run 012) and is not in the flow. The macro clock stage's long-wire repeaters make the macros 20
   to 74 ps later than the tree stage placed them, so the 20 to 60 ps macro advance is met by none of the 11 macros.
 - Hold after routing. Hold is repaired after the tree and again on the global routes, one corner and mode a session
-  (4,845 delay cells in all), which left -31.1 ps at FF on the global routes; the routed layout reads -85.4 ps at SS
-  and -116.0 ps at FF in the flow's final report. The flow has no hold repair on the routed database yet.
+  (4,845 delay cells in all), which left -31.1 ps at FF on the global routes; sign-off reads -25.7 to -42.3 ps on
+  the routed layout across both modes and the three corners (the flow's final report, with both corners loaded,
+  reads -116.0 ps at FF). The flow has no hold repair on the routed database yet.
 - The proof of the routed netlist against the RTL fails (run 011): 3,677 of 18,653 registers' next states, 1 output
   and 160 macro inputs differ or stay unproved. The cause is the tracker's slot-group state and age arrays, which
   were unpacked: synthesis named their bits per word and the sign-off command's reading of the RTL per element, so
@@ -132,10 +133,13 @@ What is still open, by cause:
 - The command builder stops writing when its registered copy of the core reset rises, so one SQE or PRP write slot
   may still follow the start of a core reset. The row would be written whole, but the specification's rule that a
   core reset makes no SRAM write may not hold to the cycle. This was found by reading the RTL, not checked by a test.
+- The specification gives a timed-out request's window in ticks and scans but no allowance for the notice to reach
+  the controller; the timeouts run allows 64 clk_core cycles for it.
 - The testbench reads the SQE rows back after power-on resets only. PRP rows and the CQE ring after a reset, and the
   core and clk_div2 resets alone, are not checked against the retained SRAM contents.
 
-Every miss of run 013's sign-off checks, and of run 011's whole sign-off run for the checks that run 013 did not run, stands in `signoff/pending` with its figure.
+Every miss of run 013's sign-off checks, and of run 011's whole sign-off run for the checks that run 013 did not
+run, stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
