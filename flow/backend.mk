@@ -10,12 +10,12 @@ abstract: $(RESULTS)/p2p_initiator.lef
 # stage inputs
 cts_inputs = flow/config.mk flow/config_backend.mk flow/cts_pre.tcl flow/cts_post.tcl $(SDC_FILE) $(SCAN_SDC_FILE)
 global_route_inputs = flow/config.mk flow/config_backend.mk flow/route_pre.tcl flow/route_layers.tcl $(SCAN_SDC_FILE)
-grt_repair_inputs = flow/config.mk flow/config_backend.mk flow/grt_repair.tcl flow/route_layers.tcl constraints/shift.sdc $(SDC_FILE) \
+grt_repair_inputs = flow/config.mk flow/config_backend.mk flow/grt_repair.tcl flow/repair_design.tcl flow/route_layers.tcl constraints/shift.sdc $(SDC_FILE) \
                     $(SCAN_SDC_FILE)
 route_inputs = flow/config.mk flow/config_backend.mk flow/detail_route_pre.tcl flow/route_post.tcl $(SCAN_SDC_FILE)
-eco_inputs = flow/config.mk flow/config_backend.mk flow/eco.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
+eco_inputs = flow/config.mk flow/config_backend.mk flow/eco.tcl flow/repair_design.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
 finish_inputs = flow/config.mk flow/config_backend.mk flow/final_pre.tcl flow/final_post.tcl $(SCAN_SDC_FILE)
-hold_inputs = flow/config.mk flow/config_backend.mk flow/macro_clock.tcl flow/hold.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
+hold_inputs = flow/config.mk flow/config_backend.mk flow/macro_clock.tcl flow/hold.tcl flow/repair_design.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
 abstract_inputs = flow/abstract.tcl
 
 # stages
@@ -79,20 +79,21 @@ $(RESULTS)/5_4_0_route.odb: $(RESULTS)/5_1_5_grt_slow_func.odb $(STAMPS)/route
 
 # slew, load, hold and setup repair on the routed database, timed on the
 # extracted detailed routes, one corner and one mode a session in the order
-# of the repair on the global routes; each session routes the changed nets
-# again. Finishing reads 5_route.odb.
+# of the repair on the global routes. The last session routes the changed
+# nets of all five; the sessions before it time their own and the earlier
+# sessions' changed nets on placement estimates. Finishing reads 5_route.odb.
 ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl SHIFT_SDC_FILE=$(CURDIR)/constraints/shift.sdc NUM_CORES=$(ROUTE_CORES)
 $(RESULTS)/5_route.odb: $(RESULTS)/5_4_0_route.odb $(STAMPS)/eco
 	$(ECO) RUN_LOG_NAME_STEM=5_4_1_eco_slow_design CORNERS=slow ECO_MODE=func ECO_STEPS=design \
-	  ECO_INPUT=5_4_0_route ECO_OUTPUT=5_4_1_eco_slow_design
+	  ECO_ROUTE=0 ECO_INPUT=5_4_0_route ECO_OUTPUT=5_4_1_eco_slow_design
 	$(ECO) RUN_LOG_NAME_STEM=5_4_2_eco_fast_func CORNERS=fast ECO_MODE=func ECO_STEPS=hold \
-	  ECO_INPUT=5_4_1_eco_slow_design ECO_OUTPUT=5_4_2_eco_fast_func
+	  ECO_ROUTE=0 ECO_INPUT=5_4_1_eco_slow_design ECO_OUTPUT=5_4_2_eco_fast_func
 	$(ECO) RUN_LOG_NAME_STEM=5_4_3_eco_fast_shift CORNERS=fast ECO_MODE=shift ECO_STEPS=hold \
-	  ECO_INPUT=5_4_2_eco_fast_func ECO_OUTPUT=5_4_3_eco_fast_shift
+	  ECO_ROUTE=0 ECO_INPUT=5_4_2_eco_fast_func ECO_OUTPUT=5_4_3_eco_fast_shift
 	$(ECO) RUN_LOG_NAME_STEM=5_4_4_eco_slow_shift CORNERS=slow ECO_MODE=shift ECO_STEPS=hold \
-	  ECO_INPUT=5_4_3_eco_fast_shift ECO_OUTPUT=5_4_4_eco_slow_shift
+	  ECO_ROUTE=0 ECO_INPUT=5_4_3_eco_fast_shift ECO_OUTPUT=5_4_4_eco_slow_shift
 	$(ECO) RUN_LOG_NAME_STEM=5_4_5_eco_slow_func CORNERS=slow ECO_MODE=func ECO_STEPS="hold setup" \
-	  ECO_INPUT=5_4_4_eco_slow_shift ECO_OUTPUT=5_4_5_eco_slow_func
+	  ECO_ROUTE=1 ECO_INPUT=5_4_4_eco_slow_shift ECO_OUTPUT=5_4_5_eco_slow_func
 	cp $(RESULTS)/5_4_5_eco_slow_func.odb $@
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/finish

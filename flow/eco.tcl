@@ -10,6 +10,7 @@
 # writes the database for the next session. The sessions run in the order of
 # the repair on the global routes.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/repair_design.tcl
 
 if { [llength $::env(CORNERS)] != 1 } {
   utl::error FLW 990 "repair on the routed database needs exactly one corner, got '$::env(CORNERS)'"
@@ -163,7 +164,7 @@ foreach step $::env(ECO_STEPS) {
   switch $step {
     design {
       set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-      repair_design -verbose
+      repair_design_all_nets
       unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
     }
     hold {
@@ -174,7 +175,7 @@ foreach step $::env(ECO_STEPS) {
     setup {
       set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
       repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(ECO_SETUP_REPAIR_MOVES)
-      repair_design -verbose
+      repair_design_all_nets
       unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
     }
     default {
@@ -242,47 +243,89 @@ foreach net [$block getNets] {
 }
 utl::info FLW 997 "$unrouted nets to route, $rerouted of them with their detailed routes removed"
 
-# detailed route of the changed nets
-# nets that keep their wires are left alone in the router's first passes.
-# The router can stop with DRT-1231 on a net that was not changed, whose pin
-# has no access point inside a routing window: that net loses its wires too,
-# and the router runs again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
-for { set attempt 1 } { 1 } { incr attempt } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route {*}$route_args } message]
-  set route_log [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if { $pins == {} || $attempt >= 3 } {
-    error $message
-  }
-  foreach { - pin } $pins {
-    if { [string match PIN/* $pin] } {
-      set net [[$block findBTerm [string range $pin 4 end]] getNet]
-    } else {
-      set net [[$block findITerm $pin] getNet]
+# guides
+# the database keeps the global router's guides of every net after the route
+# stage. The detailed router's track assignment lays a wire along each guide,
+# also for nets that keep their detailed routes, and its first passes then
+# leave those nets alone (they have routes), so the track wires stay beside
+# the real ones: run 017's first repair session counted 1,984,418 violations
+# at 30% of the first pass, with 1,373,587 guides read for 194 nets to route.
+# Only the nets without a detailed route keep their guides.
+proc clear_routed_guides { block } {
+  set guided 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "SIGNAL" } {
+      continue
     }
     if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+      $net clearGuides
+    } elseif { [llength [$net getGuides]] > 0 } {
+      incr guided
     }
-    utl::info FLW 998 "DRT-1231 on [$net getName], routed again"
   }
+  utl::info FLW 988 "$guided nets keep their global routes as guides, the guides of the others cleared"
 }
-set violations [[$block findMarkerCategory DRC] getMarkerCount]
-utl::info FLW 999 "$violations detailed route violations after the repair"
 
-# fill after the routing, as in the route stage: with the fill cells in place
-# the router counted 4,155,978 violations in its first pass over the routed
-# database of run 016's trial line and grew past 32 GB
-filler_placement $::env(FILL_CELLS)
-global_connect
+# detailed route of the changed nets, in the last session only
+# The sessions before it leave their changed nets without wires; the next
+# session's extraction then leaves those nets out, so that they keep their
+# placement estimates, and the router routes the changes of every session in
+# one call. Its first three passes run over the whole layout even when few
+# nets lack wires, about 10 minutes each on run 017's database.
+# The router can stop with DRT-1231 on a net that was not changed, whose pin
+# has no access point inside a routing window: that net loses its wires too,
+# is routed globally again (a pin disconnected and connected again marks it
+# for the incremental global router) and the router runs again.
+if { $::env(ECO_ROUTE) } {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
+  for { set attempt 1 } { 1 } { incr attempt } {
+    clear_routed_guides $block
+    utl::teeStringBegin
+    set failed [catch { detailed_route {*}$route_args } message]
+    set route_log [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if { $pins == {} || $attempt >= 3 } {
+      error $message
+    }
+    global_route -start_incremental
+    foreach { - pin } $pins {
+      if { [string match PIN/* $pin] } {
+        set net [[$block findBTerm [string range $pin 4 end]] getNet]
+      } else {
+        set net [[$block findITerm $pin] getNet]
+      }
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+      utl::info FLW 998 "DRT-1231 on [$net getName], routed again"
+    }
+    global_route -end_incremental
+  }
+  set violations [[$block findMarkerCategory DRC] getMarkerCount]
+  utl::info FLW 999 "$violations detailed route violations after the repair"
+
+  # fill after the routing, as in the route stage: with the fill cells in
+  # place the router counted 4,155,978 violations in its first pass over the
+  # routed database of run 016's trial line and grew past 32 GB
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
 
 unset_dont_touch [get_cells $port_buffers]
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+
+if { !$::env(ECO_ROUTE) } {
+  # the next session extracts this database itself
+  file delete $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
+  exit
+}
 
 # timing on the new routes, whose extraction the next session reads
 extract_parasitics -ext_model_file $::env(RCX_RULES)

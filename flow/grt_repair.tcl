@@ -16,6 +16,7 @@
 # with both corners loaded it took about 30 minutes, against 2.5 minutes
 # with one corner on run 011's global routes.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/repair_design.tcl
 
 if { [llength $::env(CORNERS)] != 1 } {
   utl::error FLW 980 "repair on the global routes needs exactly one corner, got '$::env(CORNERS)'"
@@ -83,7 +84,7 @@ foreach step $::env(GRT_REPAIR_STEPS) {
     design {
       # with the ordinary buffers only
       set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-      repair_design -verbose
+      repair_design_all_nets
       unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
     }
     hold {
@@ -96,9 +97,9 @@ foreach step $::env(GRT_REPAIR_STEPS) {
       # slew limit where the slew and load repair before it had left 37, so
       # slew and load are repaired again after it
       set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-      repair_design -verbose
+      repair_design_all_nets
       repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $setup_moves
-      repair_design -verbose
+      repair_design_all_nets
       unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
     }
     default {

@@ -9,6 +9,7 @@
 # of the list. The first session repairs setup at the slow corner before any
 # hold cell goes in, and the last, slow corner in func mode, both.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/repair_design.tcl
 
 if { [llength $::env(CORNERS)] != 1 } {
   utl::error FLW 940 "hold repair needs exactly one corner, got '$::env(CORNERS)'"
@@ -71,7 +72,7 @@ foreach step $::env(HOLD_STEPS) {
       # none of which any stage after placement had repaired
       # with the ordinary buffers only
       set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-      repair_design -verbose
+      repair_design_all_nets
       repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(HOLD_SETUP_REPAIR_MOVES)
       unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
     }
