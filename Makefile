@@ -31,7 +31,7 @@ synth_inputs = flow/config.mk flow/synth.tcl $(RTL_FILES) $(SDC_FILE)
 floorplan_inputs = flow/config.mk flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl \
                    flow/floorplan_check.tcl scripts/scan_replace.tcl
 global_place_inputs = flow/config.mk flow/config_backend.mk flow/io_place.tcl scripts/scan_stitch.tcl scripts/scan_check.tcl
-place_inputs = flow/config.mk flow/config_backend.mk flow/resize_pre.tcl flow/detail_place.tcl
+place_inputs = flow/config.mk flow/config_backend.mk flow/detail_place.tcl
 
 $(STAMPS)/%: FORCE
 	@mkdir -p $(@D)

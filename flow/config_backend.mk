@@ -35,15 +35,6 @@ export DIVIDED_CLOCK_LAG_MAX = 60
 # placement estimate, so repair keeps a fifth of each limit in hand
 export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
-# fanout limit of placement repair
-# run 016's global routes read 484 ps on a BUFx3 that drove 79 loads over a
-# wide area, which the placement estimate had passed, and run 017's placed
-# database held 1,375 signal nets with more than 24 loads, 81 of them with
-# more than 64, up to 145 um across. Placement repair buffers each net to at
-# most this many loads; the limit is the flow's, and the delivered
-# constraints set none.
-export PRE_RESIZE_TCL   = $(FLOW_DIR)/resize_pre.tcl
-export PLACE_MAX_FANOUT = 24
 # ports are constrained against the mean arrival of the built tree, so timing
 # is repaired only after the post-tree hook has read the constraints again
 export SKIP_CTS_REPAIR_TIMING = 1

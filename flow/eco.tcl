@@ -169,8 +169,13 @@ foreach step $::env(ECO_STEPS) {
     }
     hold {
       # no repair margin beyond the constraints' 8 ps hold uncertainty, as in
-      # the hold stage
+      # the hold stage. Hold repair only adds cells, and on an input whose
+      # hold misses it puts its delay cell between the port and the port
+      # buffer, which a port buffer kept from repair refuses (RSZ-3009 at
+      # fab_rx_hdr[27] on run 017's routed database).
+      unset_dont_touch [get_cells $port_buffers]
       repair_timing -hold -hold_margin 0.0 -max_buffer_percent 25 -verbose
+      set_dont_touch [get_cells $port_buffers]
     }
     setup {
       set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
