@@ -10,12 +10,12 @@ abstract: $(RESULTS)/p2p_initiator.lef
 # stage inputs
 cts_inputs = flow/config.mk flow/config_backend.mk flow/cts_pre.tcl flow/cts_post.tcl $(SDC_FILE) $(SCAN_SDC_FILE)
 global_route_inputs = flow/config.mk flow/config_backend.mk flow/route_pre.tcl flow/route_layers.tcl $(SCAN_SDC_FILE)
-grt_repair_inputs = flow/config.mk flow/config_backend.mk flow/grt_repair.tcl flow/repair_design.tcl flow/route_layers.tcl constraints/shift.sdc $(SDC_FILE) \
+grt_repair_inputs = flow/config.mk flow/config_backend.mk flow/grt_repair.tcl flow/repair_design.tcl flow/liberty.tcl flow/route_layers.tcl constraints/shift.sdc $(SDC_FILE) \
                     $(SCAN_SDC_FILE)
 route_inputs = flow/config.mk flow/config_backend.mk flow/detail_route_pre.tcl flow/route_post.tcl $(SCAN_SDC_FILE)
-eco_inputs = flow/config.mk flow/config_backend.mk flow/eco.tcl flow/repair_design.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
+eco_inputs = flow/config.mk flow/config_backend.mk flow/eco.tcl flow/repair_design.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
 finish_inputs = flow/config.mk flow/config_backend.mk flow/final_pre.tcl flow/final_post.tcl $(SCAN_SDC_FILE)
-hold_inputs = flow/config.mk flow/config_backend.mk flow/macro_clock.tcl flow/hold.tcl flow/repair_design.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
+hold_inputs = flow/config.mk flow/config_backend.mk flow/macro_clock.tcl flow/hold.tcl flow/repair_design.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
 abstract_inputs = flow/abstract.tcl
 
 # stages

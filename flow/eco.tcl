@@ -24,7 +24,8 @@ if { ![dict exists $constraints $mode] } {
   utl::error FLW 991 "unknown mode '$mode'"
 }
 
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_DIR)/liberty.tcl
+read_session_liberty
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1

@@ -36,7 +36,8 @@ if { ![dict exists $constraints $mode] } {
 # -99.8 ps once the changed nets were routed again.
 set setup_moves 200
 
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_DIR)/liberty.tcl
+read_session_liberty
 read_db $::env(RESULTS_DIR)/$::env(GRT_REPAIR_INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1

@@ -23,7 +23,8 @@ if { ![dict exists $constraints $mode] } {
   utl::error FLW 941 "unknown mode '$mode'"
 }
 
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_DIR)/liberty.tcl
+read_session_liberty
 read_db $::env(RESULTS_DIR)/$::env(HOLD_INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 # clock wires are estimated on M5, where the tree runs, as in the tree stage
