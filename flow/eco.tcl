@@ -41,13 +41,25 @@ if { ![grt::have_routes] } {
 
 # extraction
 # one set of rules serves every corner, so the previous session's extraction
-# of this database serves when it is newer than the database
+# of this database serves when it is newer than the database. Extraction
+# rewrites every net's wires in place (run 017's routed database went from
+# 14,588,982 wire opcodes to 6,589,936), and a database written after it sent
+# the router to 4,963,289 violations and 3,962 broken nets. A session
+# therefore extracts only after it has written its database, and the route
+# stage's database is extracted in a session of its own.
 define_process_corner -ext_model_index 0 X
+set input_odb $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 set input_spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
-if { ![file exists $input_spef]
-     || [file mtime $input_spef] < [file mtime $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb] } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $input_spef
+if { ![file exists $input_spef] || [file mtime $input_spef] < [file mtime $input_odb] } {
+  set script $::env(OBJECTS_DIR)/extract_$::env(ECO_INPUT).tcl
+  set out [open $script w]
+  puts $out "read_db $input_odb"
+  puts $out "define_process_corner -ext_model_index 0 X"
+  puts $out "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $out "write_spef $input_spef.new"
+  close $out
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads 1 $script >@ stdout 2>@ stderr
+  file rename -force $input_spef.new $input_spef
 }
 
 # the platform bars every *xp* cell, the hold delay cells among them
@@ -273,10 +285,8 @@ proc clear_routed_guides { block } {
 }
 
 # detailed route of the changed nets, in the last session only
-# The sessions before it leave their changed nets without wires; the next
-# session's extraction then leaves those nets out, so that they keep their
-# placement estimates, and the router routes the changes of every session in
-# one call. Its first three passes run over the whole layout even when few
+# The sessions before it leave their changed nets without wires, and the
+# router routes the changes of every session in one call. Its first three passes run over the whole layout even when few
 # nets lack wires, about 10 minutes each on run 017's database.
 # The router can stop with DRT-1231 on a net that was not changed, whose pin
 # has no access point inside a routing window: that net loses its wires too,
@@ -328,8 +338,10 @@ unset_dont_touch [get_cells $port_buffers]
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
 
 if { !$::env(ECO_ROUTE) } {
-  # the next session extracts this database itself
-  file delete $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
+  # the next session's parasitics, extracted once the database is written;
+  # the unrouted nets are left out and keep their placement estimates there
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
   exit
 }
 
