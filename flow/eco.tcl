@@ -173,6 +173,17 @@ set_dont_touch [get_cells $port_buffers]
 utl::info FLW 994 "[llength $port_buffers] port buffers kept from repair"
 eco_summary "before"
 
+# no repair margin beyond the constraints' 8 ps hold uncertainty, as in the
+# hold stage. Hold repair only adds cells, and on an input whose hold misses
+# it puts its delay cell between the port and the port buffer, which a port
+# buffer kept from repair refuses (RSZ-3009 at fab_rx_hdr[27] on run 017's
+# routed database).
+proc eco_repair_hold { port_buffers } {
+  unset_dont_touch [get_cells $port_buffers]
+  repair_timing -hold -hold_margin 0.0 -max_buffer_percent 25 -verbose
+  set_dont_touch [get_cells $port_buffers]
+}
+
 foreach step $::env(ECO_STEPS) {
   switch $step {
     design {
@@ -181,20 +192,19 @@ foreach step $::env(ECO_STEPS) {
       unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
     }
     hold {
-      # no repair margin beyond the constraints' 8 ps hold uncertainty, as in
-      # the hold stage. Hold repair only adds cells, and on an input whose
-      # hold misses it puts its delay cell between the port and the port
-      # buffer, which a port buffer kept from repair refuses (RSZ-3009 at
-      # fab_rx_hdr[27] on run 017's routed database).
-      unset_dont_touch [get_cells $port_buffers]
-      repair_timing -hold -hold_margin 0.0 -max_buffer_percent 25 -verbose
-      set_dont_touch [get_cells $port_buffers]
+      eco_repair_hold $port_buffers
     }
     setup {
+      # buffers stay, since the hold cells of the fast-corner sessions are
+      # buffers too and this session cannot time them at that corner; hold at
+      # this corner is repaired again after it (the hold stage's last session
+      # of run 018 left -44.7 ps on 14 endpoints after its setup repair)
       set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-      repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(ECO_SETUP_REPAIR_MOVES)
+      repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(ECO_SETUP_REPAIR_MOVES) \
+        -skip_buffer_removal
       repair_design_all_nets
       unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+      eco_repair_hold $port_buffers
     }
     default {
       utl::error FLW 995 "unknown repair step '$step'"
