@@ -278,11 +278,12 @@ utl::info FLW 997 "$unrouted nets to route, $rerouted of them with their detaile
 # leave those nets alone (they have routes), so the track wires stay beside
 # the real ones: run 017's first repair session counted 1,984,418 violations
 # at 30% of the first pass, with 1,373,587 guides read for 194 nets to route.
-# Only the nets without a detailed route keep their guides.
+# Only the nets without a detailed route keep their guides, and the clock
+# nets, which repair never changes, keep none.
 proc clear_routed_guides { block } {
   set guided 0
   foreach net [$block getNets] {
-    if { [$net getSigType] != "SIGNAL" } {
+    if { [$net isSpecial] || [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
       continue
     }
     if { [$net getWire] != "NULL" } {
@@ -296,8 +297,9 @@ proc clear_routed_guides { block } {
 
 # detailed route of the changed nets, in the last session only
 # The sessions before it leave their changed nets without wires, and the
-# router routes the changes of every session in one call. Its first three passes run over the whole layout even when few
-# nets lack wires, about 10 minutes each on run 017's database.
+# router routes the changes of every session in one call. Its first three
+# passes run over the whole layout even when few nets lack wires, about 10
+# minutes each on run 017's database.
 # The router can stop with DRT-1231 on a net that was not changed, whose pin
 # has no access point inside a routing window: that net loses its wires too,
 # is routed globally again (a pin disconnected and connected again marks it
