@@ -873,18 +873,19 @@ Reset behaviour at the ports
 
 Each reset input is taken in by a three-flop synchronizer in every domain it reaches. Count as edge 1 the first rising
 edge of a domain's clock at which the input is low. The synchronizer's last stage falls at edge 3, and from then every
-port whose logic is in that domain, or whose transfer must reach it, is held off: its ready, or its valid for an
-output, is low at every edge of the port's own clock after edge 3 until the reset ends. The domain's registers take
-their reset values at edge 5, after the register that joins power-on reset with the domain's own reset, so no transfer
-is taken at an edge at which the logic behind it, or a domain that it must reach, is in reset. A core reset first
-drains (below), and its hold-off counts from the end of the drain. One port differs: ``ec_req_ready`` runs on
-clk_div4 and sees a clk_div2 reset through its ready register, at the first clk_div4 edge after clk_div2's edge 3, since
-a gate at the port driven from clk_div2 would change between two clk_div4 edges and leave too little of the port's
-output budget. When clk_div2's edge 3 falls on a clk_div4 edge, a request can still be taken at clk_div2's edge 5, as
-that domain's registers reset, and it is lost with the requests in the FIFO. Each input must stay low for at least 16 clk_core cycles
-with clk_core running, and ``por_n`` must see at least one ``div_sync`` pulse while it is low. A port's ready rises
-within 16 cycles of its own clock after the last reset input that it depends on has risen. A transfer offered in the
-first cycle in which ready is high is accepted and handled normally.
+port whose logic is in that domain, or whose transfer must reach it, is held off: its ready, or its valid for an output,
+is low at every edge of the port's own clock after edge 3 until the reset ends. The domain's registers take their reset
+values at edge 5, after the register that joins power-on reset with the domain's own reset, so no transfer is taken at
+an edge at which the logic behind it, or a domain that it must reach, is in reset. A core reset first drains, and the
+edge at which the drain ends takes the place of edge 3 for the core's hold-off. The specification, section Resets, gives
+these edges. One port differs: ``ec_req_ready`` runs on clk_div4 and sees a clk_div2 reset through its ready register,
+at the first clk_div4 edge after clk_div2's edge 3, since a gate at the port driven from clk_div2 would change between
+two clk_div4 edges and leave too little of the port's output budget. When clk_div2's edge 3 falls on a clk_div4 edge, a
+request can still be taken at clk_div2's edge 5, as that domain's registers reset, and it is lost with the requests in
+the FIFO. Each input must stay low for at least 16 clk_core cycles with clk_core running, and ``por_n`` must see at
+least one ``div_sync`` pulse while it is low. A port's ready rises within 16 cycles of its own clock after the last
+reset input that it depends on has risen. A transfer offered in the first cycle in which ready is high is accepted and
+handled normally.
 
 .. list-table::
    :header-rows: 1
@@ -926,10 +927,9 @@ first cycle in which ready is high is accepted and handled normally.
      - a presented notice holds until taken, queued notices lost
      - idle, notices lost and counted in NTC_DROPPED
 
-A core drain ends when the core units are idle or after 512 clk_core cycles. A drain cut short by the 512-cycle limit
-discards what is left. A received TLP that is discarded gets its credits back after the reset. A completion that
-``fab_tx_ready`` held back is withdrawn, and ``fab_tx_valid`` falls without a transfer. That is the only case in which
-valid falls before ready.
+A drain cut short by its limit discards what is left. A received TLP that is discarded gets its credits back after the
+reset. A completion that ``fab_tx_ready`` held back is withdrawn, and ``fab_tx_valid`` falls without a transfer. That is
+the only case in which valid falls before ready.
 
 After a clk_div2 reset every queue is disabled and every window, register and counter is at its reset value. Software
 must delete and re-create the SSD's queue pair before it sets QCTRL.enable again. Requests accepted before the reset get

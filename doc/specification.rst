@@ -196,10 +196,41 @@ reset, and the SRAM contents survive every reset.
 
 A core reset does not take effect at once. The synchronized request first starts a drain, in which fabric_rx stops
 accepting, every accepted read is completed and its completions sent, every accepted CQE is written to the ring and its
-event handed to the tracker, and fabric_tx finishes the TLP it holds. When the core units report idle, or after 512
-clk_core cycles of drain, the core reset is asserted. It is held while ``rst_core_n`` is low, for at least four cycles.
-The credit counters keep counting through the drain and the reset, and the credits of any TLP discarded at a drain
-time-out are returned after the reset ends.
+event handed to the tracker, and fabric_tx finishes the TLP it holds. The drain ends when the core units report idle,
+and after 512 clk_core cycles at the latest. The sequencer in clock_reset then enters reset, and its state takes the
+place of the synchronizer's last stage for the core's ports and for ``core_rst_n``. The credit counters keep counting
+through the drain and the reset, and the credits of any TLP discarded at a drain time-out are returned after the reset
+ends.
+
+The table counts clk_core edges from the first edge at which ``rst_core_n`` is low, which is edge 1. The drain lasts n
+cycles, where n is at most 512.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Event
+   * - 3
+     - The synchronizer's last stage falls.
+   * - 4
+     - The sequencer starts the drain.
+   * - 4 + n
+     - The drain ends and the sequencer enters reset. The core's hold-off keeps ``fab_rx_ready``, ``fab_rx_np_ready``
+       and ``fab_tx_valid`` low at every edge after this one, and the clk_core flag to clk_div2 is set at the next
+       clk_div2 edge.
+   * - 5 + n
+     - ``core_rst_n`` falls. This is the first edge of the hold-off, so a completion held back by ``fab_tx_ready`` is
+       withdrawn here.
+   * - 6 + n
+     - The core's registers take their reset values, and do so at every edge up to the one at which ``core_rst_n``
+       rises. These edges are the core reset.
+
+A drain held to its limit therefore ends at edge 516, the held completion is withdrawn at edge 517 and the core reset
+starts at edge 518. The sequencer stays in reset for at least four cycles. Counting as edge 1 of the release the first
+edge at which ``rst_core_n`` is high, it leaves reset at edge 4 of the release, but not before edge 8 + n, so a
+release during the drain shortens neither the drain nor the reset. ``core_rst_n`` rises at the next edge, which is the
+last edge of the core reset, and the core's hold-off is open from the edge after that.
 
 The table gives the effect of each reset input asserted alone. A dash means that the unit carries on.
 
@@ -239,7 +270,7 @@ The table gives the effect of each reset input asserted alone. A dash means that
      - Carries on with requests already taken.
    * - command_builder
      - Reset.
-     - Carries on during the drain. Holds its state and makes no SRAM write during the reset.
+     - Carries on during the drain. Holds its state and lands no SQE or PRP row write at an edge of the core reset.
      - Reset.
      - ``-``
    * - ordering_tracker
