@@ -274,13 +274,14 @@ Resets
 ======
 
 The four reset inputs are asynchronous and active low. Each is taken in by a three-flop synchronizer in every domain
-that it reaches. The ports that depend on a domain are held off after the third rising edge of that domain's clock
-at which the input is low, and the domain's registers reset two edges later (the interface document's reset section
-counts the edges). The switch must hold each
-input low for at least 16 ``clk_core`` cycles with ``clk_core`` running, and ``por_n`` must see at least one
-``div_sync`` pulse while it is low. A reset input must be free of glitches but needs no timing relation to
-``clk_core``. The constraints bound the path from each reset pin to its synchronizers inside the block to 888.889 ps.
-A port's ready rises within 16 cycles of its own clock after the last reset input that it depends on has risen.
+that it reaches. The ports that depend on a domain are held off after the third rising edge of that domain's clock at
+which the input is low, and the domain's registers reset two edges later (the interface document's reset section counts
+the edges). A core reset first drains, and its hold-off starts at the end of the drain. The switch must hold each input
+low for at least 16 ``clk_core`` cycles with ``clk_core`` running, and ``por_n`` must see at least one ``div_sync``
+pulse while it is low. A reset input must be free of glitches but needs no timing relation to ``clk_core``. The
+constraints bound the path from each reset pin to its synchronizers inside the block to 888.889 ps. After a release
+every ready signal returns within the bound that the interface document gives, counted in the port's own clock. After a
+core reset that bound counts from the end of the drain when the input rises before it.
 
 Each reset can be asserted alone. The SRAM contents survive every reset.
 

@@ -883,9 +883,13 @@ at the first clk_div4 edge after clk_div2's edge 3, since a gate at the port dri
 two clk_div4 edges and leave too little of the port's output budget. When clk_div2's edge 3 falls on a clk_div4 edge, a
 request can still be taken at clk_div2's edge 5, as that domain's registers reset, and it is lost with the requests in
 the FIFO. Each input must stay low for at least 16 clk_core cycles with clk_core running, and ``por_n`` must see at
-least one ``div_sync`` pulse while it is low. A port's ready rises within 16 cycles of its own clock after the last
-reset input that it depends on has risen. A transfer offered in the first cycle in which ready is high is accepted and
-handled normally.
+least one ``div_sync`` pulse while it is low.
+
+Releases are counted in the same way. Count as edge 1 of a release the first edge of the port's own clock at which the
+last reset input that the port depends on is high. The port's ready is high again by edge 17, that is within 16 cycles
+of edge 1. After a core reset, edge 1 is the first clk_core edge after the end of the drain at which ``rst_core_n`` is
+high, so a release during the drain is counted from the drain's end. A transfer offered in the first cycle in which
+ready is high is accepted and handled normally.
 
 .. list-table::
    :header-rows: 1
