@@ -4502,28 +4502,39 @@ module p2p_initiator_tb;
     return last;
   endfunction
 
-  // the builder's write slots against a core reset. a completion that fab_tx_ready holds back keeps the drain going
-  // to its limit, and the core reset then shows at the port, where the completion is withdrawn once the core's ports
-  // are held off. that edge stands for edge 3 of the reset, counted from the end of the drain, and the registers
-  // reset two edges later, from which no SQE or PRP row may be written until the input's release has passed the
-  // synchronizer. the documents leave a cycle open on where the drain starts, so the withdrawal is only bounded: the
-  // drain starts no later than the edge after the synchronizer's edge 3, lasts 512 cycles, and its end counts as
-  // edge 1 of the hold-off at the latest
-  localparam int DRAIN_LATEST = 3 + 512 + 3;
+  // a core reset whose drain runs to its limit, in clk_core edges with the input's first low edge as edge 1. the drain
+  // starts at edge 4 and ends at edge 516, the core's hold-off is seen from edge 517 and its registers reset from 518
+  localparam int DRAIN_CYCLES = 512;
 
-  task automatic builder_against_core_reset(int offset, ref bit [3:0] seen);
-    int probe;
-    int waited;
-    longint start;
-    longint fall;
-    longint rise;
-    longint anchor;
+  function automatic longint drain_end(longint fall);
+    return fall + 3 + 64'(DRAIN_CYCLES);
+  endfunction
+
+  // the sequencer leaves reset at edge 4 of the release, and not before the fourth edge after the drain's end.
+  // core_rst_n rises at the next edge, the last at which the core's registers reset
+  function automatic longint core_reset_last(longint fall, longint rise);
+    longint leave;
+    leave = rise + 3;
+    if (leave < drain_end(fall) + 4) leave = drain_end(fall) + 4;
+    return leave + 1;
+  endfunction
+
+  // a completion that fab_tx_ready holds back keeps the drain going to its limit, and is withdrawn at the first edge
+  // after the drain's end, never earlier
+  function automatic void check_withdrawal(int probe, longint fall, string what);
     longint withdrawn;
-    longint in_reset;
-    longint last_sqe;
-    longint last_write;
-    string what;
-    what = $sformatf("reset_memories: core reset against the builder, offset %0d", offset);
+    withdrawn = -1;
+    for (longint e = fall; e <= drain_end(fall) + 16 && withdrawn < 0; e++) begin
+      if (port_trace.exists(e) && !port_trace[e][P_TX_VALID]) withdrawn = e;
+    end
+    check(withdrawn == drain_end(fall) + 1 && !reads[probe].first_seen, $sformatf(
+        "%s: the held completion was withdrawn at edge %0d, edge %0d of the reset, expected edge %0d", what, withdrawn,
+        withdrawn - fall + 1, drain_end(fall) - fall + 2));
+  endfunction
+
+  // a read whose completion fab_tx_ready holds back
+  task automatic hold_completion(string what, output int probe);
+    int waited;
     ssd_stop = 1'b1;
     tx_ready_low = 1'b1;
     probe = issue_read(sq_base(0), 4, RP_PROBE, 0, 0, 0, -1);
@@ -4533,6 +4544,32 @@ module p2p_initiator_tb;
       waited++;
     end
     check(fab_tx_valid, $sformatf("%s: the probe's completion was not presented", what));
+  endtask
+
+  // the read whose completion was withdrawn is given up
+  function automatic void give_up_read(int probe);
+    if (reads[probe].active) begin
+      reads[probe].active = 1'b0;
+      reads_active--;
+    end
+  endfunction
+
+  // the builder's write slots against a core reset. no SQE or PRP row may be written at an edge at which the core's
+  // registers reset
+  task automatic builder_against_core_reset(int offset, ref bit [3:0] seen);
+    int probe;
+    int waited;
+    longint start;
+    longint fall;
+    longint rise;
+    longint anchor;
+    longint in_reset;
+    longint reset_last;
+    longint last_sqe;
+    longint last_write;
+    string what;
+    what = $sformatf("reset_memories: core reset against the builder, offset %0d", offset);
+    hold_completion(what, probe);
 
     // six requests of 30 segments keep the builder writing past the end of the drain
     sqe_write_log.delete();
@@ -4551,30 +4588,25 @@ module p2p_initiator_tb;
     port_tracing = 1'b1;
     core_drive = 1'b0;
     fall = edge_n + 1;
-    while (edge_n <= fall + DRAIN_LATEST + 16) tick();
+    while (edge_n < drain_end(fall) + 20) tick();
     core_drive = 1'b1;
     rise = edge_n + 1;
     tick(40);
     port_tracing = 1'b0;
 
-    withdrawn = -1;
-    for (longint e = fall; e <= fall + DRAIN_LATEST + 16 && withdrawn < 0; e++) begin
-      if (port_trace.exists(e) && !port_trace[e][P_TX_VALID]) withdrawn = e;
-    end
-    check(withdrawn >= 0 && withdrawn <= fall + DRAIN_LATEST && !reads[probe].first_seen, $sformatf(
-        "%s: the held completion was withdrawn at edge %0d, %0d cycles after the input fell, at the latest %0d", what,
-        withdrawn, withdrawn - fall, DRAIN_LATEST));
-    in_reset = ((withdrawn >= 0 && withdrawn < fall + DRAIN_LATEST) ? withdrawn : fall + DRAIN_LATEST) + 1;
+    check_withdrawal(probe, fall, what);
+    in_reset = drain_end(fall) + 2;
+    reset_last = core_reset_last(fall, rise);
     foreach (sqe_write_log[i]) begin
-      if (sqe_write_log[i] >= in_reset && sqe_write_log[i] <= rise + 2) begin
+      if (sqe_write_log[i] >= in_reset && sqe_write_log[i] <= reset_last) begin
         fail($sformatf("%s: SQE row written at edge %0d, the core in reset from edge %0d to %0d", what,
-                       sqe_write_log[i], in_reset, rise + 2));
+                       sqe_write_log[i], in_reset, reset_last));
       end
     end
     foreach (prp_write_log[i]) begin
-      if (prp_write_log[i] >= in_reset && prp_write_log[i] <= rise + 2) begin
+      if (prp_write_log[i] >= in_reset && prp_write_log[i] <= reset_last) begin
         fail($sformatf("%s: PRP row written at edge %0d, the core in reset from edge %0d to %0d", what,
-                       prp_write_log[i], in_reset, rise + 2));
+                       prp_write_log[i], in_reset, reset_last));
       end
     end
     last_sqe = write_before(sqe_write_log, in_reset);
@@ -4583,14 +4615,10 @@ module p2p_initiator_tb;
     check(in_reset - last_write <= 4, $sformatf(
         "%s: the builder's last write before the reset at edge %0d was at edge %0d", what, in_reset, last_write));
     if (last_sqe >= 0) seen[(in_reset - last_sqe) % 4] = 1'b1;
-    $display("%s: input fell at edge %0d, completion withdrawn at edge %0d, reset from edge %0d, %0d cycles after the last SQE write slot",
-             what, fall, withdrawn, in_reset, in_reset - last_sqe);
+    $display("%s: input fell at edge %0d, core in reset from edge %0d to %0d, %0d cycles after the last SQE write slot",
+             what, fall, in_reset, reset_last, in_reset - last_sqe);
+    give_up_read(probe);
 
-    // the read whose completion was withdrawn is given up
-    if (reads[probe].active) begin
-      reads[probe].active = 1'b0;
-      reads_active--;
-    end
     // the device takes the commands in slowly, since 180 CQEs and flush completions at full rate would fill the
     // tracker's flush queue and hold fab_rx_ready low
     tx_ready_low = 1'b0;
