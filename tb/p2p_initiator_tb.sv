@@ -1461,7 +1461,7 @@ module p2p_initiator_tb;
 
   function automatic void sample_tx();
     bit exempt;
-    exempt = por_low > 0 || core_low > 0;
+    exempt = por_low > 0 || core_low > 0 || !core_drain_over(edge_n);
     if (tx_prev_stalled && !exempt) begin
       check(fab_tx_valid && fab_tx_hdr == tx_prev_hdr && fab_tx_data == tx_prev_data && fab_tx_dwen == tx_prev_dwen,
             "fab_tx_valid or its beat changed before fab_tx_ready");
@@ -1600,6 +1600,7 @@ module p2p_initiator_tb;
     end else if (state == 3 && axil_arvalid && axil_arready) begin
       axi_state = 4;
     end else if (state == 4 && axil_rvalid && axil_rready) begin
+      if (axi_cur.addr == R_STATUS && axil_rdata[2]) core_status_seen = 1'b1;
       axi_result = axi_cur;
       axi_result.resp = axil_rresp;
       axi_result.rdata = axil_rdata;
@@ -1614,6 +1615,15 @@ module p2p_initiator_tb;
   // ports that must be quiet while their logic is in reset
   int rx_dep_high = 0;
 
+  // a core release is counted from the drain's end when it comes first. the bench knows the drain has ended once
+  // STATUS.core_in_reset has read 1, and otherwise takes the latest end that the drain's limit allows
+  longint core_fall = -1;
+  bit core_status_seen = 1'b0;
+
+  function automatic bit core_drain_over(longint e);
+    return core_fall < 0 || core_status_seen || e > drain_end(core_fall);
+  endfunction
+
   function automatic void check_reset_ports();
     bit por_in;
     bit core_in;
@@ -1626,7 +1636,11 @@ module p2p_initiator_tb;
     if (por_in || core_in || div2_in) begin
       check(!fab_rx_ready && !fab_rx_np_ready, "fabric receive ready while its logic is in reset");
     end
-    rx_dep_high = (por_n && rst_core_n && rst_div2_n) ? rx_dep_high + 1 : 0;
+    if (!rst_core_n && core_low == 1) begin
+      core_fall = edge_n + 1;
+      core_status_seen = 1'b0;
+    end
+    rx_dep_high = (por_n && rst_core_n && rst_div2_n && core_drain_over(edge_n + 1)) ? rx_dep_high + 1 : 0;
     if (rx_dep_high > 16) check(fab_rx_ready, "fab_rx_ready low with no reset in effect");
     if (por_in) begin
       check(!fab_rx_cr_valid, "credit return during power-on reset");
@@ -3267,24 +3281,35 @@ module p2p_initiator_tb;
     target = axi_issued;
   endtask
 
-  // ready rises within 16 cycles of the port's own clock after the release
-  task automatic expect_taken_after_release(int axi_target, int req_id, longint released, string what);
-    longint axi_edge;
-    axi_edge = (axi_done >= axi_target) ? released : -1;
-    while (axi_edge < 0 || (req_id >= 0 && !reqs[req_id].accepted)) begin
+  // called as the input is released. ready must be high by edge 17 of the port's own clock, counting its first edge
+  // with the input high as edge 1, and the access offered across the release is taken at the first edge with ready high
+  task automatic expect_taken_after_release(int axi_target, int req_id, string what);
+    longint rise;
+    longint first;
+    bit axi_across;
+    axi_across = axi_done < axi_target;
+    rise = edge_n + 1;
+    port_trace.delete();
+    port_tracing = 1'b1;
+    while (axi_done < axi_target || (req_id >= 0 && !reqs[req_id].accepted)) begin
       tick();
-      if (axi_edge < 0 && axi_done >= axi_target) axi_edge = edge_n;
-      if (edge_n > released + 200) begin
+      if (edge_n > rise + 200) begin
         fail($sformatf("%s: access offered across the release not taken", what));
-        return;
+        break;
       end
     end
-    check(axi_edge - released <= 16 * 2 + 12, $sformatf(
-        "%s: AXI4-Lite read offered across the release done %0d cycles after it", what, axi_edge - released));
+    port_tracing = 1'b0;
+    if (axi_across) begin
+      first = held_off(P_AR_READY, 2, rise, rise, rise, clock_edge(rise, 2, 17), what);
+      taken_first(P_AR_VALID, P_AR_READY, first, what);
+      $display("%s: rose at edge %0d, axil_arready back at edge %0d, bound %0d", what, rise, first,
+               clock_edge(rise, 2, 17));
+    end
     if (req_id >= 0) begin
-      check(reqs[req_id].accept_edge - released <= 16 * 4 + 8, $sformatf(
-          "%s: request offered across the release taken %0d cycles after it", what, reqs[req_id].accept_edge -
-          released));
+      first = held_off(P_REQ_READY, 4, rise, rise, rise, clock_edge(rise, 4, 17), what);
+      taken_first(P_REQ_VALID, P_REQ_READY, first, what);
+      $display("%s: rose at edge %0d, ec_req_ready back at edge %0d, bound %0d", what, rise, first,
+               clock_edge(rise, 4, 17));
     end
   endtask
 
@@ -3392,7 +3417,6 @@ module p2p_initiator_tb;
     int ids[$];
     int gone[$];
     int target;
-    longint released;
     bit [31:0] data;
     int tag;
     watchdog_edges = 120000;
@@ -3457,8 +3481,7 @@ module p2p_initiator_tb;
     axi_expect(R_NTC_DROPPED, 32'h3, 32'hffff, "NTC_DROPPED during a clk_div4 reset");
     check(!reqs[id].accepted, "request accepted while clk_div4 was in reset");
     div4_drive = 1'b1;
-    released = edge_n;
-    expect_taken_after_release(axi_issued, id, released, "clk_div4 reset");
+    expect_taken_after_release(axi_issued, id, "clk_div4 reset");
     ssd_hold_cqe = 1'b0;
     release_held_cqes(3, gone);
     wait_idle(6000, "resets: after the clk_div4 reset");
@@ -3487,8 +3510,7 @@ module p2p_initiator_tb;
     rx_hold = 1'b0;
     tick(30);
     div2_drive = 1'b1;
-    released = edge_n;
-    expect_taken_after_release(target, id, released, "clk_div2 reset");
+    expect_taken_after_release(target, id, "clk_div2 reset");
     check(axi_result.rdata[0] == 1'b0 && axi_result.resp == 2'b00, $sformatf(
         "QCTRL of queue 1 after a clk_div2 reset reads %h, expected the queue disabled", axi_result.rdata));
     wait_notice(id, 2000, "request after a clk_div2 reset");
@@ -3523,8 +3545,7 @@ module p2p_initiator_tb;
       tick(10);
       while (edge_n % 4 != phase) tick();
       por_drive = 1'b1;
-      released = edge_n;
-      expect_taken_after_release(target, id, released, $sformatf("power-on reset released at phase %0d", phase));
+      expect_taken_after_release(target, id, $sformatf("power-on reset released at phase %0d", phase));
       check(axi_result.rdata == ID_VALUE, $sformatf("ID read across a power-on reset returned %h", axi_result.rdata));
       wait_credit_advertisement();
       grant_edge = edge_n + 2;
@@ -4186,6 +4207,45 @@ module p2p_initiator_tb;
     check_credit_balance("after the core reset");
   endtask
 
+  // rst_core_n released while a held completion keeps the drain going. the release is counted from the edge after the
+  // drain's end, and a posted write held over it goes at the first edge with ready high
+  task automatic ports_core_release_in_drain();
+    longint fall;
+    longint rise;
+    longint start;
+    longint first;
+    int probe;
+    string what;
+    what = "reset_ports: rst_core_n released during the drain";
+    clear_counters();
+    hold_completion(what, probe);
+    port_trace.delete();
+    port_tracing = 1'b1;
+    core_drive = 1'b0;
+    fall = edge_n + 1;
+    tick(64);
+    rx_posted.push_front(crafted_write(aperture + 64'hf000, 1));
+    exp_rx_dropped++;
+    core_drive = 1'b1;
+    rise = edge_n + 1;
+    while (edge_n < drain_end(fall) + 60) tick();
+    port_tracing = 1'b0;
+
+    check_withdrawal(probe, fall, what);
+    start = (rise > drain_end(fall)) ? rise : drain_end(fall) + 1;
+    first = held_off(P_RX_READY, 1, fall, fall + 7, start, clock_edge(start, 1, 17), what);
+    taken_first(P_RX_VALID, P_RX_READY, first, what);
+    void'(held_off(P_RX_NP_READY, 1, fall, fall + 7, start, clock_edge(start, 1, 17), what));
+    $display("%s: fell at edge %0d, rose at edge %0d, drain ended at edge %0d, fab_rx_ready back at edge %0d", what,
+             fall, rise, drain_end(fall), first);
+    give_up_read(probe);
+    tx_ready_low = 1'b0;
+    ssd_stop = 1'b0;
+    wait_idle(6000, what);
+    check_counters("after the core reset released during the drain");
+    check_credit_balance("after the core reset released during the drain");
+  endtask
+
   task automatic ports_div4_reset();
     longint fall;
     longint rise;
@@ -4413,6 +4473,7 @@ module p2p_initiator_tb;
     ports_div4_reset();
     ports_div2_reset();
     ports_power_on_reset();
+    ports_core_release_in_drain();
     run_traffic(12, 64, 12, 3000, "reset_ports: traffic after the resets");
     wait_idle(6000, "reset_ports: traffic after the resets");
     check_counters("end of reset_ports");
