@@ -14,7 +14,7 @@ ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
             POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_post.tcl SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 .PHONY: all synth floorplan global_place place check_floorplan scan_sim unit_cells xcheck slot_gate_proof \
-        slot_gate_proof_bad model ci picture clean FORCE
+        slot_gate_proof_bad bench_cases model ci picture clean FORCE
 all: place check_floorplan
 
 synth: $(RESULTS)/1_synth.odb
@@ -88,6 +88,28 @@ slot_gate_proof:
 slot_gate_proof_bad:
 	python3 scripts/slot_gate_proof.py --out $(SLOT_GATE_DIR)_bad --threads $(SLOT_GATE_THREADS) \
 	  --edit tests/cases/slot_gate/no_finish_release.sed
+
+# the bench's reset checks on edited copies of the rtl, outside continuous integration. each case must end
+# with the verdict it names, so the checks are seen to fail on a rule broken by one edge and to pass at the bound
+BENCH_CASE_DIR ?= build/bench_cases
+BENCH_CASE = scripts/bench_case.sh
+bench_cases:
+	$(BENCH_CASE) $(BENCH_CASE_DIR)/drain_short rtl/clock_reset.sv tests/cases/core_reset/drain_short.sed \
+	  fail reset_memories reset_ports
+	$(BENCH_CASE) $(BENCH_CASE_DIR)/holdoff_late rtl/clock_reset.sv tests/cases/core_reset/holdoff_late.sed \
+	  fail reset_memories reset_ports
+	$(BENCH_CASE) $(BENCH_CASE_DIR)/core_release_edge17 rtl/clock_reset.sv \
+	  tests/cases/reset_ready/core_release_edge17.sed pass resets reset_ports
+	$(BENCH_CASE) $(BENCH_CASE_DIR)/core_release_edge18 rtl/clock_reset.sv \
+	  tests/cases/reset_ready/core_release_edge18.sed fail reset_ports
+	$(BENCH_CASE) $(BENCH_CASE_DIR)/request_ready_edge17 rtl/controller_queues.sv \
+	  tests/cases/reset_ready/request_ready_edge17.sed pass resets reset_ports
+	$(BENCH_CASE) $(BENCH_CASE_DIR)/request_ready_edge18 rtl/controller_queues.sv \
+	  tests/cases/reset_ready/request_ready_edge18.sed fail resets reset_ports
+	$(BENCH_CASE) $(BENCH_CASE_DIR)/read_ready_edge17 rtl/axil_regs.sv tests/cases/reset_ready/read_ready_edge17.sed \
+	  pass resets reset_ports
+	$(BENCH_CASE) $(BENCH_CASE_DIR)/read_ready_edge18 rtl/axil_regs.sv tests/cases/reset_ready/read_ready_edge18.sed \
+	  fail resets reset_ports
 
 # murphi models of the ordering protocol, outside continuous integration
 model:
