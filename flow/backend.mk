@@ -83,7 +83,7 @@ $(RESULTS)/5_4_0_route.odb: $(RESULTS)/5_1_5_grt_slow_func.odb $(STAMPS)/route
 # nets of all five; the sessions before it time their own and the earlier
 # sessions' changed nets on placement estimates. Finishing reads 5_route.odb.
 ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl SHIFT_SDC_FILE=$(CURDIR)/constraints/shift.sdc NUM_CORES=$(ROUTE_CORES)
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_0_route.odb $(STAMPS)/eco
+$(RESULTS)/5_4_5_eco_slow_func.odb: $(RESULTS)/5_4_0_route.odb $(STAMPS)/eco
 	$(ECO) RUN_LOG_NAME_STEM=5_4_1_eco_slow_design CORNERS=slow ECO_MODE=func ECO_STEPS=design \
 	  ECO_ROUTE=0 ECO_INPUT=5_4_0_route ECO_OUTPUT=5_4_1_eco_slow_design
 	$(ECO) RUN_LOG_NAME_STEM=5_4_2_eco_fast_func CORNERS=fast ECO_MODE=func ECO_STEPS=hold \
@@ -94,7 +94,21 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_4_0_route.odb $(STAMPS)/eco
 	  ECO_ROUTE=0 ECO_INPUT=5_4_3_eco_fast_shift ECO_OUTPUT=5_4_4_eco_slow_shift
 	$(ECO) RUN_LOG_NAME_STEM=5_4_5_eco_slow_func CORNERS=slow ECO_MODE=func ECO_STEPS="hold setup" \
 	  ECO_ROUTE=1 ECO_INPUT=5_4_4_eco_slow_shift ECO_OUTPUT=5_4_5_eco_slow_func
-	cp $(RESULTS)/5_4_5_eco_slow_func.odb $@
+
+# the repaired database is streamed only when its router ended clean, which
+# an empty violation report of the last session shows; otherwise the route
+# stage's own database is. Run 018's last session stopped on DRT-1231, which
+# left no net with wires, and its second call routed the whole layout again
+# and stalled at 1,295 violations, 762 of them shorts.
+ECO_DRC = $(WORK_HOME)/reports/asap7/p2p_initiator/base/5_4_5_eco_slow_func_drc.rpt
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_5_eco_slow_func.odb
+	@if [ -f $(ECO_DRC) ] && [ ! -s $(ECO_DRC) ]; then \
+	  cp $< $@; \
+	else \
+	  echo "route: the repair on the routed database left violations in $(ECO_DRC)," \
+	    "so the route stage's database 5_4_0_route.odb is streamed"; \
+	  cp $(RESULTS)/5_4_0_route.odb $@; \
+	fi
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/finish
 	$(ORFS) do-finish do-gds NUM_CORES=$(ROUTE_CORES)
