@@ -189,3 +189,16 @@ Runs
      - sign-off drc and lvs pass
      - 110,487 cells after synthesis
      - group-driver clock tree; skew at the tree stage 57 / 61.0 / 25.0 ps; rtl, equiv pass on the routed netlist
+   * - 018
+     - 1f530a3 (RTL), af44340 (flow)
+     - placement, tree, hold stage, repair on the global routes, detailed routing to 0 violations (45 min), repair
+       on the routed database (its router stalled at 1,295 violations), stream from the route stage's database,
+       whole sign-off
+     - clk_core -57.3 placed; -33.7 routed (flow, SS, func)
+     - -1,977 placed; -202 routed (flow)
+     - -21.0 ps at SS, -36.6 ps at FF routed (flow, func)
+     - 0
+     - 0 router violations in the streamed layout
+     - 110,487 cells after synthesis
+     - repair on the routed database: guides, extraction and the router's stop found; shift mode timed through the
+       clock gates; scan enable slew repaired
