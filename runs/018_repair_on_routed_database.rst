@@ -157,8 +157,8 @@ route, took about 9 minutes together (FLW-0992, extracted parasitics, the change
 
 The fast-corner hold cells again cost the slow corner about 80 ps of setup, and the last session's 100 setup moves
 (485 threshold voltage swaps, 54 upsizes, 12 clones and 17 buffers) won back 70 ps of it. 27 of the 36 slew misses
-lie on one net of 26 loads behind a BUFx16f that the first session put on a long wire (469.9 ps against 320 ps at
-SS), which the repair does not split further.
+lie on one net of 26 loads behind a BUFx16f that the repair on the global routes had put on a long wire (469.9 ps
+against 320 ps at SS), which the repair does not split further.
 
 The last session's router stopped 6 minutes into its first pass with DRT-1231 on a scan enable pin whose net the
 first session had buffered (``u_axil_regs.g_window[1].g_field[0].high_value[23]$_DFF_P_/SE``, net21253). A router
