@@ -119,7 +119,8 @@ pin at least 1 um inside it. The candidates are the five 10 um channels of the r
      - PRP bank 3 and the CQE ring
      - 260.128 to 270.128
 
-The channel of the layout now being made is not yet measured. The switch's clock tree must reach the pin from the
+In run 018 the pin lies in channel 1, under the clock sinks' centroid in x (153.6 um), with its buffer at x
+154.224 um. The switch's clock tree must reach the pin from the
 south, since macros stand on both sides of it for 84 um.
 
 Inside the block a BUFx16f on the first row above the pin drives the trunk through the channel to the root cells at
@@ -154,11 +155,33 @@ source latency of its own. The switch's latency up to the pin is added to all th
    * - Divided clock after clk_core at the macros
      - 20 to 60 ps
 
-Run 013, routed and extracted, had the pin at the south-west corner and the earlier tree. Its latest arrivals were
-631.5, 555.9 and 522.9 ps at SS (clk_core, clk_div2, clk_div4) and 436.1, 366.1 and 325.5 ps at FF, and about 113 ps
-of clk_core's went into the wire from the corner pin to the root. These figures show the order of magnitude only. The
-insertion delay of the present structure is not yet measured. It is given by ``make clock_report``, by
-``make clock_mismatch`` at the crossings and by the clock tree arcs of the Liberty model (section Liberty model).
+Run 018's final database, extracted, reads the following latencies from the pin (``make clock_report``). The
+insertion targets at SS are not met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock, run 018
+     - Earliest to latest at SS (ps)
+     - Mean at SS (ps)
+     - Earliest to latest at FF (ps)
+   * - clk_core, registers and macros
+     - 399.3 to 504.0
+     - 459.8
+     - 265.5 to 337.9
+   * - clk_div2
+     - 435.3 to 512.5
+     - 464.7
+     - 272.2 to 323.5
+   * - clk_div4
+     - 450.6 to 493.2
+     - 460.0
+     - 283.0 to 312.1
+
+The crossing mismatch is within 80 ps at SS and FF (worst -75.6 ps at SS, at context bank 0). The figures are also
+given by ``make clock_mismatch`` at every crossing and by the clock tree arcs of the Liberty model (section Liberty
+model).
 
 Port budgets
 ============
@@ -166,9 +189,8 @@ Port budgets
 Each port delay is written against the mean clock arrival of the registers of the port's own clock, with the
 ``-reference_pin`` of the register nearest that mean. An external budget therefore starts when the clock edge reaches
 the block's registers, that is the edge at the ``clk_core`` pin plus the block's mean insertion delay of that clock,
-and not at the pin. The switch's launching and capturing registers must be timed against that point. Run 013 measured
-clk_core's mean register arrival at 580.2 ps at SS on the global routes. The mean of the present structure is not yet
-measured.
+and not at the pin. The switch's launching and capturing registers must be timed against that point. In run 018's final
+database clk_core's mean arrival at its registers and macros is 459.8 ps at SS and 302.0 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -237,9 +259,9 @@ plus the 32 nm spacing). Between two reserved tracks the abstract obstructs a 96
 
 The switch can route north-south wires of the kit's minimum M7 width across the block on these tracks. Every other metal layer up to M9 is obstructed over the block in the
 abstract as far as the block uses it, so no other wire may cross it. The reservation is checked on the final GDS and
-on the abstract by ``make check_m7_reservation``, which ``make views`` runs on the delivered files. Runs 011 and 013
-passed it (run 013: none of 6,336 merged M7 shapes in the GDS and none of the abstract's M7 obstructions on a
-reserved track).
+on the abstract by ``make check_m7_reservation``, which ``make views`` runs on the delivered files. Run 018's views
+passed it (none of 5,579 merged M7 shapes in the GDS and none of the abstract's 1,503 M7 obstructions on a reserved
+track).
 
 Power
 =====
@@ -260,8 +282,8 @@ the M5 and M6 straps with their vias and 6 mV to the M1 and M2 rails.
 
    * - Figure
      - Value
-   * - Static drop, flow's own analysis (run 013)
-     - 2.40 mV on VDD, 1.87 mV on VSS
+   * - Static drop, flow's own analysis (run 018)
+     - 2.22 mV on VDD, 2.48 mV on VSS
    * - Sign-off ir check (run 013)
      - PASS, 2 of 2 items
    * - Power at TT (specification estimate)
@@ -376,8 +398,8 @@ Hand-off views
 ==============
 
 ``make views`` writes the views from the final routed database into ``build/flow/views``, outside the repository. It
-never runs the flow and stops with the name of the first input that is missing. No routed database of the present
-layout exists yet, so these views have not been made for it.
+never runs the flow and stops with the name of the first input that is missing. ``make signoff`` runs it, and the
+views of run 018's final database were made so.
 
 .. list-table::
    :header-rows: 1
@@ -456,19 +478,14 @@ power rests on that view and is an estimate until views of the macros at SS and 
      - 41 ps before delay cells, with a 50 ps hold + 10%
      - specification, budget
    * - Divided clock after clk_core at the macros
-     - -81.8 to +15.6 ps at SS
-     - run 013, clock report
+     - 13.0 to 57.0 ps at SS, against each macro's writers' mean arrival
+     - run 018, clock report
    * - SRAM power
      - 30.6 mW (9 x 3.0 mW + 2 x 1.8 mW)
      - specification, estimate
    * - Static drop, with the macros' typical power
-     - 2.40 mV on VDD, 1.87 mV on VSS
-     - run 013, flow's analysis
+     - 2.22 mV on VDD, 2.48 mV on VSS
+     - run 018, flow's analysis
 
 Setup and hold slack on every path into or out of a macro, in every run, rests on the same view. The Liberty model's
 port arcs run between ports and the registers beside them and hold no macro delay.
-
-Figures that the layout now being made will provide, and that are not yet measured: pin positions and the clock
-pin's channel, insertion delay, skew and crossing mismatch of the present clock structure, setup and hold after
-routing, the drop analysis, the reservation check and the scan simulation on the routed database, and every view of
-section Hand-off views.
