@@ -284,7 +284,7 @@ the M5 and M6 straps with their vias and 6 mV to the M1 and M2 rails.
      - Value
    * - Static drop, flow's own analysis (run 018)
      - 2.22 mV on VDD, 2.48 mV on VSS
-   * - Sign-off ir check (run 013)
+   * - Sign-off ir check (run 018)
      - PASS, 2 of 2 items
    * - Power at TT (specification estimate)
      - about 31 mW of SRAMs and 40 to 60 mW of logic and clock, 101 to 130 mA at 0.7 V

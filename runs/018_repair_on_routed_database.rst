@@ -177,3 +177,53 @@ What the router needs on a repaired database is now known in part. Its guides mu
 keeps its wires, no database may be written after an extraction, and a stop on DRT-1231 must not be followed by a
 second call in the same session. The pins that lose their access points when new cells are placed beside them have to
 be found before the router runs (their nets' wires destroyed), which the flow does not yet do.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` ran the whole sign-off on the streamed layout (the route stage's database)
+with the own checks beside it; it took 48 minutes. SIGNOFF FAIL with 24 checks passing:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  routing      6 of 47 items passed   (every fail a pending row of run 011 with nothing behind it)
+   FAIL  slack        29 of 37 items passed
+         setup/func/SS: -0.0501 ns, fab_rx_hdr[72] to u_fabric_rx.receive_cqe; 158 of 40379 endpoints
+         hold: -7.6 to -20.4 ps in both modes at SS, TT and FF, 8 to 144 endpoints, worst at fab_rx_hdr[100]
+   FAIL  electrical   7 of 19 items passed   (slew 177 pins at SS, 60 at TT, 56 at FF; capacitance rows removed)
+   OPEN  clocks       14 of 16 items passed  (clock slew at TT 108.29 ps at 7 of 18929 pins)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 017 (partial runs)
+     - Run 018 (whole run)
+   * - setup, SS, func
+     - -68.1 ps, 3 endpoints
+     - -50.1 ps, 158 endpoints
+   * - hold, worst and endpoints
+     - -15.5 to -27.3 ps, 11 to 369
+     - -7.6 to -20.4 ps, 8 to 144
+   * - slew pins at SS, TT, FF
+     - 506, 364, 344
+     - 177, 60, 56
+   * - capacitance, output budget
+     - 1 pin; scan_out[9] -50.7 ps
+     - pass; pass
+   * - clock slew at TT
+     - 123.3 ps at 10 pins
+     - 108.3 ps at 7 pins
+
+Own checks in the same target: the floorplan check and the scan shift simulation on the final database pass, as do
+xcheck, the slot gate proof and the M7 reservation on the final layout and on the views (none of 5,579 merged M7
+shapes on a reserved track). ``make clock_report`` fails at SS on clk_core's skew (104.7 ps), every insertion delay
+(504.0, 512.5 and 493.2 ps) and two macro offsets, and passes at FF. ``make clock_mismatch`` passes at every crossing
+register (worst -75.6 ps at SS) and fails on 9 of 11 macros, each of which has a writer clocked less than 20 ps after
+it. ``make views`` wrote every view. The 70 pending rows of runs 011 to 017 were replaced by the run's 15 misses
+and the own clock report's 6.
