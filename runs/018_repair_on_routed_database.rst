@@ -182,7 +182,7 @@ Sign-off
 --------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran the whole sign-off on the streamed layout (the route stage's database)
-with the own checks beside it; it took 48 minutes. SIGNOFF FAIL with 24 checks passing:
+with the own checks beside it; it took about 49 minutes. SIGNOFF FAIL with 24 checks passing:
 
 .. code-block:: text
 

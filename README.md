@@ -55,7 +55,7 @@ and coverage figures are of commit dd1927a. `runs/runs.rst` has the table, and e
 | Slew and load | Liberty limits, 320 ps at SS | sign-off: slew 177 pins over at SS, 60 at TT, 56 at FF, worst 523.1 ps; load met (run 018) | slew open |
 | Routing | no violation | 0 router violations after eight passes (run 018, 45 min), 0 overflow at global route (28.4% of resources); sign-off drc and lvs pass | met |
 | Placed cells | about 116,000, the specification's estimate by unit from run 014's synthesis (115,921 cells) | 110,487 cells after synthesis (run 018), 117,490 after routing without fill and taps | within the estimate; the first estimate, 50,000, gave the tracker's slot and record tables 1,500 flops, where they take 6,528 flops and 52,570 cells; below the limit of 150,000 synthesized |
-| Utilization at the start of placement | 52% | 51.01% (runs 017 and 018, floorplan check) | met |
+| Utilization at the start of placement | 52% | 51.01% (run 017's floorplan check on the placed database; the same check on run 018's final database reads 51.09%) | met |
 | Outline | 1.4:1, die at most 59,840 um2 | die 288.576 x 207.360 um (59,839 um2), core 285.120 x 203.040 um | met |
 | SLVT share | at most 28% | 14.7% of the cells after routing (17,134 of 116,929 standard cells counted by the floorplan check, run 018) | met |
 | Skew in each domain | 80 ps | routed, SS: clk_core 104.7 ps (set by context bank 0 at 399.3 ps), clk_div2 77.2, clk_div4 42.6 ps; FF 72.4, 51.3, 29.2 ps (run 018; run 013: SS 175.2, 106.7, 64.1 ps) | clk_core open at SS; met otherwise |
