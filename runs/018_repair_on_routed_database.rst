@@ -227,3 +227,21 @@ shapes on a reserved track). ``make clock_report`` fails at SS on clk_core's ske
 register (worst -75.6 ps at SS) and fails on 9 of 11 macros, each of which has a writer clocked less than 20 ps after
 it. ``make views`` wrote every view. The 70 pending rows of runs 011 to 017 were replaced by the run's 15 misses
 and the own clock report's 6.
+
+Excerpt of ``make clock_mismatch`` (``scripts/clock_mismatch.tcl``) on the final database at SS, worst first:
+
+.. code-block:: text
+
+   crossing registers: 534, limit |mismatch| <= 80 ps
+    mismatch    launch   capture clocks               result capture register <- launch register
+       -75.6     474.9     399.3 clk_div2 -> clk_core pass   u_ordering_tracker.u_context_bank0.u_macro <- u_ordering_tracker.alloc_flush_addr[31]$_DFF_P_
+       -57.1     498.7     441.7 clk_div2 -> clk_core pass   u_completer.u_prp_bank1.u_macro <- u_command_builder.prp_wr_data[172]$_SDFF_PP0_
+       -53.7     472.2     418.5 clk_div2 -> clk_core pass   u_completer.u_sqe_bank0.u_macro <- u_command_builder.sqe_wr_data[50]$_DFF_P_
+        52.1     442.8     495.0 clk_core -> clk_div2 pass   u_ordering_tracker.finish_flush_addr[10]$_DFF_P_ <- u_ordering_tracker.capture_flush_addr[10]$_DFF_P_
+   macro clock pins: 11, divided clocks 20 to 60 ps after clk_core
+    clk_core  earliest    latest  launches result   macro clock pin
+       399.3      45.6      75.6        67 FAIL     u_ordering_tracker.u_context_bank0.u_macro/clk
+       458.0       6.2      38.2       113 FAIL     u_completer.u_prp_bank2.u_macro/clk
+       418.5      35.9      53.7        50 pass     u_completer.u_sqe_bank0.u_macro/clk
+
+At FF every crossing register is within 37.3 ps.
