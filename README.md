@@ -56,7 +56,7 @@ and coverage figures are of commit dd1927a. `runs/runs.rst` has the table, and e
 | Routing | no violation | 0 router violations after eight passes (run 018, 45 min), 0 overflow at global route (28.4% of resources); sign-off drc and lvs pass | met |
 | Placed cells | about 116,000, the specification's estimate by unit from run 014's synthesis (115,921 cells) | 110,487 cells after synthesis (run 018), 117,490 after routing without fill and taps | within the estimate; the first estimate, 50,000, gave the tracker's slot and record tables 1,500 flops, where they take 6,528 flops and 52,570 cells; below the limit of 150,000 synthesized |
 | Utilization at the start of placement | 52% | 51.01% (run 017's floorplan check on the placed database; the same check on run 018's final database reads 51.09%) | met |
-| Outline | 1.4:1, die at most 59,840 um2 | die 288.576 x 207.360 um (59,839 um2), core 285.120 x 203.040 um | met |
+| Outline | 1.4:1, die at most 59,840 um2 | die 288.576 x 207.360 um (59,839 um2), core 285.120 x 203.040 um (floorplan of runs 014 to 018) | met |
 | SLVT share | at most 28% | 14.7% of the cells after routing (17,134 of 116,929 standard cells counted by the floorplan check, run 018) | met |
 | Skew in each domain | 80 ps | routed, SS: clk_core 104.7 ps (set by context bank 0 at 399.3 ps), clk_div2 77.2, clk_div4 42.6 ps; FF 72.4, 51.3, 29.2 ps (run 018; run 013: SS 175.2, 106.7, 64.1 ps) | clk_core open at SS; met otherwise |
 | Insertion delay | 350 ps clk_core, 420 ps divided | routed: SS 504.0, 512.5, 493.2 ps; FF 337.9, 323.5, 312.1 ps (run 018; run 013 SS 631.5, 555.9, 522.9 ps) | open at SS, met at FF |
@@ -65,13 +65,13 @@ and coverage figures are of commit dd1927a. `runs/runs.rst` has the table, and e
 | Static IR drop | 3% per rail | 2.22 mV on VDD, 2.48 mV on VSS (0.35% and 0.39% of 0.63 V) in the flow's own analysis at SS, fed over every top strap (run 018) | see the sign-off table |
 | M7 reservation | one track in three free | 1,503 reserved tracks free in the GDS (none of 5,579 merged M7 shapes on them) and in the abstract (run 018, `make views`) | met |
 | Scan | 16 chains by location | 16 chains of 1,182 to 1,183 scan flops and 2 lockup latches; shift simulation passes on run 018's final database (18,927 flops, 1,279 shift cycles) | met |
-| Unknown outputs after reset | none | none of 22 outputs over 400 cycles | met |
-| completion_beat_interval | at most 2.0 clk_core cycles | 2.000 | met |
-| sqe_build_interval | at most 2.0 clk_div2 cycles | 1.993 | met |
-| completer_latency_cycles | at most 8 | 7 | met |
+| Unknown outputs after reset | none | none of 22 outputs over 400 cycles (`make xcheck` in run 018's `make signoff`) | met |
+| completion_beat_interval | at most 2.0 clk_core cycles | 2.000 (run 018's sign-off, bench) | met |
+| sqe_build_interval | at most 2.0 clk_div2 cycles | 1.993 (run 018's sign-off, bench) | met |
+| completer_latency_cycles | at most 8 | 7 (run 018's sign-off, bench) | met |
 | Testbench | every run passes | 12 runs pass on the RTL, and on the synthesized and the routed netlist from three random starts and from all ones (run 018's sign-off: bench 16 of 16 items, gatesim 24 of 24) | met |
 | Coverage | 90% of lines and branches | 99.08% of lines, 97.79% of branches (run 018's sign-off); mutants 30 of 30, 19 of 20 in control | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (run 018's sign-off) | met |
 | Sign-off | SIGNOFF PASS in both modes at both corners | run 018, whole: SIGNOFF FAIL, 24 checks pass; slack and electrical fail, clock slew at TT open | open |
 
 ## Sign-off of run 018
