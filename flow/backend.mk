@@ -13,7 +13,7 @@ global_route_inputs = flow/config.mk flow/config_backend.mk flow/route_pre.tcl f
 grt_repair_inputs = flow/config.mk flow/config_backend.mk flow/grt_repair.tcl flow/repair_design.tcl flow/liberty.tcl flow/route_layers.tcl constraints/shift.sdc $(SDC_FILE) \
                     $(SCAN_SDC_FILE)
 route_inputs = flow/config.mk flow/config_backend.mk flow/detail_route_pre.tcl flow/route_post.tcl $(SCAN_SDC_FILE)
-eco_inputs = flow/config.mk flow/config_backend.mk flow/eco.tcl flow/repair_design.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
+eco_inputs = flow/config.mk flow/config_backend.mk flow/eco.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/repair_design.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
 finish_inputs = flow/config.mk flow/config_backend.mk flow/final_pre.tcl flow/final_post.tcl $(SCAN_SDC_FILE)
 hold_inputs = flow/config.mk flow/config_backend.mk flow/macro_clock.tcl flow/hold.tcl flow/repair_design.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
 abstract_inputs = flow/abstract.tcl

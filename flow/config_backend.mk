@@ -69,13 +69,19 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 # repair on the routed database
-# setup repair moves in its last session, slow corner in func mode
-export ECO_SETUP_REPAIR_MOVES  = 100
+# setup repair iterations in its last session, slow corner in func mode; run
+# 018's 100 took the session from -114.6 to -43.9 ps, 70 endpoints left
+export ECO_SETUP_REPAIR_MOVES  = 200
 # the router's first three passes route only the nets that lost their wires,
 # the passes after them the windows with violations, until the layout is
 # clean or the router's own limit of 64 passes, as in the route stage. One
 # pass left 689 violations on run 017's database.
 export ECO_ROUTE_END_ITERATION = 64
+# a detailed route that stops on a pin without an access point (DRT-1231) is
+# started again with the wires taken off every net of the cells within this
+# many microns of the pin's cell, at most this many times in all
+export ECO_ROUTE_CLEAR_MARGIN  = 1.0
+export ECO_ROUTE_ATTEMPTS      = 4
 
 # finishing
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_pre.tcl

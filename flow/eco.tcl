@@ -12,27 +12,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/repair_design.tcl
 
-if { [llength $::env(CORNERS)] != 1 } {
-  utl::error FLW 990 "repair on the routed database needs exactly one corner, got '$::env(CORNERS)'"
-}
-set eco_corner $::env(CORNERS)
-set mode $::env(ECO_MODE)
-set constraints [dict create \
-  func [list $::env(FUNC_SDC_FILE) $::env(FUNC_SCAN_SDC_FILE)] \
-  shift [list $::env(SHIFT_SDC_FILE)]]
-if { ![dict exists $constraints $mode] } {
-  utl::error FLW 991 "unknown mode '$mode'"
-}
-
+source $::env(FLOW_DIR)/eco_timing.tcl
 source $::env(FLOW_DIR)/liberty.tcl
 read_session_liberty
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-foreach file [dict get $constraints $mode] {
-  read_sdc $file
-}
-set_propagated_clock [all_clocks]
+eco_read_constraints $mode
 set block [ord::get_db_block]
 
 if { ![grt::have_routes] } {
@@ -71,16 +56,6 @@ foreach cell [get_lib_cells $::env(DONT_USE_CELLS)] {
   }
 }
 set_dont_use [lsort -unique $barred]
-
-proc eco_summary { label } {
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-  utl::info FLW 992 [format "%s, %s corner, %s mode: worst setup %.1f ps (TNS %.0f ps, %d endpoints), worst hold %.1f ps (TNS %.0f ps, %d endpoints), %d slew and %d load misses" \
-    $label $::eco_corner $::mode $setup $tns [sta::endpoint_violation_count max] $hold $hold_tns \
-    [sta::endpoint_violation_count min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
 
 proc is_buffer { inst } {
   set master [[$inst getMaster] getName]
@@ -300,65 +275,125 @@ proc clear_routed_guides { block } {
 # router routes the changes of every session in one call. Its first three
 # passes run over the whole layout even when few nets lack wires, about 10
 # minutes each on run 017's database.
-# The router can stop with DRT-1231 on a net that was not changed, whose pin
-# has no access point inside a routing window: that net loses its wires too,
-# is routed globally again (a pin disconnected and connected again marks it
-# for the incremental global router) and the router runs again.
+# The router runs in a child session on a copy of this database (the routing
+# session's script). It can stop with DRT-1231, a pin without an access point,
+# on an unchanged cell beside the changed ones: run 018's last session stopped
+# so on a scan enable pin whose net repair had buffered again, and a second
+# call in the same session found no net with wires and routed the whole
+# layout again. Here each such stop takes the wires off every net of the cells
+# that overlap the named pin's cell grown by ECO_ROUTE_CLEAR_MARGIN on each
+# side, routes those nets globally again, and starts a new child session, up
+# to ECO_ROUTE_ATTEMPTS times. If none ends, no repaired database is routed:
+# this session's database is written with the reason in the violation report,
+# and the route stage's own database is streamed.
+proc eco_clear_around_pin { block pin } {
+  if { [string match PIN/* $pin] } {
+    set term [$block findBTerm [string range $pin 4 end]]
+    set nets [list [$term getNet]]
+    set box [$term getBBox]
+  } else {
+    set iterm [$block findITerm $pin]
+    if { $iterm == "NULL" } {
+      utl::error FLW 980 "DRT-1231 names $pin, which the database does not hold"
+    }
+    set nets [list [$iterm getNet]]
+    set box [[$iterm getInst] getBBox]
+  }
+  set margin [expr { round($::env(ECO_ROUTE_CLEAR_MARGIN) * [$block getDbUnitsPerMicron]) }]
+  set x0 [expr { [$box xMin] - $margin }]
+  set y0 [expr { [$box yMin] - $margin }]
+  set x1 [expr { [$box xMax] + $margin }]
+  set y1 [expr { [$box yMax] + $margin }]
+  set cells 0
+  foreach inst [$block getInsts] {
+    set b [$inst getBBox]
+    if { [$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1 } {
+      continue
+    }
+    if { [[$inst getMaster] isFiller] } {
+      continue
+    }
+    incr cells
+    foreach term [$inst getITerms] {
+      if { [$term getNet] != "NULL" } {
+        lappend nets [$term getNet]
+      }
+    }
+  }
+  set cleared 0
+  foreach net [lsort -unique $nets] {
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    # a pin disconnected and connected again marks the net for the
+    # incremental global router
+    set term [lindex [$net getITerms] 0]
+    if { $term != "" } {
+      $term disconnect
+      $term connect $net
+    }
+    incr cleared
+  }
+  utl::info FLW 998 "DRT-1231 on $pin: $cleared nets of $cells cells around it routed again"
+}
+
 if { $::env(ECO_ROUTE) } {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
-    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
-  for { set attempt 1 } { 1 } { incr attempt } {
+  set route_db $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_unrouted.odb
+  set route_log $::env(LOG_DIR)/$::env(ECO_OUTPUT)_route.log
+  set drc_report $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt
+  set routed 0
+  for { set attempt 1 } { $attempt <= $::env(ECO_ROUTE_ATTEMPTS) } { incr attempt } {
     clear_routed_guides $block
-    utl::teeStringBegin
-    set failed [catch { detailed_route {*}$route_args } message]
-    set route_log [utl::teeStringEnd]
+    unset_dont_touch [get_cells $port_buffers]
+    write_db $route_db
+    set_dont_touch [get_cells $port_buffers]
+    file delete -force $drc_report
+    utl::info FLW 979 "detailed route, attempt $attempt, in a child session logged in [file tail $route_log]"
+    set ::env(ECO_ROUTE_DB) $route_db
+    set failed [catch { exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+      $::env(FLOW_DIR)/eco_route.tcl |& tee $route_log >@ stdout } message]
     if { !$failed } {
+      set routed 1
       break
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if { $pins == {} || $attempt >= 3 } {
-      error $message
+    set in [open $route_log]
+    set text [read $in]
+    close $in
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if { $pins == {} } {
+      utl::error FLW 978 "detailed route stopped without DRT-1231, see [file tail $route_log]: $message"
     }
     global_route -start_incremental
     foreach { - pin } $pins {
-      if { [string match PIN/* $pin] } {
-        set net [[$block findBTerm [string range $pin 4 end]] getNet]
-      } else {
-        set net [[$block findITerm $pin] getNet]
-      }
-      if { [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-      set iterm [lindex [$net getITerms] 0]
-      $iterm disconnect
-      $iterm connect $net
-      utl::info FLW 998 "DRT-1231 on [$net getName], routed again"
+      eco_clear_around_pin $block $pin
     }
     global_route -end_incremental
   }
-  set violations [[$block findMarkerCategory DRC] getMarkerCount]
-  utl::info FLW 999 "$violations detailed route violations after the repair"
-
-  # fill after the routing, as in the route stage: with the fill cells in
-  # place the router counted 4,155,978 violations in its first pass over the
-  # routed database of run 016's trial line and grew past 32 GB
-  filler_placement $::env(FILL_CELLS)
-  global_connect
+  if { $routed } {
+    # the child session wrote the routed database, its parasitics and its
+    # timing summary
+    file delete $route_db
+    exit
+  }
+  set out [open $drc_report w]
+  puts $out "detailed route did not end in $::env(ECO_ROUTE_ATTEMPTS) attempts, each stopped on DRT-1231; see [file tail $route_log]"
+  close $out
+  utl::warn FLW 977 "detailed route did not end in $::env(ECO_ROUTE_ATTEMPTS) attempts; the database is written unrouted"
 }
 
 unset_dont_touch [get_cells $port_buffers]
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
 
-if { !$::env(ECO_ROUTE) } {
-  # the next session's parasitics, extracted once the database is written;
-  # the unrouted nets are left out and keep their placement estimates there
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
+if { $::env(ECO_ROUTE) } {
+  # the detailed route did not end, and the route stage's own database is
+  # streamed
   exit
 }
 
-# timing on the new routes, whose extraction the next session reads
+# the next session's parasitics, extracted once the database is written; the
+# unrouted nets are left out and keep their placement estimates there
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
-read_spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
-eco_summary "after"
