@@ -13,6 +13,8 @@ global_route_inputs = flow/config.mk flow/config_backend.mk flow/route_pre.tcl f
 grt_repair_inputs = flow/config.mk flow/config_backend.mk flow/grt_repair.tcl flow/repair_design.tcl flow/liberty.tcl flow/route_layers.tcl constraints/shift.sdc $(SDC_FILE) \
                     $(SCAN_SDC_FILE)
 route_inputs = flow/config.mk flow/config_backend.mk flow/detail_route_pre.tcl flow/route_post.tcl $(SCAN_SDC_FILE)
+eco_clean_inputs = flow/config.mk flow/config_backend.mk flow/eco_clean.tcl flow/eco_clear.tcl flow/eco_timing.tcl \
+                   flow/eco_route.tcl flow/liberty.tcl $(SDC_FILE) $(SCAN_SDC_FILE)
 eco_inputs = flow/config.mk flow/config_backend.mk flow/eco.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/repair_design.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
 finish_inputs = flow/config.mk flow/config_backend.mk flow/final_pre.tcl flow/final_post.tcl $(SCAN_SDC_FILE)
 hold_inputs = flow/config.mk flow/config_backend.mk flow/macro_clock.tcl flow/hold.tcl flow/repair_design.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
@@ -95,13 +97,21 @@ $(RESULTS)/5_4_5_eco_slow_func.odb: $(RESULTS)/5_4_0_route.odb $(STAMPS)/eco
 	$(ECO) RUN_LOG_NAME_STEM=5_4_5_eco_slow_func CORNERS=slow ECO_MODE=func ECO_STEPS="hold setup" \
 	  ECO_ROUTE=1 ECO_INPUT=5_4_4_eco_slow_shift ECO_OUTPUT=5_4_5_eco_slow_func
 
+# a second detailed route around the violations that the repair's route left,
+# in a session of its own (see the stage's script); a clean route is taken as
+# it is
+$(RESULTS)/5_4_6_eco_clean.odb: $(RESULTS)/5_4_5_eco_slow_func.odb $(STAMPS)/eco_clean
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=5_4_6_eco_clean CORNERS=slow ECO_MODE=func \
+	  SHIFT_SDC_FILE=$(CURDIR)/constraints/shift.sdc NUM_CORES=$(ROUTE_CORES) \
+	  ECO_CLEAN_INPUT=5_4_5_eco_slow_func ECO_OUTPUT=5_4_6_eco_clean
+
 # the repaired database is streamed only when its router ended clean, which
-# an empty violation report of the last session shows; otherwise the route
+# an empty violation report of the second route shows; otherwise the route
 # stage's own database is. Run 018's last session stopped on DRT-1231, which
 # left no net with wires, and its second call routed the whole layout again
 # and stalled at 1,295 violations, 762 of them shorts.
-ECO_DRC = $(WORK_HOME)/reports/asap7/p2p_initiator/base/5_4_5_eco_slow_func_drc.rpt
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_5_eco_slow_func.odb
+ECO_DRC = $(WORK_HOME)/reports/asap7/p2p_initiator/base/5_4_6_eco_clean_drc.rpt
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_6_eco_clean.odb
 	@if [ -f $(ECO_DRC) ] && [ ! -s $(ECO_DRC) ]; then \
 	  cp $< $@; \
 	else \

@@ -1,0 +1,98 @@
+# a second detailed route of the repair on the routed database, around the
+# violations that the first left
+#
+# Run 019's repair session routed its changes to 2 violations and then, in the
+# router's last passes, to 59 in one spot of about 5 by 6 um, where the router
+# stopped. This stage takes the wires off every net that a violation names and
+# every net of the cells within ECO_ROUTE_CLEAR_MARGIN of a violation, routes
+# those nets globally again and runs the router in a child session (the
+# repair's routing session), as the repair session does after DRT-1231, and it
+# does the same again on a stop with DRT-1231, up to ECO_ROUTE_ATTEMPTS
+# sessions. A database whose route ended clean is taken as it is.
+#
+# In: ECO_CLEAN_INPUT, the repaired database with its violation report;
+# ECO_OUTPUT, the name that this stage's database, report and parasitics take.
+source $::env(FLOW_DIR)/eco_timing.tcl
+source $::env(FLOW_DIR)/eco_clear.tcl
+source $::env(FLOW_DIR)/liberty.tcl
+read_session_liberty
+set input $::env(ECO_CLEAN_INPUT)
+set results $::env(RESULTS_DIR)
+set input_report $::env(REPORTS_DIR)/${input}_drc.rpt
+set drc_report $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt
+if { ![file exists $input_report] } {
+  utl::error FLW 970 "[file tail $input_report] not found"
+}
+
+# violations of the input's route, as the router reports them: each gives its
+# type, the nets it names and its box in microns
+proc read_violations { report } {
+  set in [open $report]
+  set violations {}
+  set nets {}
+  set type ""
+  while { [gets $in line] >= 0 } {
+    if { [regexp {^violation type: (.*)$} $line -> type] } {
+      set nets {}
+    } elseif { [regexp {^\s*srcs: (.*)$} $line -> sources] } {
+      foreach source $sources {
+        if { [regexp {^net:(.+)$} $source -> net] } {
+          lappend nets $net
+        }
+      }
+    } elseif { [regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+                  $line -> x0 y0 x1 y1 layer] } {
+      lappend violations [list $type $nets [list $x0 $y0 $x1 $y1] $layer]
+    } elseif { [string trim $line] != "" } {
+      close $in
+      utl::error FLW 971 "[file tail $report]: unparsed line '$line'"
+    }
+  }
+  close $in
+  return $violations
+}
+set violations [read_violations $input_report]
+if { [llength $violations] == 0 } {
+  # the repair's route ended clean: its database, report and parasitics stand
+  file copy -force $results/$input.odb $results/$::env(ECO_OUTPUT).odb
+  file copy -force $results/$input.spef $results/$::env(ECO_OUTPUT).spef
+  file copy -force $input_report $drc_report
+  utl::info FLW 972 "$input routed clean, taken as it is"
+  exit
+}
+
+read_db $results/$input.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+utl::info FLW 973 "[llength $violations] violations in [file tail $input_report]"
+
+remove_fillers
+global_route -start_incremental
+set units [$block getDbUnitsPerMicron]
+set margin $::env(ECO_ROUTE_CLEAR_MARGIN)
+set nets {}
+foreach violation $violations {
+  lassign $violation type names box layer
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      utl::error FLW 974 "violation '$type' names net $name, which the database does not hold"
+    }
+    lappend nets $net
+  }
+  lassign $box x0 y0 x1 y1
+  set x0 [expr { round(($x0 - $margin) * $units) }]
+  set y0 [expr { round(($y0 - $margin) * $units) }]
+  set x1 [expr { round(($x1 + $margin) * $units) }]
+  set y1 [expr { round(($y1 + $margin) * $units) }]
+  lappend nets {*}[eco_nets_in_box $block $x0 $y0 $x1 $y1]
+}
+set cleared [eco_clear_nets $block $nets]
+utl::info FLW 975 "$cleared nets routed again around [llength $violations] violations"
+global_route -end_incremental
+
+set routed [eco_route_attempts $block $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_unrouted.odb \
+  $::env(LOG_DIR)/$::env(ECO_OUTPUT)_route.log $drc_report]
+if { !$routed } {
+  write_db $results/$::env(ECO_OUTPUT).odb
+}

@@ -1,0 +1,120 @@
+# routing again around a spot of the repaired database: the nets whose wires
+# come off, and the detailed route in a child session (the repair's routing
+# session), started again on DRT-1231
+
+# nets of every cell that overlaps a box, in database units; fill cells have
+# no signal pin
+proc eco_nets_in_box { block x0 y0 x1 y1 } {
+  set nets {}
+  foreach inst [$block getInsts] {
+    set b [$inst getBBox]
+    if { [$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1 } {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if { [$term getNet] != "NULL" } {
+        lappend nets [$term getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# takes the detailed routes off signal nets and marks each for the
+# incremental global router, between global_route -start_incremental and
+# -end_incremental; returns the count of nets
+proc eco_clear_nets { block nets } {
+  set cleared 0
+  foreach net [lsort -unique $nets] {
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    # a pin disconnected and connected again marks the net for the
+    # incremental global router
+    set term [lindex [$net getITerms] 0]
+    if { $term != "" } {
+      $term disconnect
+      $term connect $net
+    }
+    incr cleared
+  }
+  return $cleared
+}
+
+# nets around the cell of a pin that DRT-1231 names
+proc eco_clear_around_pin { block pin } {
+  if { [string match PIN/* $pin] } {
+    set term [$block findBTerm [string range $pin 4 end]]
+    set nets [list [$term getNet]]
+    set box [$term getBBox]
+  } else {
+    set iterm [$block findITerm $pin]
+    if { $iterm == "NULL" } {
+      utl::error FLW 980 "DRT-1231 names $pin, which the database does not hold"
+    }
+    set nets [list [$iterm getNet]]
+    set box [[$iterm getInst] getBBox]
+  }
+  set margin [expr { round($::env(ECO_ROUTE_CLEAR_MARGIN) * [$block getDbUnitsPerMicron]) }]
+  lappend nets {*}[eco_nets_in_box $block [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+    [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]
+  set cleared [eco_clear_nets $block $nets]
+  utl::info FLW 998 "DRT-1231 on $pin: $cleared nets around it routed again"
+}
+
+# the guides of nets that keep their wires are cleared, since the router's
+# track assignment lays a wire along every guide (see the repair session)
+proc eco_clear_routed_guides { block } {
+  set guided 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
+      continue
+    }
+    if { [$net getWire] != "NULL" } {
+      $net clearGuides
+    } elseif { [llength [$net getGuides]] > 0 } {
+      incr guided
+    }
+  }
+  utl::info FLW 988 "$guided nets keep their global routes as guides, the guides of the others cleared"
+}
+
+# the child routing session on a copy of the database, started again after
+# each stop on DRT-1231, up to ECO_ROUTE_ATTEMPTS sessions; returns 1 once a
+# session has written the routed database, and 0 with the reason in the
+# violation report
+proc eco_route_attempts { block route_db route_log drc_report } {
+  for { set attempt 1 } { $attempt <= $::env(ECO_ROUTE_ATTEMPTS) } { incr attempt } {
+    eco_clear_routed_guides $block
+    write_db $route_db
+    file delete -force $drc_report
+    utl::info FLW 979 "detailed route, attempt $attempt, in a child session logged in [file tail $route_log]"
+    set ::env(ECO_ROUTE_DB) $route_db
+    set failed [catch { exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+      $::env(FLOW_DIR)/eco_route.tcl |& tee $route_log >@ stdout } message]
+    if { !$failed } {
+      file delete $route_db
+      return 1
+    }
+    set in [open $route_log]
+    set text [read $in]
+    close $in
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if { $pins == {} } {
+      utl::error FLW 978 "detailed route stopped without DRT-1231, see [file tail $route_log]: $message"
+    }
+    global_route -start_incremental
+    foreach { - pin } $pins {
+      eco_clear_around_pin $block $pin
+    }
+    global_route -end_incremental
+  }
+  set out [open $drc_report w]
+  puts $out "detailed route did not end in $::env(ECO_ROUTE_ATTEMPTS) attempts, each stopped on DRT-1231; see [file tail $route_log]"
+  close $out
+  utl::warn FLW 977 "detailed route did not end in $::env(ECO_ROUTE_ATTEMPTS) attempts; the database is written unrouted"
+  return 0
+}
