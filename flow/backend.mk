@@ -14,7 +14,7 @@ grt_repair_inputs = flow/config.mk flow/config_backend.mk flow/grt_repair.tcl fl
                     $(SCAN_SDC_FILE)
 route_inputs = flow/config.mk flow/config_backend.mk flow/detail_route_pre.tcl flow/route_post.tcl $(SCAN_SDC_FILE)
 eco_clean_inputs = flow/config.mk flow/config_backend.mk flow/eco_clean.tcl flow/eco_clear.tcl flow/eco_timing.tcl \
-                   flow/eco_route.tcl flow/liberty.tcl $(SDC_FILE) $(SCAN_SDC_FILE)
+                   flow/eco_route.tcl flow/liberty.tcl flow/route_layers.tcl $(SDC_FILE) $(SCAN_SDC_FILE)
 eco_inputs = flow/config.mk flow/config_backend.mk flow/eco.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/repair_design.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
 finish_inputs = flow/config.mk flow/config_backend.mk flow/final_pre.tcl flow/final_post.tcl $(SCAN_SDC_FILE)
 hold_inputs = flow/config.mk flow/config_backend.mk flow/macro_clock.tcl flow/hold.tcl flow/repair_design.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)

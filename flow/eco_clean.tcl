@@ -5,7 +5,7 @@
 # router's last passes, to 59 in one spot of about 5 by 6 um, where the router
 # stopped. This stage takes the wires off every net that a violation names and
 # every net of the cells within ECO_ROUTE_CLEAR_MARGIN of a violation, routes
-# those nets globally again and runs the router in a child session (the
+# the layout globally again and runs the router in a child session (the
 # repair's routing session), as the repair session does after DRT-1231, and it
 # does the same again on a stop with DRT-1231, up to ECO_ROUTE_ATTEMPTS
 # sessions. A database whose route ended clean is taken as it is.
@@ -67,7 +67,6 @@ set block [ord::get_db_block]
 utl::info FLW 973 "[llength $violations] violations in [file tail $input_report]"
 
 remove_fillers
-global_route -start_incremental
 set units [$block getDbUnitsPerMicron]
 set margin $::env(ECO_ROUTE_CLEAR_MARGIN)
 set nets {}
@@ -89,7 +88,12 @@ foreach violation $violations {
 }
 set cleared [eco_clear_nets $block $nets]
 utl::info FLW 975 "$cleared nets routed again around [llength $violations] violations"
-global_route -end_incremental
+# the input keeps guides only for the nets that its route had to route, and
+# the incremental global router, started on it, routed 8 of these 297 nets
+# again, so every net is routed globally, with the route stage's layers, and
+# the guides of the nets that keep their wires are cleared before routing
+source $::env(FLOW_DIR)/route_layers.tcl
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
 
 set routed [eco_route_attempts $block $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_unrouted.odb \
   $::env(LOG_DIR)/$::env(ECO_OUTPUT)_route.log $drc_report]

@@ -21,8 +21,8 @@ proc eco_nets_in_box { block x0 y0 x1 y1 } {
 }
 
 # takes the detailed routes off signal nets and marks each for the
-# incremental global router, between global_route -start_incremental and
-# -end_incremental; returns the count of nets
+# incremental global router, when called between global_route
+# -start_incremental and -end_incremental; returns the count of nets
 proc eco_clear_nets { block nets } {
   set cleared 0
   foreach net [lsort -unique $nets] {
