@@ -207,7 +207,7 @@ of this repository.
 | `make picture_final` | the picture of the final database above (needs Debian's `python3-matplotlib`) |
 | `make xcheck` | four-state Icarus simulation of the RTL: no control output unknown after reset |
 | `make slot_gate_proof` | SymbiYosys proof that no slot group of the ordering tracker loads a new value while its clock gate enable is low, from every state and input, in place of the testbench's slot-table check, which read the tracker's internal signals, as a testbench may not (`make slot_gate_proof_bad` runs it on a tracker without one enable term, which must fail) |
-| `make cts`, `make route`, `make finish` | clock tree, macro clock wires, then setup and hold repair one corner and mode a session; global route, slew, load, hold and setup repair on the global routes one corner and mode a session, and the detailed router's first two passes; fill with the final report and the GDS |
+| `make cts`, `make route`, `make finish` | clock tree, macro clock wires, then setup and hold repair one corner and mode a session; global route, slew, load, hold and setup repair on the global routes one corner and mode a session, detailed routing until clean, the repair on the routed database one corner and mode a session with its routing in a child session, and a second detailed route around any violations that it leaves; fill with the final report and the GDS |
 | `make abstract`, `make views` | abstract LEF; hand-off views in `build/flow/views` from the final database as it stands: GDS, abstract LEF, Liberty at SS and FF with the ports that get no arc listed, netlist, SPEF, SDC of both modes, scan chain list, and the M7 reservation check on them |
 | `make clock_report` | skew, insertion, crossing mismatch and macro offsets at SS and FF (`CLOCK_REPORT_STEM` picks the stage) |
 | `make clock_mismatch` | clk_core against clk_div2 and clk_div4 at every crossing register and macro clock pin at SS and FF, worst first (`CLOCK_MISMATCH_STEM` picks the stage) |
