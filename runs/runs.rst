@@ -202,3 +202,14 @@ Runs
      - 110,487 cells after synthesis
      - repair on the routed database: guides, extraction and the router's stop found; shift mode timed through the
        clock gates; scan enable slew repaired
+   * - 019
+     - 1f530a3 (RTL), 07e48af (flow)
+     - synthesis to detailed routing as run 018, repair on the routed database with its router restarted past
+       DRT-1231, a second route around its 59 violations to 0, stream of the repaired database, whole sign-off
+     - clk_core -57.3 placed; -42.1 routed (flow, SS, func); -56.9 (sign-off)
+     - -1,977 placed; -558 routed (flow)
+     - met at SS and TT; -4.5 and -8.2 ps at FF (sign-off)
+     - 0
+     - 0 router violations in the streamed layout
+     - 110,487 cells after synthesis
+     - first stream with the repair on the routed database; slew 46 / 34 / 39 pins

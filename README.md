@@ -8,19 +8,29 @@ completion on only after a one-dword flush read to the peer has returned. It is 
 
 ![routed layout](doc/layout.png)
 
-*Final database of run 018 (routed to 0 router violations, streamed without the repair on the routed database): the
+*Final database of run 019 (the repair on the routed database, routed to 0 router violations and streamed): the
 eleven SRAM macros, the cell density in 5 um bins, the routed clock trunk wires and the east edge of the fabric band,
 made by `make picture_final`. The placement picture of run 007 is `doc/place.png`.*
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is commit af44340, the last commit whose files run 018 read (later commits change only documents and records), and run 018 is its run: the RTL of commit 1f530a3 with the flow of
-commit af44340, taken by `make signoff SIGNOFF_ARGS=--record` from global placement to the stream and judged by one
-whole sign-off run in both modes at SS, TT and FF (synthesis and the floorplan were run 017's, whose inputs had not
-changed). The run gave SIGNOFF FAIL: 24 checks pass (routing, drc, lvs, rtl, gatesim, ir among them), slack and electrical fail, clocks is open on its clock slew row, and the other failures were pending rows of runs 011 to 017 with nothing left behind them, which were removed. With `signoff/pending` regenerated from the run, every remaining miss is listed; no second run was made to confirm the verdict that the list now gives. Its record is `runs/018_repair_on_routed_database.rst`, and every miss stands in
-`signoff/pending` with its figure.
+The design is **not signed off**. The latest run is run 019: the RTL of commit 1f530a3 with the flow of commit
+07e48af, taken from synthesis to the stream on an empty build folder and judged by one whole sign-off run in both
+modes at SS, TT and FF (`make signoff SIGNOFF_ARGS=--record`). It gave SIGNOFF FAIL: 25 checks pass (routing, drc,
+lvs, rtl, equiv, gatesim and ir among them), slack fails on setup at SS (-56.9 ps) and hold at FF (-4.5 and -8.2 ps),
+and electrical (slew) and clocks (clock slew at TT) are open. Its record is `runs/019_routed_repair_streamed.rst`,
+and every miss stands in `signoff/pending` with its figure, its cause and the attempts that missed it. Release 1.0
+remains commit af44340 with run 018 (its record is `runs/018_repair_on_routed_database.rst`); the integration notes
+and the views they describe are run 018's, and run 019 is not declared a release.
 
-Closed in run 018:
+Closed in run 019:
+
+- The repair on the routed database reaches the stream. Its router runs in a child session, and a stop on DRT-1231
+  starts it again with the wires of the cells around the named pin taken off; a second route around the violations
+  that it leaves (59 in one spot of the clk_core pin channel) ended at 0.
+- Hold at SS and TT in both modes (run 018: -7.6 to -14.3 ps there).
+
+Closed or improved in run 018 (routing, drc, lvs, rtl, equiv and gatesim pass again in run 019):
 
 - Routing, DRC and LVS. Detailed routing ran to 0 violations in one call (eight passes, 45 minutes on fourteen
   threads), and sign-off's drc (every rule of the deck) and lvs pass on the streamed layout.
@@ -43,25 +53,25 @@ Closed in run 018:
 
 Each figure names its run. The runs' commits (RTL, and the flow where it differs): run 010 and 011 5747e01 (flow
 4d1505a for 011), 012 and 013 flow 10f489f on run 011's netlist, 014 62d5269, 015 91d639f, 016 91d639f's RTL with flow
-aa6b145, 017 RTL 1f530a3 with placement flow 9061347 and tree flow 78c40c7, 018 RTL 1f530a3 with flow af44340; bench
+aa6b145, 017 RTL 1f530a3 with placement flow 9061347 and tree flow 78c40c7, 018 RTL 1f530a3 with flow af44340, 019 RTL 1f530a3 with flow 07e48af; bench
 and coverage figures are of commit dd1927a. `runs/runs.rst` has the table, and each run its record.
 
 | Item | Target | Measured | State |
 |---|---|---|---|
 | Clock clk_core at placement | 888.889 ps at SS with 5% OCV; aim about -44 ps | WNS -57.3 ps, TNS -1,977 ps, ideal clocks (runs 017 and 018, at the transmit data registers) | 13.3 ps past the aim |
 | Setup at global route | all clocks met at SS | before repair -458.0 ps (run 018), from wide nets of high fanout that the placement estimate misses; after the repair on the global routes -164.8 ps, TNS -1,231 ps (run 018) | open |
-| Setup after routing | all clocks met at SS | sign-off, SS, func: -50.1 ps at fab_rx_hdr[72], 158 endpoints, 1.448 ns in all (run 018) | open |
-| Hold after routing | 8 ps uncertainty | sign-off: -7.6 to -20.4 ps in both modes at SS, TT and FF, 8 to 144 endpoints, worst fab_rx_hdr[100] (run 018) | open |
-| Slew and load | Liberty limits, 320 ps at SS | sign-off: slew 177 pins over at SS, 60 at TT, 56 at FF, worst 523.1 ps; load met (run 018) | slew open |
-| Routing | no violation | 0 router violations after eight passes (run 018, 45 min), 0 overflow at global route (28.4% of resources); sign-off drc and lvs pass | met |
+| Setup after routing | all clocks met at SS | sign-off, SS, func: -56.9 ps at fab_rx_hdr[68], 174 endpoints, 2.207 ns in all (run 019; run 018 -50.1 ps, 158 endpoints); the flow reads -42.1 ps on the same database | open |
+| Hold after routing | 8 ps uncertainty | sign-off: met at SS and TT in both modes; FF -4.5 ps (func, 21 endpoints) and -8.2 ps (shift, 45), worst fab_rx_data[174] (run 019; run 018 -7.6 to -20.4 ps everywhere) | open at FF |
+| Slew and load | Liberty limits, 320 ps at SS | sign-off: slew 46 pins over at SS, 34 at TT, 39 at FF, worst 470 ps at SS; load met (run 019; run 018 177, 60, 56) | slew open |
+| Routing | no violation | 0 router violations after eight passes in the route stage (46 min) and after the second route of the repair (run 019), 0 overflow at global route (28.3% of resources); sign-off drc, lvs and routing pass (run 019) | met |
 | Placed cells | about 116,000, the specification's estimate by unit from run 014's synthesis (115,921 cells) | 110,487 cells after synthesis (run 018), 117,490 after routing without fill and taps | within the estimate; the first estimate, 50,000, gave the tracker's slot and record tables 1,500 flops, where they take 6,528 flops and 52,570 cells; below the limit of 150,000 synthesized |
 | Utilization at the start of placement | 52% | 51.01% (run 017's floorplan check on the placed database; the same check on run 018's final database reads 51.09%) | met |
 | Outline | 1.4:1, die at most 59,840 um2 | die 288.576 x 207.360 um (59,839 um2), core 285.120 x 203.040 um (floorplan of runs 014 to 018) | met |
-| SLVT share | at most 28% | 14.7% of the cells after routing (17,134 of 116,929 standard cells counted by the floorplan check, run 018) | met |
-| Skew in each domain | 80 ps | routed, SS: clk_core 104.7 ps (set by context bank 0 at 399.3 ps), clk_div2 77.2, clk_div4 42.6 ps; FF 72.4, 51.3, 29.2 ps (run 018; run 013: SS 175.2, 106.7, 64.1 ps) | clk_core open at SS; met otherwise |
-| Insertion delay | 350 ps clk_core, 420 ps divided | routed: SS 504.0, 512.5, 493.2 ps; FF 337.9, 323.5, 312.1 ps (run 018; run 013 SS 631.5, 555.9, 522.9 ps) | open at SS, met at FF |
-| Crossing mismatch | 80 ps | routed: SS clk_core to clk_div2 +53.3 / -30.4 ps, clk_div2 to clk_core +16.1 / -75.6 ps; FF within 37.3 ps (run 018; run 013 SS 95.1 ps) | met |
-| Macro clock offset | divided clocks 20 to 60 ps after the macros | routed, SS, against each macro's writers' mean arrival: 9 of 11 (SQE bank 3 13.0 ps, CQE ring 15.0 ps); against the earliest writer, 2 of 11 (`make clock_mismatch`) (run 018) | open |
+| SLVT share | at most 28% | 14.9% of the cells after routing (17,489 of 117,162 standard cells counted by the floorplan check, run 019) | met |
+| Skew in each domain | 80 ps | routed, SS: clk_core 104.5 ps (set by context bank 0 at 398.9 ps), clk_div2 77.2, clk_div4 42.6 ps (run 019; run 018 104.7, 77.2, 42.6 ps, FF 72.4, 51.3, 29.2 ps; run 013: SS 175.2, 106.7, 64.1 ps) | clk_core open at SS; met otherwise |
+| Insertion delay | 350 ps clk_core, 420 ps divided | routed: SS 503.4, 512.6, 493.3 ps (run 019); FF 337.9, 323.5, 312.1 ps (run 018; run 013 SS 631.5, 555.9, 522.9 ps) | open at SS, met at FF |
+| Crossing mismatch | 80 ps | routed, SS: clk_core to clk_div2 +54.4 / -29.4 ps, clk_div2 to clk_core +15.0 / -76.2 ps (run 019); FF within 37.3 ps (run 018; run 013 SS 95.1 ps) | met |
+| Macro clock offset | divided clocks 20 to 60 ps after the macros | routed, SS, against each macro's writers' mean arrival: 9 of 11 (SQE bank 3 13.4 ps, CQE ring 15.7 ps); against the earliest writer, 2 of 11 (`make clock_mismatch`) (run 019) | open |
 | Static IR drop | 3% per rail | 2.22 mV on VDD, 2.48 mV on VSS (0.35% and 0.39% of 0.63 V) in the flow's own analysis at SS, fed over every top strap (run 018) | see the sign-off table |
 | M7 reservation | one track in three free | 1,503 reserved tracks free in the GDS (none of 5,579 merged M7 shapes on them) and in the abstract (run 018, `make views`) | met |
 | Scan | 16 chains by location | 16 chains of 1,182 to 1,183 scan flops and 2 lockup latches; shift simulation passes on run 018's final database (18,927 flops, 1,279 shift cycles) | met |
@@ -72,9 +82,9 @@ and coverage figures are of commit dd1927a. `runs/runs.rst` has the table, and e
 | Testbench | every run passes | 12 runs pass on the RTL, and on the synthesized and the routed netlist from three random starts and from all ones (run 018's sign-off: bench 16 of 16 items, gatesim 24 of 24) | met |
 | Coverage | 90% of lines and branches | 99.08% of lines, 97.79% of branches (run 018's sign-off); mutants 30 of 30, 19 of 20 in control | met |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (run 018's sign-off) | met |
-| Sign-off | SIGNOFF PASS in both modes at both corners | run 018, whole: SIGNOFF FAIL, 24 checks pass; slack and electrical fail, clock slew at TT open | open |
+| Sign-off | SIGNOFF PASS in both modes at both corners | run 019, whole: SIGNOFF FAIL, 25 checks pass; slack fails, electrical and clock slew at TT open (run 018: 24 pass) | open |
 
-## Sign-off of run 018
+## Sign-off of run 019
 
 One whole `signoff run` from `make signoff SIGNOFF_ARGS=--record`, both modes at SS, TT and FF:
 
@@ -101,12 +111,12 @@ One whole `signoff run` from `make signoff SIGNOFF_ARGS=--record`, both modes at
 | lvs | PASS | 7 of 7 items |
 | corners | PASS | 11 of 11 items |
 | parasitics | PASS | 3 of 3 items |
-| slack | FAIL | setup/func/SS -50.1 ps on 158 endpoints; hold -7.6 to -20.4 ps in both modes at every corner (8 to 144 endpoints); the output_setup row of run 017 has nothing behind it |
-| electrical | FAIL | slew 177 pins at SS, 60 at TT, 56 at FF in both modes; the six capacitance rows of run 017 have nothing behind them |
+| slack | FAIL | 33 of 40 items: setup/func/SS -56.9 ps on 174 endpoints; hold/func/FF -4.5 ps on 21, hold/shift/FF -8.2 ps on 45; the four hold rows of run 018 at SS and TT have nothing behind them |
+| electrical | OPEN | 7 of 13 items: slew 46 pins at SS, 34 at TT, 39 at FF in both modes, each a pending row |
 | rebuilt | N/A | no [[rebuilt]] view is listed |
-| routing | PASS on the layout | 6 of 47 items pass; the 41 that fail are run 011's pending rows with nothing behind them, removed |
+| routing | PASS | 6 of 6 items |
 | ir | PASS | 2 of 2 items |
-| clocks | OPEN | 14 of 16 items: port skew passes at every corner; clock slew at TT 108.3 ps at 7 of 18,929 pins against 60 ps (run 017: 123.3 ps at 10) |
+| clocks | OPEN | 14 of 16 items: port skew passes at every corner; clock slew at TT 108.2 ps at 7 of 18,929 pins against 60 ps |
 | sdc | PASS | 21 of 21 items |
 | constrained | PASS | 19 of 19 items |
 | exceptions | PASS | 3 of 3 items |
@@ -117,31 +127,29 @@ One whole `signoff run` from `make signoff SIGNOFF_ARGS=--record`, both modes at
 
 ## Open, by cause
 
-- Repair on the routed database. Three causes of the router's blow-up on a repaired database were found and fixed in
-  run 018: the database keeps every net's guides after the route stage, so the router laid track wires beside the
-  kept routes (1,984,418 violations in run 017); extraction rewrites every net's wires in place, and a database
-  written after it sent the router to 4,963,289 violations and 3,962 broken nets; and the sessions before the last no
-  longer route, so that one router call takes every change. On run 018's database the last session then stopped on
-  DRT-1231 at a scan enable pin beside a new buffer. A stopped router leaves no net with wires, the second call
-  routed the whole layout from scratch and stalled at 1,295 violations (762 shorts), and the route stage streamed its
-  own database instead (commit af44340). The repaired database had read setup -43.5 ps on 110 endpoints and hold
-  -1.1 ps on 5 endpoints at SS in the flow. The next step is to find the pins that lose their access points before
-  the router runs and to route their nets again with the changed ones.
-- Setup. Sign-off reads -50.1 ps on 158 endpoints at SS, at the fabric receive header inputs and the completer's
-  capture slices. The placement estimate misses global route by about 400 ps (run 018: -57.3 ps placed with ideal
-  clocks, -458.0 ps on the global routes), from wide nets of high fanout; a fanout limit of 24 in placement repair
-  made placement itself 211 ps worse (run 018's record) and was taken out. The fast-corner hold cells cost the slow
-  corner 80 to 400 ps in each stage, which the last session of each wins back only in part.
-- Hold. Sign-off reads -7.6 to -20.4 ps at every corner in both modes, the worst at the fabric receive header inputs,
-  with 139 to 144 endpoints at FF. Nothing repairs the routed layout until the repair on the routed database routes
-  clean.
-- Slew. 177 pins at SS, 60 at TT and 56 at FF. The worst at SS is a capture slice net of the completer driven by an
-  INVx1 (523.1 ps); at TT and FF it is a net of 26 loads behind a BUFx16f that the repair on the global routes put on
-  a long wire (475.3 ps at TT), which no later repair splits.
-- Clock tree. Insertion is 504.0 ps for clk_core and up to 512.5 ps for the divided clocks at SS against 350 and 420
+Each miss below has its attempts in `signoff/pending`.
+
+- Setup. Sign-off reads -56.9 ps on 174 endpoints at SS (run 019), at the fabric receive inputs into the receive
+  registers, where the flow's last repair session reads -42.1 ps on the same database: sign-off reads about 15 ps
+  more, as on run 018's route stage database (-33.7 ps against -50.1 ps). The placement estimate misses global route
+  by about 400 ps (-57.3 ps placed with ideal clocks, -458.0 ps on the global routes), from wide nets of high
+  fanout; a fanout limit of 24 in placement repair made placement itself 211 ps worse (run 018) and was taken out.
+  The fast-corner hold cells cost the slow corner about 80 ps in the repair on the routed database, and 200 setup
+  iterations in its last session (100 in run 018) won back -114.6 to -42.1 ps.
+- Hold at FF. -4.5 ps on 21 endpoints in func mode and -8.2 ps on 45 in shift mode (run 019), on fabric receive
+  data inputs that the last session's setup repair at SS sped up after the FF sessions had repaired them. Hold at SS
+  and TT passes in both modes.
+- Slew. 46 pins at SS, 34 at TT and 39 at FF (run 019; 177, 60 and 56 in run 018). The worst is a net of 26 loads
+  behind a BUFx16f that the repair on the global routes put on a long wire (470 ps at SS), which no later repair
+  splits.
+- The repair on the routed database stops on DRT-1231 at one scan enable pin whose neighbours did not change, in
+  runs 018 and 019; the cause of the missing access point was not found, and the restart with the nets around the
+  pin rerouted went past it. Its own route then ended with 59 violations in the clk_core pin channel, which the
+  second route cleared.
+- Clock tree. Insertion is 503.4 ps for clk_core and up to 512.6 ps for the divided clocks at SS (run 019) against 350 and 420
   ps: about 140 ps lie ahead of the root buffer (pin, pin buffer, a repair buffer on the 160 um trunk, the root mux),
-  and the tree has four levels above the group drivers. clk_core's skew at SS (104.7 ps) is set by context bank 0,
-  which is clocked 57 ps ahead of its writers. Sign-off reads 7 clock pins over 60 ps at TT (108.3 ps).
+  and the tree has four levels above the group drivers. clk_core's skew at SS (104.5 ps) is set by context bank 0,
+  which is clocked 57 ps ahead of its writers. Sign-off reads 7 clock pins over 60 ps at TT (108.2 ps).
 - `ec_req_ready` does not meet the requirement that no port takes a transfer while a domain that it must reach is in
   reset in one phase: when clk_div2's synchronizer settles on a clk_div4 edge, a request can still be taken at the
   clk_div4 edge at which clk_div2's registers reset, and it is lost with the FIFO's requests (interface document,
