@@ -229,4 +229,7 @@ stage took 59 minutes, the hold stage about 20, global route 42 and the route st
 four threads up to the hold stage and fourteen after it. In run 013 the hold stage took 21 minutes, global route 68
 (30 of them in a slew and load repair with both corners loaded, which the flow no longer does), the repair on the
 global routes 20, the detailed router's two passes 95 and the finishing stage about 15.
+In run 019, on an empty build folder, synthesis to the route stage's database took 1 h 56 min, the repair on the
+routed database 60 minutes with its two router sessions, the second route 26, finishing and the GDS 10, and the whole
+sign-off run with the own checks about an hour.
 `build/` holds every result and is made afresh; a stage reruns when the content of one of its inputs changes.
