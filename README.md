@@ -58,8 +58,8 @@ and coverage figures are of commit dd1927a. `runs/runs.rst` has the table, and e
 
 | Item | Target | Measured | State |
 |---|---|---|---|
-| Clock clk_core at placement | 888.889 ps at SS with 5% OCV; aim about -44 ps | WNS -57.3 ps, TNS -1,977 ps, ideal clocks (runs 017 and 018, at the transmit data registers) | 13.3 ps past the aim |
-| Setup at global route | all clocks met at SS | before repair -458.0 ps (run 018), from wide nets of high fanout that the placement estimate misses; after the repair on the global routes -164.8 ps, TNS -1,231 ps (run 018) | open |
+| Clock clk_core at placement | 888.889 ps at SS with 5% OCV; aim about -44 ps | WNS -57.3 ps, TNS -1,977 ps, ideal clocks (runs 017, 018 and 019, at the transmit data registers) | 13.3 ps past the aim |
+| Setup at global route | all clocks met at SS | before repair -458.0 ps (runs 018 and 019), from wide nets of high fanout that the placement estimate misses; after the repair on the global routes -164.8 ps, TNS -1,231 ps (runs 018 and 019, the same figures) | open |
 | Setup after routing | all clocks met at SS | sign-off, SS, func: -56.9 ps at fab_rx_hdr[68], 174 endpoints, 2.207 ns in all (run 019; run 018 -50.1 ps, 158 endpoints); the flow reads -42.1 ps on the same database | open |
 | Hold after routing | 8 ps uncertainty | sign-off: met at SS and TT in both modes; FF -4.5 ps (func, 21 endpoints) and -8.2 ps (shift, 45), worst fab_rx_data[174] (run 019; run 018 -7.6 to -20.4 ps everywhere) | open at FF |
 | Slew and load | Liberty limits, 320 ps at SS | sign-off: slew 46 pins over at SS, 34 at TT, 39 at FF, worst 470 ps at SS; load met (run 019; run 018 177, 60, 56) | slew open |
