@@ -15,7 +15,7 @@ grt_repair_inputs = flow/config.mk flow/config_backend.mk flow/grt_repair.tcl fl
 route_inputs = flow/config.mk flow/config_backend.mk flow/detail_route_pre.tcl flow/route_post.tcl $(SCAN_SDC_FILE)
 eco_clean_inputs = flow/config.mk flow/config_backend.mk flow/eco_clean.tcl flow/eco_clear.tcl flow/eco_timing.tcl \
                    flow/eco_route.tcl flow/liberty.tcl flow/route_layers.tcl $(SDC_FILE) $(SCAN_SDC_FILE)
-eco_inputs = flow/config.mk flow/config_backend.mk flow/eco.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/repair_design.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
+eco_inputs = flow/config.mk flow/config_backend.mk flow/backend.mk flow/eco.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/repair_design.tcl flow/slew_split.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
 finish_inputs = flow/config.mk flow/config_backend.mk flow/final_pre.tcl flow/final_post.tcl $(SCAN_SDC_FILE)
 hold_inputs = flow/config.mk flow/config_backend.mk flow/macro_clock.tcl flow/hold.tcl flow/repair_design.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
 abstract_inputs = flow/abstract.tcl
@@ -82,36 +82,49 @@ $(RESULTS)/5_4_0_route.odb: $(RESULTS)/5_1_5_grt_slow_func.odb $(STAMPS)/route
 # slew, load, hold and setup repair on the routed database, timed on the
 # extracted detailed routes, one corner and one mode a session in the order
 # of the repair on the global routes. The last session routes the changed
-# nets of all five; the sessions before it time their own and the earlier
+# nets of all of them; the sessions before it time their own and the earlier
 # sessions' changed nets on placement estimates. Finishing reads 5_route.odb.
-ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl SHIFT_SDC_FILE=$(CURDIR)/constraints/shift.sdc NUM_CORES=$(ROUTE_CORES)
-$(RESULTS)/5_4_5_eco_slow_func.odb: $(RESULTS)/5_4_0_route.odb $(STAMPS)/eco
+# The first setup session at SS may remove buffers, hold cells among them,
+# and the fast-corner hold sessions after it put back hold cells where hold
+# misses at FF: in run 019, with one setup session last, hold at FF missed by
+# 4.5 ps (func) and 8.2 ps (shift) at sign-off, on paths that the setup
+# repair had sped up after the fast-corner sessions. The last session repairs
+# setup without removing buffers.
+ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl SHIFT_SDC_FILE=$(CURDIR)/constraints/shift.sdc NUM_CORES=$(ROUTE_CORES) \
+  ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L
+$(RESULTS)/5_4_8_eco_slow_func.odb: $(RESULTS)/5_4_0_route.odb $(STAMPS)/eco
 	$(ECO) RUN_LOG_NAME_STEM=5_4_1_eco_slow_design CORNERS=slow ECO_MODE=func ECO_STEPS=design \
-	  ECO_ROUTE=0 ECO_INPUT=5_4_0_route ECO_OUTPUT=5_4_1_eco_slow_design
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.0 ECO_ROUTE=0 ECO_INPUT=5_4_0_route ECO_OUTPUT=5_4_1_eco_slow_design
 	$(ECO) RUN_LOG_NAME_STEM=5_4_2_eco_fast_func CORNERS=fast ECO_MODE=func ECO_STEPS=hold \
-	  ECO_ROUTE=0 ECO_INPUT=5_4_1_eco_slow_design ECO_OUTPUT=5_4_2_eco_fast_func
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.0 ECO_ROUTE=0 ECO_INPUT=5_4_1_eco_slow_design ECO_OUTPUT=5_4_2_eco_fast_func
 	$(ECO) RUN_LOG_NAME_STEM=5_4_3_eco_fast_shift CORNERS=fast ECO_MODE=shift ECO_STEPS=hold \
-	  ECO_ROUTE=0 ECO_INPUT=5_4_2_eco_fast_func ECO_OUTPUT=5_4_3_eco_fast_shift
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.0 ECO_ROUTE=0 ECO_INPUT=5_4_2_eco_fast_func ECO_OUTPUT=5_4_3_eco_fast_shift
 	$(ECO) RUN_LOG_NAME_STEM=5_4_4_eco_slow_shift CORNERS=slow ECO_MODE=shift ECO_STEPS=hold \
-	  ECO_ROUTE=0 ECO_INPUT=5_4_3_eco_fast_shift ECO_OUTPUT=5_4_4_eco_slow_shift
-	$(ECO) RUN_LOG_NAME_STEM=5_4_5_eco_slow_func CORNERS=slow ECO_MODE=func ECO_STEPS="hold setup" \
-	  ECO_ROUTE=1 ECO_INPUT=5_4_4_eco_slow_shift ECO_OUTPUT=5_4_5_eco_slow_func
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.0 ECO_ROUTE=0 ECO_INPUT=5_4_3_eco_fast_shift ECO_OUTPUT=5_4_4_eco_slow_shift
+	$(ECO) RUN_LOG_NAME_STEM=5_4_5_eco_slow_func_setup CORNERS=slow ECO_MODE=func ECO_STEPS="hold setup" \
+	  ECO_SETUP_REMOVE_BUFFERS=1 ECO_HOLD_MARGIN=0.0 ECO_ROUTE=0 ECO_INPUT=5_4_4_eco_slow_shift ECO_OUTPUT=5_4_5_eco_slow_func_setup
+	$(ECO) RUN_LOG_NAME_STEM=5_4_6_eco_fast_func CORNERS=fast ECO_MODE=func ECO_STEPS=hold \
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.005 ECO_ROUTE=0 ECO_INPUT=5_4_5_eco_slow_func_setup ECO_OUTPUT=5_4_6_eco_fast_func
+	$(ECO) RUN_LOG_NAME_STEM=5_4_7_eco_fast_shift CORNERS=fast ECO_MODE=shift ECO_STEPS=hold \
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.005 ECO_ROUTE=0 ECO_INPUT=5_4_6_eco_fast_func ECO_OUTPUT=5_4_7_eco_fast_shift
+	$(ECO) RUN_LOG_NAME_STEM=5_4_8_eco_slow_func CORNERS=slow ECO_MODE=func ECO_STEPS="hold setup" \
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.0 ECO_ROUTE=1 ECO_INPUT=5_4_7_eco_fast_shift ECO_OUTPUT=5_4_8_eco_slow_func
 
 # a second detailed route around the violations that the repair's route left,
 # in a session of its own (see the stage's script); a clean route is taken as
 # it is
-$(RESULTS)/5_4_6_eco_clean.odb: $(RESULTS)/5_4_5_eco_slow_func.odb $(STAMPS)/eco_clean
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=5_4_6_eco_clean CORNERS=slow ECO_MODE=func \
+$(RESULTS)/5_4_9_eco_clean.odb: $(RESULTS)/5_4_8_eco_slow_func.odb $(STAMPS)/eco_clean
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=5_4_9_eco_clean CORNERS=slow ECO_MODE=func \
 	  SHIFT_SDC_FILE=$(CURDIR)/constraints/shift.sdc NUM_CORES=$(ROUTE_CORES) \
-	  ECO_CLEAN_INPUT=5_4_5_eco_slow_func ECO_OUTPUT=5_4_6_eco_clean
+	  ECO_CLEAN_INPUT=5_4_8_eco_slow_func ECO_OUTPUT=5_4_9_eco_clean
 
 # the repaired database is streamed only when its router ended clean, which
 # an empty violation report of the second route shows; otherwise the route
 # stage's own database is. Run 018's last session stopped on DRT-1231, which
 # left no net with wires, and its second call routed the whole layout again
 # and stalled at 1,295 violations, 762 of them shorts.
-ECO_DRC = $(WORK_HOME)/reports/asap7/p2p_initiator/base/5_4_6_eco_clean_drc.rpt
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_6_eco_clean.odb
+ECO_DRC = $(WORK_HOME)/reports/asap7/p2p_initiator/base/5_4_9_eco_clean_drc.rpt
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_9_eco_clean.odb
 	@if [ -f $(ECO_DRC) ] && [ ! -s $(ECO_DRC) ]; then \
 	  cp $< $@; \
 	else \

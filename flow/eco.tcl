@@ -11,13 +11,13 @@
 # the repair on the global routes.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/repair_design.tcl
+source $::env(FLOW_DIR)/slew_split.tcl
 
 source $::env(FLOW_DIR)/eco_timing.tcl
 source $::env(FLOW_DIR)/liberty.tcl
 read_session_liberty
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-eco_read_constraints $mode
 set block [ord::get_db_block]
 
 if { ![grt::have_routes] } {
@@ -46,6 +46,21 @@ if { ![file exists $input_spef] || [file mtime $input_spef] < [file mtime $input
   exec $::env(OPENROAD_EXE) -exit -no_init -threads 1 $script >@ stdout 2>@ stderr
   file rename -force $input_spef.new $input_spef
 }
+
+# parasitics, then constraints
+# the constraints count the port budgets from the register nearest the mean
+# clock arrival (at_mean_arrival), which is chosen when they are read, on the
+# parasitics loaded then. Read before the extraction, as up to run 019, they
+# chose it on timing without wires: run 019's final database read -42.1 ps of
+# setup at SS so and -56.9 ps with the extraction loaded first, as sign-off
+# reads it, and hold at FF -4.5 ps against the flow's own pass.
+# Nets that repair creates or changes are estimated by placement, every other
+# net keeps the parasitics extracted from its detailed route. The global
+# routes of run 013's routed database miss a pin on 254 nets (EST-0026), on
+# which repair_design stops with RSZ-0074 when it buffers by global route.
+estimate_parasitics -placement
+read_spef $input_spef
+eco_read_constraints $mode
 
 # the platform bars every *xp* cell, the hold delay cells among them
 set hold_cells [lmap cell [get_lib_cells $::env(HOLD_DELAY_CELLS)] { get_name $cell }]
@@ -102,12 +117,62 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set pins_before [net_pins $block]
+
+# setup repair that may remove buffers
+# Removing a buffer under the incremental global router stops it with
+# GRT-0703 (no routing segment at the pin position, first seen on run 019's
+# routed database), so a session that lets repair remove buffers runs that
+# repair before the incremental global router starts, and then marks every
+# net that it changed for that router: a pin disconnected and connected again
+# does so.
+set early_setup [expr { [lsearch -exact $::env(ECO_STEPS) setup] >= 0 && $::env(ECO_SETUP_REMOVE_BUFFERS) }]
+if { $early_setup } {
+  set_dont_touch [get_cells $port_buffers]
+  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(ECO_SETUP_REPAIR_MOVES)
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  unset_dont_touch [get_cells $port_buffers]
+  set early_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName] } {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if { [$pin getNet] != "NULL" } {
+        dict set early_nets [[$pin getNet] getId] 1
+      }
+    }
+  }
+  dict for { id pins } [net_pins $block] {
+    if { ![dict exists $pins_before $id] || [dict get $pins_before $id] != $pins } {
+      dict set early_nets $id 1
+    }
+  }
+}
 global_route -start_incremental
+if { $early_setup } {
+  set marked 0
+  foreach id [dict keys $early_nets] {
+    set net [odb::dbNet_getNet $block $id]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set term [lindex [$net getITerms] 0]
+    if { $term != "" } {
+      $term disconnect
+      $term connect $net
+      incr marked
+    }
+  }
+  utl::info FLW 973 "setup repair with buffer removal changed $marked nets, marked for the incremental global router"
+}
 
 # the scan inputs are connected after the placer buffers the ports, so some
 # reach their first flop without a buffer. Those that switch in this mode get
 # the cell that buffers the other inputs, placed at the flop for
 # legalization.
+set new_port_buffers 0
 if { [lsearch -exact $::env(ECO_STEPS) design] >= 0 } {
   foreach name $port_buffers {
     set port_master [[$block findInst $name] getMaster]
@@ -132,17 +197,17 @@ if { [lsearch -exact $::env(ECO_STEPS) design] >= 0 } {
     $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
     $buffer setPlacementStatus PLACED
     lappend port_buffers [$buffer getName]
+    incr new_port_buffers
     utl::info FLW 993 "[$port getName] buffered with [$port_master getName]"
   }
 }
 
-# parasitics
-# nets that repair creates or changes are estimated by placement, every other
-# net keeps the parasitics extracted from its detailed route. The global
-# routes of run 013's routed database miss a pin on 254 nets (EST-0026), on
-# which repair_design stops with RSZ-0074 when it buffers by global route.
-estimate_parasitics -placement
-read_spef $input_spef
+# the port buffers added above are new nets, which get their estimates with
+# the extraction read again
+if { $new_port_buffers > 0 } {
+  estimate_parasitics -placement
+  read_spef $input_spef
+}
 
 set_dont_touch [get_cells $port_buffers]
 utl::info FLW 994 "[llength $port_buffers] port buffers kept from repair"
@@ -153,9 +218,12 @@ eco_summary "before"
 # it puts its delay cell between the port and the port buffer, which a port
 # buffer kept from repair refuses (RSZ-3009 at fab_rx_hdr[27] on run 017's
 # routed database).
+# The fast-corner sessions that follow the first setup session at SS take
+# ECO_HOLD_MARGIN (ns), since the last session's setup repair at SS resizes
+# cells on their paths after them and cannot time hold at FF.
 proc eco_repair_hold { port_buffers } {
   unset_dont_touch [get_cells $port_buffers]
-  repair_timing -hold -hold_margin 0.0 -max_buffer_percent 25 -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 25 -verbose
   set_dont_touch [get_cells $port_buffers]
 }
 
@@ -164,20 +232,31 @@ foreach step $::env(ECO_STEPS) {
     design {
       set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
       repair_design_all_nets
+      split_slew_nets $block $::env(ECO_SLEW_BUFFER)
       unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
     }
     hold {
       eco_repair_hold $port_buffers
     }
     setup {
-      # buffers stay, since the hold cells of the fast-corner sessions are
-      # buffers too and this session cannot time them at that corner; hold at
+      # The hold cells of the fast-corner sessions are buffers too, and this
+      # session cannot time them at that corner, so buffers stay unless
+      # ECO_SETUP_REMOVE_BUFFERS is 1, which only a session that fast-corner
+      # hold sessions follow sets; that repair then runs before the
+      # incremental global router starts (above). Run 019's worst setup path at SS,
+      # fab_rx_hdr[68] to u_fabric_rx.receive_data[28], carried 230 ps of
+      # hold cells on the input's stem, which earlier sessions placed for
+      # u_fabric_rx.np_hdr[68] (hold +33 ps at FF); the sessions after this
+      # one put back hold cells only on the loads whose hold misses. Hold at
       # this corner is repaired again after it (the hold stage's last session
-      # of run 018 left -44.7 ps on 14 endpoints after its setup repair)
+      # of run 018 left -44.7 ps on 14 endpoints after its setup repair).
       set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-      repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(ECO_SETUP_REPAIR_MOVES) \
-        -skip_buffer_removal
+      if { !$early_setup } {
+        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(ECO_SETUP_REPAIR_MOVES) \
+          -skip_buffer_removal
+      }
       repair_design_all_nets
+      split_slew_nets $block $::env(ECO_SLEW_BUFFER)
       unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
       eco_repair_hold $port_buffers
     }

@@ -29,10 +29,13 @@ global_connect
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
 
 # timing on the new routes, whose extraction the next stage reads; the
-# database is written before extraction, which rewrites every net's wires
-eco_read_constraints $::env(ECO_MODE)
+# database is written before extraction, which rewrites every net's wires.
+# The constraints are read after the parasitics, since they choose the
+# register that the port budgets count from on the timing loaded then (see
+# the repair sessions' script).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
 read_spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
+eco_read_constraints $::env(ECO_MODE)
 eco_summary "after"
