@@ -35,7 +35,9 @@ proc read_violations { report } {
     if { [regexp {^violation type: (.*)$} $line -> type] } {
       set nets {}
     } elseif { [regexp {^\s*srcs: (.*)$} $line -> sources] } {
-      foreach source $sources {
+      # split on blanks, not read as a Tcl list, which would drop the
+      # backslashes of escaped names (sqe_wr_data\[221\] in run 020)
+      foreach source [regexp -all -inline {\S+} $sources] {
         if { [regexp {^net:(.+)$} $source -> net] } {
           lappend nets $net
         }
