@@ -81,6 +81,11 @@ foreach violation $violations {
     }
     lappend nets $net
   }
+  # a net that the router left without wires is routed again alone: its box
+  # spans its pins and would take the wires off every net across it
+  if { $type == "Unrouted net" } {
+    continue
+  }
   lassign $box x0 y0 x1 y1
   set x0 [expr { round(($x0 - $margin) * $units) }]
   set y0 [expr { round(($y0 - $margin) * $units) }]

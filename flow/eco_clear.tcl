@@ -106,11 +106,14 @@ proc eco_route_attempts { block route_db route_log drc_report } {
     if { $pins == {} } {
       utl::error FLW 978 "detailed route stopped without DRT-1231, see [file tail $route_log]: $message"
     }
-    global_route -start_incremental
+    # the whole layout is routed globally again, since the incremental global
+    # router left guides off nets that lost their wires here: run 020's
+    # second route restarted so after DRT-1231, and 51 nets ended without
+    # wires
     foreach { - pin } $pins {
       eco_clear_around_pin $block $pin
     }
-    global_route -end_incremental
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT)_$attempt.rpt
   }
   set out [open $drc_report w]
   puts $out "detailed route did not end in $::env(ECO_ROUTE_ATTEMPTS) attempts, each stopped on DRT-1231; see [file tail $route_log]"

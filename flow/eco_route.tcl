@@ -19,7 +19,38 @@ set block [ord::get_db_block]
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 set violations [[$block findMarkerCategory DRC] getMarkerCount]
-utl::info FLW 999 "$violations detailed route violations after the repair"
+
+# nets left without wires
+# the router counts no violation on a net that it did not route: run 020's
+# second route ended at 0 violations with 51 signal nets without wires, which
+# sign-off's lvs found open in the stream. Each such net is added to the
+# violation report in the router's own form, so that the report is not empty
+# and the second route takes the net up again.
+set unrouted 0
+set out [open $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt a]
+foreach net [$block getNets] {
+  if { [$net getSigType] != "SIGNAL" || [$net getWire] != "NULL" } {
+    continue
+  }
+  set boxes [concat [lmap term [$net getITerms] { [$term getInst] getBBox }] \
+    [lmap term [$net getBTerms] { $term getBBox }]]
+  if { [llength $boxes] < 2 } {
+    continue
+  }
+  set units [$block getDbUnitsPerMicron]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  puts $out "violation type: Unrouted net"
+  puts $out "\tsrcs: net:[$net getName]"
+  puts $out [format "\tbbox = (%.3f, %.3f) - (%.3f, %.3f) on Layer -" \
+    [expr { double($x0) / $units }] [expr { double($y0) / $units }] \
+    [expr { double($x1) / $units }] [expr { double($y1) / $units }]]
+  incr unrouted
+}
+close $out
+utl::info FLW 999 "$violations detailed route violations after the repair, and $unrouted signal nets without wires"
 
 # fill after the routing, as in the route stage: with the fill cells in place
 # the router counted 4,155,978 violations in its first pass over the routed
