@@ -15,7 +15,7 @@ grt_repair_inputs = flow/config.mk flow/config_backend.mk flow/grt_repair.tcl fl
 route_inputs = flow/config.mk flow/config_backend.mk flow/detail_route_pre.tcl flow/route_post.tcl $(SCAN_SDC_FILE)
 eco_clean_inputs = flow/config.mk flow/config_backend.mk flow/eco_clean.tcl flow/eco_clear.tcl flow/eco_timing.tcl \
                    flow/eco_route.tcl flow/liberty.tcl flow/route_layers.tcl $(SDC_FILE) $(SCAN_SDC_FILE)
-eco_inputs = flow/config.mk flow/config_backend.mk flow/backend.mk flow/eco.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/repair_design.tcl flow/slew_split.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
+eco_inputs = flow/config.mk flow/config_backend.mk flow/backend.mk flow/eco.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/repair_design.tcl flow/slew_split.tcl flow/hold_stem.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
 finish_inputs = flow/config.mk flow/config_backend.mk flow/final_pre.tcl flow/final_post.tcl $(SCAN_SDC_FILE)
 hold_inputs = flow/config.mk flow/config_backend.mk flow/macro_clock.tcl flow/hold.tcl flow/repair_design.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
 abstract_inputs = flow/abstract.tcl
@@ -89,26 +89,30 @@ $(RESULTS)/5_4_0_route.odb: $(RESULTS)/5_1_5_grt_slow_func.odb $(STAMPS)/route
 # misses at FF: in run 019, with one setup session last, hold at FF missed by
 # 4.5 ps (func) and 8.2 ps (shift) at sign-off, on paths that the setup
 # repair had sped up after the fast-corner sessions. The last session repairs
-# setup without removing buffers.
+# setup without removing buffers. The first setup session also takes the hold
+# cells off the stems of inputs whose setup misses, and the fast-corner
+# sessions put hold delay ahead of the data pins that need it (see the
+# stage's hold_stem.tcl).
 ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl SHIFT_SDC_FILE=$(CURDIR)/constraints/shift.sdc NUM_CORES=$(ROUTE_CORES) \
-  ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L
+  ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L ECO_STEM_SETUP_WINDOW=150 ECO_STEM_SETUP_FACTOR=3 \
+  ECO_ENDPOINT_HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R"
 $(RESULTS)/5_4_8_eco_slow_func.odb: $(RESULTS)/5_4_0_route.odb $(STAMPS)/eco
 	$(ECO) RUN_LOG_NAME_STEM=5_4_1_eco_slow_design CORNERS=slow ECO_MODE=func ECO_STEPS=design \
-	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.0 ECO_ROUTE=0 ECO_INPUT=5_4_0_route ECO_OUTPUT=5_4_1_eco_slow_design
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=0 ECO_INPUT=5_4_0_route ECO_OUTPUT=5_4_1_eco_slow_design
 	$(ECO) RUN_LOG_NAME_STEM=5_4_2_eco_fast_func CORNERS=fast ECO_MODE=func ECO_STEPS=hold \
-	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.0 ECO_ROUTE=0 ECO_INPUT=5_4_1_eco_slow_design ECO_OUTPUT=5_4_2_eco_fast_func
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=0 ECO_INPUT=5_4_1_eco_slow_design ECO_OUTPUT=5_4_2_eco_fast_func
 	$(ECO) RUN_LOG_NAME_STEM=5_4_3_eco_fast_shift CORNERS=fast ECO_MODE=shift ECO_STEPS=hold \
-	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.0 ECO_ROUTE=0 ECO_INPUT=5_4_2_eco_fast_func ECO_OUTPUT=5_4_3_eco_fast_shift
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=0 ECO_INPUT=5_4_2_eco_fast_func ECO_OUTPUT=5_4_3_eco_fast_shift
 	$(ECO) RUN_LOG_NAME_STEM=5_4_4_eco_slow_shift CORNERS=slow ECO_MODE=shift ECO_STEPS=hold \
-	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.0 ECO_ROUTE=0 ECO_INPUT=5_4_3_eco_fast_shift ECO_OUTPUT=5_4_4_eco_slow_shift
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=0 ECO_INPUT=5_4_3_eco_fast_shift ECO_OUTPUT=5_4_4_eco_slow_shift
 	$(ECO) RUN_LOG_NAME_STEM=5_4_5_eco_slow_func_setup CORNERS=slow ECO_MODE=func ECO_STEPS="hold setup" \
-	  ECO_SETUP_REMOVE_BUFFERS=1 ECO_HOLD_MARGIN=0.0 ECO_ROUTE=0 ECO_INPUT=5_4_4_eco_slow_shift ECO_OUTPUT=5_4_5_eco_slow_func_setup
+	  ECO_SETUP_REMOVE_BUFFERS=1 ECO_HOLD_MARGIN=0.0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=0 ECO_INPUT=5_4_4_eco_slow_shift ECO_OUTPUT=5_4_5_eco_slow_func_setup
 	$(ECO) RUN_LOG_NAME_STEM=5_4_6_eco_fast_func CORNERS=fast ECO_MODE=func ECO_STEPS=hold \
-	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.005 ECO_ROUTE=0 ECO_INPUT=5_4_5_eco_slow_func_setup ECO_OUTPUT=5_4_6_eco_fast_func
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.005 ECO_HOLD_AT_ENDPOINTS=1 ECO_ROUTE=0 ECO_INPUT=5_4_5_eco_slow_func_setup ECO_OUTPUT=5_4_6_eco_fast_func
 	$(ECO) RUN_LOG_NAME_STEM=5_4_7_eco_fast_shift CORNERS=fast ECO_MODE=shift ECO_STEPS=hold \
-	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.005 ECO_ROUTE=0 ECO_INPUT=5_4_6_eco_fast_func ECO_OUTPUT=5_4_7_eco_fast_shift
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.005 ECO_HOLD_AT_ENDPOINTS=1 ECO_ROUTE=0 ECO_INPUT=5_4_6_eco_fast_func ECO_OUTPUT=5_4_7_eco_fast_shift
 	$(ECO) RUN_LOG_NAME_STEM=5_4_8_eco_slow_func CORNERS=slow ECO_MODE=func ECO_STEPS="hold setup" \
-	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.0 ECO_ROUTE=1 ECO_INPUT=5_4_7_eco_fast_shift ECO_OUTPUT=5_4_8_eco_slow_func
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0.0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=1 ECO_INPUT=5_4_7_eco_fast_shift ECO_OUTPUT=5_4_8_eco_slow_func
 
 # a second detailed route around the violations that the repair's route left,
 # in a session of its own (see the stage's script); a clean route is taken as

@@ -12,6 +12,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/repair_design.tcl
 source $::env(FLOW_DIR)/slew_split.tcl
+source $::env(FLOW_DIR)/hold_stem.tcl
 
 source $::env(FLOW_DIR)/eco_timing.tcl
 source $::env(FLOW_DIR)/liberty.tcl
@@ -125,10 +126,13 @@ set pins_before [net_pins $block]
 # repair before the incremental global router starts, and then marks every
 # net that it changed for that router: a pin disconnected and connected again
 # does so.
+set setup_slack_file $::env(RESULTS_DIR)/eco_setup_slack_ss.txt
 set early_setup [expr { [lsearch -exact $::env(ECO_STEPS) setup] >= 0 && $::env(ECO_SETUP_REMOVE_BUFFERS) }]
 if { $early_setup } {
   set_dont_touch [get_cells $port_buffers]
   set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  set port_buffers [remove_stem_hold_cells $block $port_buffers]
+  set_dont_touch [get_cells $port_buffers]
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(ECO_SETUP_REPAIR_MOVES)
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
   unset_dont_touch [get_cells $port_buffers]
@@ -236,6 +240,11 @@ foreach step $::env(ECO_STEPS) {
       unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
     }
     hold {
+      if { $::env(ECO_HOLD_AT_ENDPOINTS) } {
+        repair_hold_at_endpoints $setup_slack_file $::env(ECO_STEM_SETUP_WINDOW) $::env(ECO_STEM_SETUP_FACTOR) \
+          [expr { $::env(ECO_HOLD_MARGIN) * 1000.0 }] $::env(ECO_ENDPOINT_HOLD_CELLS) 4
+        set ::env(ECO_HOLD_MARGIN) 0.0
+      }
       eco_repair_hold $port_buffers
     }
     setup {
@@ -266,6 +275,9 @@ foreach step $::env(ECO_STEPS) {
   }
 }
 eco_summary "after repair, changed nets estimated"
+if { $early_setup } {
+  write_setup_slack $setup_slack_file $::env(ECO_STEM_SETUP_WINDOW)
+}
 
 # legalization
 # every cell that repair left as it was is locked, so that only new and
