@@ -114,7 +114,7 @@ proc read_setup_slack { file } {
   while { [gets $in line] >= 0 } {
     if { ![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack] } {
       close $in
-      utl::error FLW 918 "[file tail $file]: unparsed line '$line'"
+      utl::error FLW 912 "[file tail $file]: unparsed line '$line'"
     }
     dict set slacks $name $slack
   }
