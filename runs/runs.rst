@@ -213,3 +213,15 @@ Runs
      - 0 router violations in the streamed layout
      - 110,487 cells after synthesis
      - first stream with the repair on the routed database; slew 46 / 34 / 39 pins
+   * - 020
+     - 1f530a3 (RTL), 76469f9 (flow)
+     - run 019's route stage database; repair on the routed database with the constraints read after the
+       extraction, a setup session that may remove buffers, fast-corner hold sessions after it and a last setup
+       session; second route; stream; whole sign-off
+     - -41.9 routed (flow, SS, func); -41.9 (sign-off)
+     - -1,471 (flow and sign-off)
+     - met at SS; TT and FF miss on one open net (-10.5 and -28.4 ps), other FF misses at most -7.8 ps (sign-off)
+     - 0
+     - 0 router violations, but 51 signal nets without wires (sign-off routing, lvs, parasitics fail)
+     - 110,487 cells after synthesis
+     - the flow reads sign-off's setup; slew 9 / 9 / 14 pins; the second route's restart left 51 nets unrouted

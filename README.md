@@ -8,20 +8,36 @@ completion on only after a one-dword flush read to the peer has returned. It is 
 
 ![routed layout](doc/layout.png)
 
-*Final database of run 019 (the repair on the routed database, routed to 0 router violations and streamed): the
+*Final database of run 020 (the repair on the routed database, streamed with 51 nets left without wires): the
 eleven SRAM macros, the cell density in 5 um bins, the routed clock trunk wires and the east edge of the fabric band,
 made by `make picture_final`. The placement picture of run 007 is `doc/place.png`.*
 
 ## Status
 
-The design is **not signed off**. The latest run is run 019: the RTL of commit 1f530a3 with the flow of commit
-07e48af, taken from synthesis to the stream on an empty build folder and judged by one whole sign-off run in both
-modes at SS, TT and FF (`make signoff SIGNOFF_ARGS=--record`). It gave SIGNOFF FAIL: 25 checks pass (routing, drc,
-lvs, rtl, equiv, gatesim and ir among them), slack fails on setup at SS (-56.9 ps) and hold at FF (-4.5 and -8.2 ps),
-and electrical (slew) and clocks (clock slew at TT) are open. Its record is `runs/019_routed_repair_streamed.rst`,
+The design is **not signed off**. The latest run is run 020: the RTL of commit 1f530a3 with the flow of commit
+76469f9, in which the repair on the routed database, its second route, finishing and the stream ran again on run
+019's route stage database, judged by one whole sign-off run in both modes at SS, TT and FF (`make signoff
+SIGNOFF_ARGS=--record`). It gave SIGNOFF FAIL: 22 checks pass (drc, rtl, equiv, gatesim and ir among them); routing,
+lvs and parasitics fail on 51 signal nets that the second route left without wires; slack fails on setup at SS
+(-41.9 ps) and on hold at TT and FF (-10.5 and -28.4 ps on the open nets, at most -7.8 ps elsewhere); electrical
+(slew) and clocks (clock slew at TT) are open. Its record is `runs/020_budget_reference_and_fast_hold_last.rst`,
 and every miss stands in `signoff/pending` with its figure, its cause and the attempts that missed it. Release 1.0
 remains commit af44340 with run 018 (its record is `runs/018_repair_on_routed_database.rst`); the integration notes
-and the views they describe are run 018's, and run 019 is not declared a release.
+and the views they describe are run 018's, and runs 019 and 020 are not declared releases.
+
+The flow on main after run 020 carries two changes that no run has yet taken to the stream: commit 2d9676b puts
+every net that the router leaves without wires into its violation report and routes the layout globally again
+after a router stop, and commit e7d31c5 takes the hold cells off the stems of inputs whose setup misses and puts
+hold delay ahead of the data pins that need it (tried without routing on run 020's databases: 2 of 221 setup misses
+at SS left, 20 delay cells for the 22 hold misses at FF).
+
+Closed or improved in run 020:
+
+- The flow reads the setup that sign-off reads. The constraints count the port budgets from the register nearest
+  the mean clock arrival, which they choose when they are read; the repair sessions read them before the
+  extraction and chose another register than sign-off (run 019's final database: -42.1 ps in the flow, -56.9 ps in
+  sign-off; with the extraction read first, -56.9 ps in both). Run 020's stream reads -41.9 ps in both.
+- Setup at SS -56.9 to -41.9 ps (174 to 107 endpoints); slew 46 / 34 / 39 pins to 9 / 9 / 14.
 
 Closed in run 019:
 
@@ -53,25 +69,25 @@ Closed or improved in run 018 (routing, drc, lvs, rtl, equiv and gatesim pass ag
 
 Each figure names its run. The runs' commits (RTL, and the flow where it differs): run 010 and 011 5747e01 (flow
 4d1505a for 011), 012 and 013 flow 10f489f on run 011's netlist, 014 62d5269, 015 91d639f, 016 91d639f's RTL with flow
-aa6b145, 017 RTL 1f530a3 with placement flow 9061347 and tree flow 78c40c7, 018 RTL 1f530a3 with flow af44340, 019 RTL 1f530a3 with flow 07e48af; bench
+aa6b145, 017 RTL 1f530a3 with placement flow 9061347 and tree flow 78c40c7, 018 RTL 1f530a3 with flow af44340, 019 RTL 1f530a3 with flow 07e48af, 020 RTL 1f530a3 with flow 76469f9 on run 019's route stage database; bench
 and coverage figures are of commit dd1927a. `runs/runs.rst` has the table, and each run its record.
 
 | Item | Target | Measured | State |
 |---|---|---|---|
 | Clock clk_core at placement | 888.889 ps at SS with 5% OCV; aim about -44 ps | WNS -57.3 ps, TNS -1,977 ps, ideal clocks (runs 017, 018 and 019, at the transmit data registers) | 13.3 ps past the aim |
 | Setup at global route | all clocks met at SS | before repair -458.0 ps (runs 018 and 019), from wide nets of high fanout that the placement estimate misses; after the repair on the global routes -164.8 ps, TNS -1,231 ps (runs 018 and 019, the same figures) | open |
-| Setup after routing | all clocks met at SS | sign-off, SS, func: -56.9 ps at fab_rx_hdr[68], 174 endpoints, 2.207 ns in all (run 019; run 018 -50.1 ps, 158 endpoints); the flow reads -42.1 ps on the same database | open |
-| Hold after routing | 8 ps uncertainty | sign-off: met at SS and TT in both modes; FF -4.5 ps (func, 21 endpoints) and -8.2 ps (shift, 45), worst fab_rx_data[174] (run 019; run 018 -7.6 to -20.4 ps everywhere) | open at FF |
-| Slew and load | Liberty limits, 320 ps at SS | sign-off: slew 46 pins over at SS, 34 at TT, 39 at FF, worst 470 ps at SS; load met (run 019; run 018 177, 60, 56) | slew open |
-| Routing | no violation | 0 router violations after eight passes in the route stage (46 min) and after the second route of the repair (run 019), 0 overflow at global route (28.3% of resources); sign-off drc, lvs and routing pass (run 019) | met |
+| Setup after routing | all clocks met at SS | sign-off, SS, func: -41.9 ps at fab_rx_hdr[101], 107 endpoints, 1.471 ns in all, each behind hold cells on an input's stem (run 020; run 019 -56.9 ps, 174 endpoints); the flow reads the same | open |
+| Hold after routing | 8 ps uncertainty | sign-off: met at SS in both modes; TT -10.5 ps and FF -28.4 ps on one net without wires; apart from it FF -3.3 ps (func, 8 endpoints) and -7.8 ps (shift, 12), worst fab_rx_data[304] (run 020; run 019 met at SS and TT, FF -4.5 and -8.2 ps) | open at TT and FF |
+| Slew and load | Liberty limits, 320 ps at SS | sign-off: slew 9 pins over at SS, 9 at TT, 14 at FF, worst 345.5 ps at SS; load met (run 020; run 019 46, 34, 39) | slew open |
+| Routing | no violation | 0 router violations after eight passes in the route stage (46 min, run 019) and after the second route of the repair (runs 019 and 020), 0 overflow at global route (28.3% of resources); sign-off drc passes, but routing and lvs find 51 signal nets without wires (run 020; run 019 passed all three) | open |
 | Placed cells | about 116,000, the specification's estimate by unit from run 014's synthesis (115,921 cells) | 110,487 cells after synthesis (run 018), 117,490 after routing without fill and taps | within the estimate; the first estimate, 50,000, gave the tracker's slot and record tables 1,500 flops, where they take 6,528 flops and 52,570 cells; below the limit of 150,000 synthesized |
 | Utilization at the start of placement | 52% | 51.01% (run 017's floorplan check on the placed database; the same check on run 018's final database reads 51.09%) | met |
 | Outline | 1.4:1, die at most 59,840 um2 | die 288.576 x 207.360 um (59,839 um2), core 285.120 x 203.040 um (floorplan of runs 014 to 018) | met |
-| SLVT share | at most 28% | 14.9% of the cells after routing (17,489 of 117,162 standard cells counted by the floorplan check, run 019) | met |
-| Skew in each domain | 80 ps | routed, SS: clk_core 104.5 ps (set by context bank 0 at 398.9 ps), clk_div2 77.2, clk_div4 42.6 ps (run 019; run 018 104.7, 77.2, 42.6 ps, FF 72.4, 51.3, 29.2 ps; run 013: SS 175.2, 106.7, 64.1 ps) | clk_core open at SS; met otherwise |
-| Insertion delay | 350 ps clk_core, 420 ps divided | routed: SS 503.4, 512.6, 493.3 ps (run 019); FF 337.9, 323.5, 312.1 ps (run 018; run 013 SS 631.5, 555.9, 522.9 ps) | open at SS, met at FF |
-| Crossing mismatch | 80 ps | routed, SS: clk_core to clk_div2 +54.4 / -29.4 ps, clk_div2 to clk_core +15.0 / -76.2 ps (run 019); FF within 37.3 ps (run 018; run 013 SS 95.1 ps) | met |
-| Macro clock offset | divided clocks 20 to 60 ps after the macros | routed, SS, against each macro's writers' mean arrival: 9 of 11 (SQE bank 3 13.4 ps, CQE ring 15.7 ps); against the earliest writer, 2 of 11 (`make clock_mismatch`) (run 019) | open |
+| SLVT share | at most 28% | 14.8% of the cells after routing (17,381 of 117,187 standard cells counted by the floorplan check, run 020) | met |
+| Skew in each domain | 80 ps | routed, SS: clk_core 104.2 ps (set by context bank 0 at 399.3 ps), clk_div2 76.6, clk_div4 42.6 ps (run 020; run 019 104.5, 77.2, 42.6 ps; run 018 104.7, 77.2, 42.6 ps, FF 72.4, 51.3, 29.2 ps; run 013: SS 175.2, 106.7, 64.1 ps) | clk_core open at SS; met otherwise |
+| Insertion delay | 350 ps clk_core, 420 ps divided | routed: SS 503.5, 512.9, 493.6 ps (run 020); FF 337.9, 323.5, 312.1 ps (run 018; run 013 SS 631.5, 555.9, 522.9 ps) | open at SS, met at FF |
+| Crossing mismatch | 80 ps | routed, SS: clk_core to clk_div2 +59.9 / -28.7 ps, clk_div2 to clk_core +14.3 / -76.0 ps (run 020); FF within 37.3 ps (run 018; run 013 SS 95.1 ps) | met |
+| Macro clock offset | divided clocks 20 to 60 ps after the macros | routed, SS, against each macro's writers' mean arrival: 10 of 11 (SQE bank 3 13.5 ps); against the earliest writer, 3 of 11 (`make clock_mismatch`) (run 020) | open |
 | Static IR drop | 3% per rail | 2.22 mV on VDD, 2.48 mV on VSS (0.35% and 0.39% of 0.63 V) in the flow's own analysis at SS, fed over every top strap (run 018) | see the sign-off table |
 | M7 reservation | one track in three free | 1,503 reserved tracks free in the GDS (none of 5,579 merged M7 shapes on them) and in the abstract (run 018, `make views`) | met |
 | Scan | 16 chains by location | 16 chains of 1,182 to 1,183 scan flops and 2 lockup latches; shift simulation passes on run 018's final database (18,927 flops, 1,279 shift cycles) | met |
@@ -82,9 +98,9 @@ and coverage figures are of commit dd1927a. `runs/runs.rst` has the table, and e
 | Testbench | every run passes | 12 runs pass on the RTL, and on the synthesized and the routed netlist from three random starts and from all ones (run 018's sign-off: bench 16 of 16 items, gatesim 24 of 24) | met |
 | Coverage | 90% of lines and branches | 99.08% of lines, 97.79% of branches (run 018's sign-off); mutants 30 of 30, 19 of 20 in control | met |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (run 018's sign-off) | met |
-| Sign-off | SIGNOFF PASS in both modes at both corners | run 019, whole: SIGNOFF FAIL, 25 checks pass; slack fails, electrical and clock slew at TT open (run 018: 24 pass) | open |
+| Sign-off | SIGNOFF PASS in both modes at both corners | run 020, whole: SIGNOFF FAIL, 22 checks pass; routing, lvs, parasitics and slack fail, electrical and clock slew at TT open (run 019: 25 pass) | open |
 
-## Sign-off of run 019
+## Sign-off of run 020
 
 One whole `signoff run` from `make signoff SIGNOFF_ARGS=--record`, both modes at SS, TT and FF:
 
@@ -96,7 +112,7 @@ One whole `signoff run` from `make signoff SIGNOFF_ARGS=--record`, both modes at
 | coverage | PASS | 3 of 3 items |
 | mutants | PASS | 2 of 2 items; the control survivor is record 54's write-finish condition (below) |
 | gatesim | PASS | 24 of 24 items |
-| size | PASS | 2 of 2 items; 110,487 synthesized cells |
+| size | PASS | 2 of 2 items; 110,476 synthesized cells counted by sign-off |
 | equiv | PASS | 6 of 6 items |
 | rtl | PASS | 7 of 7 items |
 | structure | PASS | 7 of 7 items |
@@ -108,15 +124,15 @@ One whole `signoff run` from `make signoff SIGNOFF_ARGS=--record`, both modes at
 | antenna | N/A | the kit has no antenna rules |
 | power | PASS | 4 of 4 items |
 | drc | PASS | 3 of 3 items |
-| lvs | PASS | 7 of 7 items |
+| lvs | FAIL | 6 of 7 items: 51 of 119,871 nets open, the nets that the second route left without wires |
 | corners | PASS | 11 of 11 items |
-| parasitics | PASS | 3 of 3 items |
-| slack | FAIL | 33 of 40 items: setup/func/SS -56.9 ps on 174 endpoints; hold/func/FF -4.5 ps on 21, hold/shift/FF -8.2 ps on 45; the four hold rows of run 018 at SS and TT have nothing behind them |
-| electrical | OPEN | 7 of 13 items: slew 46 pins at SS, 34 at TT, 39 at FF in both modes, each a pending row |
+| parasitics | FAIL | 0 of 3 items: the same 51 nets have no parasitics at SS, TT and FF |
+| slack | FAIL | 31 of 36 items: setup/func/SS -41.9 ps on 107 endpoints; hold at TT -10.5 ps (1 endpoint) and at FF -28.4 ps on an open net, the other FF misses at most -3.3 ps (func) and -7.8 ps (shift) |
+| electrical | OPEN | 7 of 13 items: slew 9 pins at SS, 9 at TT, 14 at FF in both modes, each a pending row |
 | rebuilt | N/A | no [[rebuilt]] view is listed |
-| routing | PASS | 6 of 6 items |
+| routing | FAIL | 5 of 6 items: 51 of 119,869 signal nets open |
 | ir | PASS | 2 of 2 items |
-| clocks | OPEN | 14 of 16 items: port skew passes at every corner; clock slew at TT 108.2 ps at 7 of 18,929 pins against 60 ps |
+| clocks | OPEN | 14 of 16 items: port skew passes at every corner; clock slew at TT 108.3 ps at 7 of 18,929 pins against 60 ps |
 | sdc | PASS | 21 of 21 items |
 | constrained | PASS | 19 of 19 items |
 | exceptions | PASS | 3 of 3 items |
@@ -129,27 +145,30 @@ One whole `signoff run` from `make signoff SIGNOFF_ARGS=--record`, both modes at
 
 Each miss below has its attempts in `signoff/pending`.
 
-- Setup. Sign-off reads -56.9 ps on 174 endpoints at SS (run 019), at the fabric receive inputs into the receive
-  registers, where the flow's last repair session reads -42.1 ps on the same database: sign-off reads about 15 ps
-  more, as on run 018's route stage database (-33.7 ps against -50.1 ps). The placement estimate misses global route
-  by about 400 ps (-57.3 ps placed with ideal clocks, -458.0 ps on the global routes), from wide nets of high
-  fanout; a fanout limit of 24 in placement repair made placement itself 211 ps worse (run 018) and was taken out.
-  The fast-corner hold cells cost the slow corner about 80 ps in the repair on the routed database, and 200 setup
-  iterations in its last session (100 in run 018) won back -114.6 to -42.1 ps.
-- Hold at FF. -4.5 ps on 21 endpoints in func mode and -8.2 ps on 45 in shift mode (run 019), on fabric receive
-  data inputs that the last session's setup repair at SS sped up after the FF sessions had repaired them. Hold at SS
-  and TT passes in both modes.
-- Slew. 46 pins at SS, 34 at TT and 39 at FF (run 019; 177, 60 and 56 in run 018). The worst is a net of 26 loads
-  behind a BUFx16f that the repair on the global routes put on a long wire (470 ps at SS), which no later repair
-  splits.
+- Open nets (routing, lvs, parasitics). Run 020's second route stopped on DRT-1231, and its restart gave the 66
+  nets that it took the wires off guides by the incremental global router, which left some without; the router
+  then ended at 0 violations with 51 signal nets without wires. Commit 2d9676b (not yet run) reports such nets as
+  violations, so that they are routed again and never streamed, and routes the layout globally again after a stop.
+- Setup. Sign-off reads -41.9 ps on 107 endpoints at SS (run 020), and the flow now reads the same. Every miss is
+  reached from an input port through 44.7 to 168.8 ps of hold cells that hold repair put between the port and its
+  port buffer for other loads of the input (u_fabric_rx.np_hdr[*] at FF), and setup repair may not remove a buffer
+  that a port drives. Commit e7d31c5 (not yet run to the stream) moves that delay to the data pins that need it.
+  The placement estimate also misses global route by about 400 ps (-57.3 ps placed with ideal clocks, -458.0 ps on
+  the global routes), from wide nets of high fanout, and the hold stage and the repair on the global routes still
+  read the constraints before their parasitics.
+- Hold at TT and FF. Apart from one open net (-10.5 ps at TT, -28.4 ps at FF), FF misses by at most 3.3 ps (func)
+  and 7.8 ps (shift) on fabric receive data inputs (run 020), which the last setup session and the routing moved
+  after the fast-corner sessions had repaired them with a 5 ps margin. Hold at SS passes in both modes.
+- Slew. 9 pins at SS, 9 at TT and 14 at FF (run 020; 46, 34 and 39 in run 019), worst 345.5 ps at SS, on nets that
+  the repair sessions, which time changed nets on placement estimates, did not see over the limit.
 - The repair on the routed database stops on DRT-1231 at one scan enable pin whose neighbours did not change, in
-  runs 018 and 019; the cause of the missing access point was not found, and the restart with the nets around the
+  runs 018 to 020; the cause of the missing access point was not found, and the restart with the nets around the
   pin rerouted went past it. Its own route then ended with 59 violations in the clk_core pin channel, which the
   second route cleared.
-- Clock tree. Insertion is 503.4 ps for clk_core and up to 512.6 ps for the divided clocks at SS (run 019) against 350 and 420
+- Clock tree. Insertion is 503.5 ps for clk_core and up to 512.9 ps for the divided clocks at SS (run 020) against 350 and 420
   ps: about 140 ps lie ahead of the root buffer (pin, pin buffer, a repair buffer on the 160 um trunk, the root mux),
-  and the tree has four levels above the group drivers. clk_core's skew at SS (104.5 ps) is set by context bank 0,
-  which is clocked 57 ps ahead of its writers. Sign-off reads 7 clock pins over 60 ps at TT (108.2 ps).
+  and the tree has four levels above the group drivers. clk_core's skew at SS (104.2 ps) is set by context bank 0,
+  which is clocked 57 ps ahead of its writers. Sign-off reads 7 clock pins over 60 ps at TT (108.3 ps).
 - `ec_req_ready` does not meet the requirement that no port takes a transfer while a domain that it must reach is in
   reset in one phase: when clk_div2's synchronizer settles on a clk_div4 edge, a request can still be taken at the
   clk_div4 edge at which clk_div2's registers reset, and it is lost with the FIFO's requests (interface document,
@@ -232,4 +251,6 @@ global routes 20, the detailed router's two passes 95 and the finishing stage ab
 In run 019, on an empty build folder, synthesis to the route stage's database took 1 h 56 min, the repair on the
 routed database 60 minutes with its two router sessions, the second route 26, finishing and the GDS 10, and the whole
 sign-off run with the own checks about an hour.
+In run 020 the repair on the routed database took 90 minutes with its eight sessions (47 of them in its router), the
+second route about 60 with a router restart, and the whole sign-off run with the own checks about an hour.
 `build/` holds every result and is made afresh; a stage reruns when the content of one of its inputs changes.
