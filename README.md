@@ -80,7 +80,7 @@ and coverage figures are of commit dd1927a. `runs/runs.rst` has the table, and e
 | Hold after routing | 8 ps uncertainty | sign-off: met at SS in both modes; TT -10.5 ps and FF -28.4 ps on one net without wires; apart from it FF -3.3 ps (func, 8 endpoints) and -7.8 ps (shift, 12), worst fab_rx_data[304] (run 020; run 019 met at SS and TT, FF -4.5 and -8.2 ps) | open at TT and FF |
 | Slew and load | Liberty limits, 320 ps at SS | sign-off: slew 9 pins over at SS, 9 at TT, 14 at FF, worst 345.5 ps at SS; load met (run 020; run 019 46, 34, 39) | slew open |
 | Routing | no violation | 0 router violations after eight passes in the route stage (46 min, run 019) and after the second route of the repair (runs 019 and 020), 0 overflow at global route (28.3% of resources); sign-off drc passes, but routing and lvs find 51 signal nets without wires (run 020; run 019 passed all three) | open |
-| Placed cells | about 116,000, the specification's estimate by unit from run 014's synthesis (115,921 cells) | 110,487 cells after synthesis (run 018), 117,490 after routing without fill and taps | within the estimate; the first estimate, 50,000, gave the tracker's slot and record tables 1,500 flops, where they take 6,528 flops and 52,570 cells; below the limit of 150,000 synthesized |
+| Placed cells | about 116,000, the specification's estimate by unit from run 014's synthesis (115,921 cells) | 110,487 cells after synthesis (runs 018 to 020), 117,490 after routing without fill and taps (run 018) | within the estimate; the first estimate, 50,000, gave the tracker's slot and record tables 1,500 flops, where they take 6,528 flops and 52,570 cells; below the limit of 150,000 synthesized |
 | Utilization at the start of placement | 52% | 51.01% (run 017's floorplan check on the placed database; the same check on run 018's final database reads 51.09%) | met |
 | Outline | 1.4:1, die at most 59,840 um2 | die 288.576 x 207.360 um (59,839 um2), core 285.120 x 203.040 um (floorplan of runs 014 to 018) | met |
 | SLVT share | at most 28% | 14.8% of the cells after routing (17,381 of 117,187 standard cells counted by the floorplan check, run 020) | met |
