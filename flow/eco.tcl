@@ -223,8 +223,9 @@ eco_summary "before"
 # buffer kept from repair refuses (RSZ-3009 at fab_rx_hdr[27] on run 017's
 # routed database).
 # The fast-corner sessions that follow the first setup session at SS take
-# ECO_HOLD_MARGIN (ns), since the last session's setup repair at SS resizes
-# cells on their paths after them and cannot time hold at FF.
+# ECO_HOLD_MARGIN, in ps like every time of the session (the ASAP7 libraries
+# read first set the time unit), since the last session's setup repair at SS
+# resizes cells on their paths after them and cannot time hold at FF.
 proc eco_repair_hold { port_buffers } {
   unset_dont_touch [get_cells $port_buffers]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 25 -verbose
@@ -242,8 +243,7 @@ foreach step $::env(ECO_STEPS) {
     hold {
       if { $::env(ECO_HOLD_AT_ENDPOINTS) } {
         repair_hold_at_endpoints $setup_slack_file $::env(ECO_STEM_SETUP_WINDOW) $::env(ECO_STEM_SETUP_FACTOR) \
-          [expr { $::env(ECO_HOLD_MARGIN) * 1000.0 }] $::env(ECO_ENDPOINT_HOLD_CELLS) 4
-        set ::env(ECO_HOLD_MARGIN) 0.0
+          $::env(ECO_HOLD_MARGIN) $::env(ECO_ENDPOINT_HOLD_CELLS) 4
       }
       eco_repair_hold $port_buffers
     }

@@ -122,18 +122,16 @@ proc read_setup_slack { file } {
   return $slacks
 }
 
-# delay cells ahead of the data pins whose hold misses, a round at a time,
-# each sized for the miss and the margin; a pin missing from the file has
-# more than the window's setup slack at SS. Pins that meet hold within the
-# margin are left as they are (with the margin applied to them too, run 020's
-# trial put 1,078 cells for 22 pins that missed).
+# delay cells ahead of the data pins whose hold slack is under the margin
+# (ps), a round at a time, each sized for the shortfall; a pin missing from
+# the file has more than the window's setup slack at SS
 proc repair_hold_at_endpoints { file window factor margin cells rounds } {
   set slacks [read_setup_slack $file]
   set added 0
   set refused [dict create]
   for { set round 1 } { $round <= $rounds } { incr round } {
     set inserted 0
-    foreach end [find_timing_paths -path_delay min -slack_max 0 \
+    foreach end [find_timing_paths -path_delay min -slack_max $margin \
                    -group_path_count 10000000 -endpoint_path_count 1] {
       set pin [$end pin]
       set name [get_full_name $pin]

@@ -13,7 +13,7 @@ proc repair_design_all_nets { } {
   if { $value == "0" || $value == "1" } {
     unset_case_analysis $port
   }
-  repair_design -verbose
+  repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   if { $value == "0" || $value == "1" } {
     set_case_analysis $value $port
   }

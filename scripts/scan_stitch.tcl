@@ -406,7 +406,7 @@ utl::info FLW 918 "stitched $flop_count scan flops into $chain_count chains of\
 if { !$scan_standalone } {
   estimate_parasitics -placement
   unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
