@@ -25,7 +25,7 @@ Changes (commit eefbc85)
 - The setup session at SS no longer comes last. A first setup session may remove buffers; since the incremental
   global router stops with GRT-0703 when a buffer is removed under it, that repair runs before the router starts,
   and the nets that it changed are marked for the router. Two fast-corner hold sessions (func and shift, with a
-  hold margin of 5 ps) follow it, and a last setup session at SS, without buffer removal, routes the changes.
+  hold margin of 0.005 ps, meant as 5 ps but given in ns to a command that reads ps) follow it, and a last setup session at SS, without buffer removal, routes the changes.
 - Each signal net that still has a pin over the slew limit after repair_design gets a BUFx12f halfway between its
   driver and its loads' centroid (run 019's worst was 26 loads 40 to 80 um from a BUFx16f).
 - The second route reads escaped net names from the router's report (commit 76469f9; it stopped on
@@ -44,7 +44,7 @@ Sessions in order (flow timing; the changed nets on placement estimates until th
    5_4_4 SS shift hold    hold -6.6 ps -> +1.4 ps
    5_4_5 SS func setup    setup -131.4 ps (221 ep) -> -14.5 ps in repair (99 buffers removed, 210 resized,
                           5 inserted, 6 cloned); -26.9 ps (20 ep) after hold and slew repair
-   5_4_6 FF func hold     hold -18.7 ps (81 ep) -> 0.0 (8 hold buffers, 5 ps margin)
+   5_4_6 FF func hold     hold -18.7 ps (81 ep) -> 0.0 (8 hold buffers, 0.005 ps margin)
    5_4_7 FF shift hold    hold -18.7 ps (34 ep) -> 0.0 (3)
    5_4_8 SS func setup    setup -241.0 ps (128 ep) -> -24.2 ps (26 ep) (91 resized, 3 inserted, 1 cloned),
                           routed: -42.0 ps (TNS -1,481 ps, 109 ep), hold +9.6 ps, 9 slew misses

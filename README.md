@@ -173,7 +173,7 @@ Each miss below has its attempts in `signoff/pending`.
   read the constraints before their parasitics.
 - Hold at TT and FF. Apart from one open net (-10.5 ps at TT, -28.4 ps at FF), FF misses by at most 3.3 ps (func)
   and 7.8 ps (shift) on fabric receive data inputs (run 020), which the last setup session and the routing moved
-  after the fast-corner sessions had repaired them with a 5 ps margin. Hold at SS passes in both modes.
+  after the fast-corner sessions had repaired them with a margin of 0.005 ps (meant as 5 ps). Hold at SS passes in both modes.
 - Slew. 9 pins at SS, 9 at TT and 14 at FF (run 020; 46, 34 and 39 in run 019), worst 345.5 ps at SS, on nets that
   the repair sessions, which time changed nets on placement estimates, did not see over the limit.
 - The repair on the routed database stops on DRT-1231 at one scan enable pin whose neighbours did not change, in
