@@ -335,9 +335,12 @@ Queues after a clk_div2 reset
 -----------------------------
 
 A clk_div2 reset leaves every queue disabled and every window, register and counter at its reset value. Requests
-accepted before it get no notice, and CQEs and flush completions of earlier commands that arrive later are dropped and
-counted in STALE_CQE and STALE_FLUSH. The slots' generation and bank bits are kept, so that such a late arrival can
-never match a new command. The controller brings the queues back in this order:
+accepted before it get no notice. CQEs of earlier commands that arrive while their queue is disabled are dropped and
+counted in RX_DROPPED, and flush completions of earlier commands are dropped and counted in STALE_FLUSH. The reset frees
+every busy slot and toggles its generation, as every release does, and toggles the bank of a slot released with an
+orphan, so that such a late arrival never matches a new command. A slot that waits for its flush completion and already
+has an orphan is the exception: it stays waiting until its own completion returns, which frees it and is not counted.
+Only por clears the generation and bank bits. The controller brings the queues back in this order:
 
 #. Release ``rst_div2_n`` and wait for the AXI4-Lite ready signals, at most 16 clk_div2 cycles.
 #. Treat every request outstanding at the reset as abandoned.

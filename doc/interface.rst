@@ -433,12 +433,12 @@ Credit types are 0 PH, 1 PD, 2 NPH, 3 NPD, 4 CPLH and 5 CPLD. Data credits are 1
 carried per cycle in each direction, and counts of one type may be merged into one return or grant.
 
 Receive credits (``fab_rx_cr_*``) describe the block's buffers. After por the block returns PH 16, PD 16 and NPH 8 once,
-in any order. It returns the credits of a TLP when its buffer entry frees: PH 1 and PD ceil(length / 4) for a posted
-TLP, NPH 1 for a non-posted TLP. A CQE write therefore takes PH 1 and PD 1. NPD, CPLH and CPLD are infinite. The block
-never returns them and the switch does not count them. The switch must not send a TLP without its credits. With credits
-obeyed ``fab_rx_ready`` falls only for reset or drain, and when the 16 flush completion events wait for the tracker,
-which a tracker held in a long core reset can cause. The NPH credit of a read is returned within 4 clk_core cycles of
-the edge that accepted it.
+in any order. It returns the credits of a TLP when its buffer entry frees: PH 1, and PD ceil(length / 4) for a posted
+TLP with data, NPH 1 for a non-posted TLP. A CQE write therefore takes PH 1 and PD 1. NPD, CPLH and CPLD are infinite.
+The block never returns them and the switch does not count them. The switch must not send a TLP without its credits.
+With credits obeyed ``fab_rx_ready`` falls only for reset or drain, and when the 16 flush completion events wait for the
+tracker, which a tracker held in a long core reset can cause. The NPH credit of a read is returned within 4 clk_core
+cycles of the edge that accepted it.
 
 Transmit credits (``fab_tx_cr_*``) are granted by the switch for PH, PD, NPH, CPLH and CPLD, after por and then as it
 frees space. The block counts them in 12-bit counters that only por resets, so the switch must not hold more than 4,095
@@ -462,7 +462,7 @@ of one type granted and unused. NPD is never consumed.
 fabric_tx chooses completions first, then flush reads, then doorbell writes. A completion may use the completion
 credits granted on ``fab_tx_cr_*`` in the same cycle. A TLP that lacks its credits does not hold up TLPs of another
 kind, with one exception: in a cycle in which the switch grants completion credits that still leave the waiting
-completion short, no flush read or doorbell write is sent.
+completion short, no flush read or doorbell write is transferred at the edge after the one that samples that grant.
 
 Non-posted ready and read latency
 =================================
@@ -610,9 +610,10 @@ Notices
 =======
 
 Exactly one notice is sent for every request accepted on ``ec_req``, unless a reset loses it as described in section
-Reset behaviour at the ports. It is sent when the walk has ended and every
-segment has finished or timed out. The order of notices between requests is free. When several requests complete in
-one cycle, the lowest tag goes first.
+Reset behaviour at the ports, or the request gets TAG_BUSY while an earlier TAG_BUSY notice for its tag is still
+waiting, in which case the two are merged into one notice and the second is counted in NTC_DROPPED. It is sent when the
+walk has ended and every segment has finished or timed out. The order of notices between requests is free. When several
+requests complete in one cycle, the lowest tag goes first.
 
 .. list-table::
    :header-rows: 1
@@ -698,7 +699,8 @@ reused and no TAG_BUSY item arrives meanwhile, n is at most 63 and the bound is 
 Registers
 =========
 
-The AXI4-Lite port reaches 32-bit registers at 16-bit byte addresses. Address bits [1:0] are ignored.
+The AXI4-Lite port reaches 32-bit registers at 16-bit byte addresses. Address bits [1:0] are ignored. Bits that no
+field names read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -738,7 +740,7 @@ The AXI4-Lite port reaches 32-bit registers at 16-bit byte addresses. Address bi
      - TIMEOUT_TICK
      - RW
      - 0
-     - clk_div2 cycles per tick. 0 stops ageing and turns timeouts off, whatever TIMEOUT_LIMIT holds
+     - [31:0] clk_div2 cycles per tick. 0 stops ageing and turns timeouts off, whatever TIMEOUT_LIMIT holds
    * - 0x001C
      - TIMEOUT_LIMIT
      - RW
@@ -773,7 +775,7 @@ The AXI4-Lite port reaches 32-bit registers at 16-bit byte addresses. Address bi
      - NTC_DROPPED
      - RO, write clears
      - 0
-     - notices lost to a clk_div4 reset
+     - notices lost to a clk_div4 reset and merged TAG_BUSY items
 
 Counters are 16 bits wide in [15:0] and saturate. Any write to a counter clears it.
 
@@ -861,7 +863,7 @@ AXI4-Lite behaviour
 * One write and one read may be outstanding. AW and W may come in either order, and the next write is accepted after
   the B response of the previous one has been taken.
 * An address outside the map, including a window at or above ``NUM_WINDOWS`` and the gaps between registers, answers
-  SLVERR. A write there changes nothing and a read returns 0.
+  SLVERR, whatever ``wstrb`` holds. A write there changes nothing and a read returns 0.
 * Any non-zero ``wstrb`` writes the whole register. An all-zero ``wstrb`` writes nothing and answers OKAY.
 * A write to a read-only register or bit changes nothing and answers OKAY.
 * The B response of a CTRL write comes after the apply and overlap check. A refused enable still answers OKAY.
@@ -937,7 +939,9 @@ the only case in which valid falls before ready.
 
 After a clk_div2 reset every queue is disabled and every window, register and counter is at its reset value. Software
 must delete and re-create the SSD's queue pair before it sets QCTRL.enable again. Requests accepted before the reset get
-no notice. CQEs and flush completions of earlier commands that arrive afterwards are dropped and counted as stale.
+no notice. CQEs of earlier commands that arrive while their queue is disabled are dropped and counted in RX_DROPPED.
+Flush completions of earlier commands are dropped and counted in STALE_FLUSH, except the own completion of a slot that
+the reset kept waiting (section Requests sent), which frees that slot.
 
 After a clk_div4 reset, requests taken by the translator before the reset go on, and their notices are sent if they are
 produced after the reset has ended. The controller must accept a notice for a tag that it does not hold and may discard

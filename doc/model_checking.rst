@@ -100,9 +100,13 @@ Each counterexample below is a testbench case.
        and enables the queue, and the next request takes the same slot with generation 0, the generation of the old
        flush tag. The old completion would then release the new command before its data has reached the peer.
      - Ownership, and data through it
-     - A QCTRL.enable write takes effect only when no flush read is outstanding at the fabric. fabric_tx counts flush
-       reads sent less flush completions received, reset by power-on reset alone. Until the count is zero the queue
-       stays disabled. The same rule makes it safe for the enable to free every quarantined slot.
+     - The enable takes effect at once and frees the queue's timed-out slots. A clk_div2 reset or a re-enable releases a
+       slot that waits for its flush completion with its outstanding read kept as an orphan, and the slot's next flush
+       read uses the other tag bank (interface document, section Requests sent). A slot that already has an orphan stays
+       quarantined until its own completion returns. The tracker pipeline model checks this rule at a re-enable
+       (ordering tracker document, section Model) and leaves out the clk_div2 reset, whose orphans the unit testbench
+       checks. This model checks a different rule, an enable that waits until no flush read is outstanding at the
+       fabric, so it does not check the orphan and bank rule.
 
 The model also fixes these points, which the interface must state:
 

@@ -165,8 +165,9 @@ Because the rules are not visible to static timing, each crossing is timed again
      - CQE ring and context port A reads at an odd edge, captured at the next even edge
 
 Hold at a crossing is checked at the common edge. The divided clocks are meant to arrive 20 to 60 ps after clk_core at
-the macros, which adds hold margin to clk_div2 launches and removes it from clk_core launches into clk_div2. At other
-crossing registers the tree aims for equal arrival, and the mismatch must stay within 80 ps everywhere.
+the macros, which adds hold margin to clk_div2 launches and removes it from clk_core launches into clk_div2. At the
+other crossing registers the divided clocks are brought to about 30 ps after the mean arrival of clk_core's registers
+(section Clock tree), and the mismatch must stay within 80 ps everywhere.
 
 Resets
 ======
