@@ -271,10 +271,12 @@ VSS strap every 21.6 um and 10.8 um between their centres. Horizontal M8 straps 
 them and connect down to M5. The switch's grid must connect to every M9 strap along its length, because the block's drop
 analysis feeds every strap.
 
-The drop limit is 3% of 0.7 V at the typical corner, 21 mV on VDD and 21 mV on VSS, measured from the block's M9
-pins. The block is one level, so the whole limit is its own, and the drop of the switch's grid down to the pins is
-budgeted by the switch on top of it. Inside the block the limit is allocated 8 mV to the M8 and M9 straps, 7 mV to
-the M5 and M6 straps with their vias and 6 mV to the M1 and M2 rails.
+The drop limit is 3% of the nominal 0.7 V, 21 mV on VDD and 21 mV on VSS, from the switch's supply to the block's cells.
+The drops of the switch's grid and of the block add, so the limit is shared between them: 2% (14 mV on each rail) for
+the switch's grid down to the block's M9 pins, and 1% (7 mV on each rail) for the block, measured from those pins. The
+sign-off ir check bars the block's drop at the whole 3% of the supply, so the block's 1% is met by its measured drop
+rather than by that check. Inside the block the 7 mV are allocated 3 mV to the M8 and M9 straps, 2 mV to the M5 and M6
+straps with their vias and 2 mV to the M1 and M2 rails.
 
 .. list-table::
    :header-rows: 1
@@ -282,8 +284,8 @@ the M5 and M6 straps with their vias and 6 mV to the M1 and M2 rails.
 
    * - Figure
      - Value
-   * - Static drop, flow's own analysis (run 018)
-     - 2.22 mV on VDD, 2.48 mV on VSS
+   * - Static drop, flow's own analysis at SS (run 018)
+     - 2.22 mV on VDD, 2.48 mV on VSS (0.32% and 0.35% of 0.7 V, against the block's 1%)
    * - Sign-off ir check (run 018)
      - PASS, 2 of 2 items
    * - Power at TT (specification estimate)

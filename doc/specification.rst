@@ -945,9 +945,9 @@ register clocked up to 44 ps late against the mean needs that much plus 8 ps of 
 IR drop
 -------
 
-The limit is 3% of 0.7 V at the typical corner, 21 mV on VDD and 21 mV on VSS. The block is one level, so the whole limit
-is its own and is measured from its M9 supply pins. The drop of the switch's grid down to those pins is the top level's
-share and is not part of this figure.
+The limit is 3% of the nominal 0.7 V, 21 mV on VDD and 21 mV on VSS, from the switch's supply to the block's cells. The
+drops of the switch's grid and of the block add, so the limit is shared: 2% (14 mV) for the switch's grid down to the
+block's M9 supply pins, and 1% (7 mV) for the block, measured from those pins.
 
 .. list-table::
    :header-rows: 1
@@ -964,11 +964,11 @@ share and is not part of this figure.
    * - Macro row along the south edge
      - 27 mW, 38.6 mA
    * - Allocation: M8 and M9 straps
-     - 8 mV
+     - 3 mV
    * - Allocation: M5 and M6 straps with their vias
-     - 7 mV
+     - 2 mV
    * - Allocation: M1 and M2 rails
-     - 6 mV
+     - 2 mV
 
 The macro row draws about a third of the current from a strip 84 um high, so the M5 straps over the macros and the M8
 and M9 straps above the south half are the ones to check first in the static analysis.

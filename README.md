@@ -103,7 +103,7 @@ and coverage figures are of commit dd1927a. `runs/runs.rst` has the table, and e
 | Insertion delay | 350 ps clk_core, 420 ps divided | routed: SS 503.5, 512.9, 493.6 ps (run 020); FF 337.9, 323.5, 312.1 ps (run 018; run 013 SS 631.5, 555.9, 522.9 ps) | open at SS, met at FF |
 | Crossing mismatch | 80 ps | routed, SS: clk_core to clk_div2 +59.9 / -28.7 ps, clk_div2 to clk_core +14.3 / -76.0 ps (run 020); FF within 37.3 ps (run 018; run 013 SS 95.1 ps) | met |
 | Macro clock offset | divided clocks 20 to 60 ps after the macros | routed, SS, against each macro's writers' mean arrival: 10 of 11 (SQE bank 3 13.5 ps); against the earliest writer, 3 of 11 (`make clock_mismatch`) (run 020) | open |
-| Static IR drop | 3% per rail | 2.22 mV on VDD, 2.48 mV on VSS (0.35% and 0.39% of 0.63 V) in the flow's own analysis at SS, fed over every top strap (run 018) | see the sign-off table |
+| Static IR drop | 1% of 0.7 V per rail, the block's share of 3% (the switch's grid has 2%) | 2.22 mV on VDD, 2.48 mV on VSS (0.32% and 0.35% of 0.7 V) in the flow's own analysis at SS, fed over every top strap (run 018) | met; the sign-off ir check, which bars the block at 3%, passes (see the sign-off table) |
 | M7 reservation | one track in three free | 1,503 reserved tracks free in the GDS (none of 5,579 merged M7 shapes on them) and in the abstract (run 018, `make views`) | met |
 | Scan | 16 chains by location | 16 chains of 1,182 to 1,183 scan flops and 2 lockup latches; shift simulation passes on run 018's final database (18,927 flops, 1,279 shift cycles) | met |
 | Unknown outputs after reset | none | none of 22 outputs over 400 cycles (`make xcheck` in run 018's `make signoff`) | met |
