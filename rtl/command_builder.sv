@@ -14,7 +14,7 @@ module command_builder
   input  logic [5:0]   seg_tag,
   input  logic [2:0]   seg_queue,
   input  logic [63:0]  seg_addr,
-  input  logic [38:0]  seg_lba,
+  input  logic [39:0]  seg_lba,
   input  logic [6:0]   seg_blocks,
   input  logic [15:0]  seg_offset,
   input  logic [15:0]  seg_block_count,

@@ -140,7 +140,7 @@ module p2p_initiator #(
   logic [5:0]   seg_tag;
   logic [2:0]   seg_queue;
   logic [63:0]  seg_addr;
-  logic [38:0]  seg_lba;
+  logic [39:0]  seg_lba;
   logic [6:0]   seg_blocks;
   logic [15:0]  seg_offset;
   logic [15:0]  seg_block_count;

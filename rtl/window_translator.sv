@@ -28,7 +28,7 @@ module window_translator
   output logic [5:0]             seg_tag,
   output logic [2:0]             seg_queue,
   output logic [63:0]            seg_addr,
-  output logic [38:0]            seg_lba,
+  output logic [39:0]            seg_lba,
   output logic [6:0]             seg_blocks,
   output logic [15:0]            seg_offset,
   output logic [15:0]            seg_block_count,
@@ -415,7 +415,7 @@ module window_translator
     seg_tag <= walk_tag;
     seg_queue <= walk_queue;
     seg_addr <= {stage_addr[63:12] + stage_offset, stage_addr[11:9], 9'd0};
-    seg_lba <= walk_lba + 39'(stage_block_offset);
+    seg_lba <= 40'(walk_lba) + 40'(stage_block_offset);
     seg_blocks <= stage_kind == SEG_KIND_ERROR ? 7'd0 : stage_blocks;
     seg_offset <= stage_block_offset;
     seg_block_count <= walk_count;
