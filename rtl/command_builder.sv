@@ -7,6 +7,7 @@ module command_builder
   input  logic         core_in_reset_div2,
   input  logic [63:16] aperture_base,
   input  logic [255:0] nsid,
+  input  logic [7:0]   queue_enabled,
   input  logic         seg_valid,
   output logic         seg_ready,
   input  logic         seg_kind,
@@ -46,6 +47,8 @@ module command_builder
 );
 
   // slot take
+  logic [7:0]   queue_disabled;
+  logic         seg_disabled;
   logic         take;
   logic         take_segment;
   logic [4:0]   take_index;
@@ -80,8 +83,20 @@ module command_builder
 
   assign take_index = qm_alloc_index[5*seg_queue +: 5];
   assign take_slot = {seg_queue, take_index};
-  assign take = seg_valid && !core_in_reset_div2 && (seg_kind == SEG_KIND_ERROR || (!sqe_pending && qm_alloc_ready[seg_queue]));
-  assign take_segment = take && seg_kind == SEG_KIND_SEGMENT;
+  // a segment of a disabled queue is taken at once as a QUEUE_DISABLED item, so that a walk waiting for a slot
+  // of that queue ends. the registered enable has the same delay as qm_alloc_ready
+  always_ff @(posedge clk_div2) begin
+    if (!div2_rst_n) begin
+      queue_disabled <= 8'hff;
+    end else begin
+      queue_disabled <= ~queue_enabled;
+    end
+  end
+
+  assign seg_disabled = seg_kind == SEG_KIND_SEGMENT && queue_disabled[seg_queue];
+  assign take = seg_valid && !core_in_reset_div2
+                && (seg_kind == SEG_KIND_ERROR || seg_disabled || (!sqe_pending && qm_alloc_ready[seg_queue]));
+  assign take_segment = take && seg_kind == SEG_KIND_SEGMENT && !seg_disabled;
   assign seg_ready = take;
   assign qm_alloc_take = take_segment;
   assign qm_alloc_queue = seg_queue;
@@ -161,8 +176,8 @@ module command_builder
   );
 
   always_ff @(posedge alloc_clk) begin
-    trk_alloc_kind <= seg_kind;
-    trk_alloc_status <= seg_status;
+    trk_alloc_kind <= seg_disabled ? SEG_KIND_ERROR : seg_kind;
+    trk_alloc_status <= seg_disabled ? STATUS_QUEUE_DISABLED : seg_status;
     trk_alloc_slot <= take_slot;
     trk_alloc_tag <= seg_tag;
     trk_alloc_queue <= seg_queue;

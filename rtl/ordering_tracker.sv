@@ -67,6 +67,7 @@ module ordering_tracker (
   localparam logic [2:0] ITEM_FLUSH_OK    = 3'd2;
   localparam logic [2:0] ITEM_FLUSH_ERROR = 3'd3;
   localparam logic [2:0] ITEM_TIMEOUT     = 3'd4;
+  localparam logic [2:0] ITEM_DISABLED    = 3'd5;
 
   localparam int FLUSH_DEPTH = 8;
 
@@ -148,8 +149,11 @@ module ordering_tracker (
   logic       check_touch;
   logic [7:0] scan;
   logic [1:0] scan_state;
+  logic [7:0] queue_disabled;
+  logic       scan_disabled;
   logic       scan_candidate;
   logic       scan_turn;
+  logic       scan_grant;
   logic       timeout_grant;
   logic [31:0] tick_count;
   logic        tick;
@@ -302,11 +306,12 @@ module ordering_tracker (
   assign alloc_record = alloc_valid && !alloc_busy;
   assign alloc_fail = alloc_valid && alloc_kind == SEG_KIND_ERROR && !alloc_busy;
 
-  // entry checks fail before the first block whatever offset the item carries
+  // entry checks fail before the first block whatever offset the item carries. QUEUE_DISABLED keeps its offset,
+  // since a disable also ends a walk part way through
   always_comb begin
     alloc_fail_offset = alloc_offset;
     if (alloc_status == STATUS_MISALIGNED || alloc_status == STATUS_ZERO_LENGTH
-        || alloc_status == STATUS_WINDOW_MISS || alloc_status == STATUS_QUEUE_DISABLED) begin
+        || alloc_status == STATUS_WINDOW_MISS) begin
       alloc_fail_offset = 16'd0;
     end
   end
@@ -399,27 +404,39 @@ module ordering_tracker (
 
   assign tick = timeout_tick != 32'd0 && tick_count >= timeout_tick - 32'd1;
 
+  // queue disable, registered for timing. the scan ends every segment of a disabled queue that waits for its cqe
+  always_ff @(posedge clk_div2) begin
+    if (!div2_rst_n) begin
+      queue_disabled <= 8'hff;
+    end else begin
+      queue_disabled <= ~queue_enabled;
+    end
+  end
+
   assign scan_state = slot_state[scan];
-  assign scan_candidate = timeout_tick != 32'd0
-                          && (scan_state == SLOT_WAIT_CQE || scan_state == SLOT_WAIT_FLUSH)
-                          && !slot_quarantined[scan] && slot_age[scan] >= timeout_limit;
+  assign scan_disabled = queue_disabled[scan[7:5]] && scan_state == SLOT_WAIT_CQE && !slot_quarantined[scan];
+  assign scan_candidate = scan_disabled
+                          || (timeout_tick != 32'd0
+                              && (scan_state == SLOT_WAIT_CQE || scan_state == SLOT_WAIT_FLUSH)
+                              && !slot_quarantined[scan] && slot_age[scan] >= timeout_limit);
   assign scan_turn = !cqe_valid && event_count == 2'd0 && !core_in_reset_div2;
-  assign timeout_grant = scan_candidate && scan_turn;
+  assign scan_grant = scan_candidate && scan_turn;
+  assign timeout_grant = scan_grant && !scan_disabled;
 
   always_ff @(posedge clk_div2) begin
     if (!div2_rst_n) begin
       scan <= 8'd0;
-    end else if (!scan_candidate || timeout_grant) begin
+    end else if (!scan_candidate || scan_grant) begin
       scan <= scan + 8'd1;
     end
   end
 
   // port b request
-  assign item_load = cqe_flush || cqe_error || cpl_finish || timeout_grant;
-  assign item_slot = timeout_grant ? scan : check_slot;
+  assign item_load = cqe_flush || cqe_error || cpl_finish || scan_grant;
+  assign item_slot = scan_grant ? scan : check_slot;
 
   always_comb begin
-    item_kind = ITEM_TIMEOUT;
+    item_kind = scan_disabled ? ITEM_DISABLED : ITEM_TIMEOUT;
     if (cqe_flush) begin
       item_kind = ITEM_CQE_OK;
     end else if (cqe_error) begin
@@ -560,6 +577,7 @@ module ordering_tracker (
       ITEM_CQE_ERROR:   finish_status = STATUS_COMMAND_ERROR;
       ITEM_FLUSH_ERROR: finish_status = STATUS_FLUSH_ERROR;
       ITEM_TIMEOUT:     finish_status = STATUS_TIMEOUT;
+      ITEM_DISABLED:    finish_status = STATUS_QUEUE_DISABLED;
       default:          finish_status = STATUS_OK;
     endcase
   end
@@ -602,7 +620,7 @@ module ordering_tracker (
         gen_next[s] = !slot_gen_bit[s];
       end
 
-      if (timeout_grant && scan == 8'(s)) begin
+      if (scan_grant && scan == 8'(s)) begin
         quarantined_next[s] = 1'b1;
       end
 
@@ -643,11 +661,12 @@ module ordering_tracker (
     logic [31:0]      group_orphan;
 
     // the gate is clocked ahead of the group, so its enable is decoded from the events that can write a slot of
-    // the group and never from a slot's next state. the scan term leaves out the candidate check and its 256:1 select.
+    // the group and never from a slot's next state. the scan term leaves out the candidate check and its 256:1 select,
+    // and it is open while timeouts are on or the group's queue is disabled.
     // power-on reset opens it at its own first edge, at which div2_rst_n, registered from it, is still high
     assign group_enable = !por_div2_rst_n || !div2_rst_n || tick || queue_enable_pulse[q]
                           || (finish_release && finish_slot[7:5] == 3'(q))
-                          || (timeout_tick != 32'd0 && scan_turn && scan[7:5] == 3'(q))
+                          || ((timeout_tick != 32'd0 || queue_disabled[q]) && scan_turn && scan[7:5] == 3'(q))
                           || ((check_cqe || check_cpl) && check_slot[7:5] == 3'(q))
                           || (alloc_segment && alloc_slot[7:5] == 3'(q));
 
@@ -843,7 +862,7 @@ module ordering_tracker (
       a_fail_status = alloc_status;
       a_fail_nvme = 15'd0;
     end
-    if (alloc_last || alloc_kind == SEG_KIND_ERROR) begin
+    if (alloc_last) begin
       a_walk_done = 1'b1;
     end
     a_outstanding = count;

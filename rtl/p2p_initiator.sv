@@ -415,6 +415,7 @@ module p2p_initiator #(
     .core_in_reset_div2    (core_in_reset_div2),
     .aperture_base         (aperture_base),
     .nsid                  (nsid),
+    .queue_enabled         (queue_enabled),
     .seg_valid             (seg_valid),
     .seg_ready             (seg_ready),
     .seg_kind              (seg_kind),

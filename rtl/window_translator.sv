@@ -85,6 +85,7 @@ module window_translator
   logic [15:0] walk_count;
   logic [5:0]  walk_tag;
   logic [2:0]  walk_queue;
+  logic        walk_disabled;
 
   // walk step
   logic [NUM_WINDOWS-1:0] window_match;
@@ -316,13 +317,15 @@ module window_translator
     end
   end
 
-  assign walk_error = walk_status != STATUS_OK || !window_hit;
+  assign walk_error = walk_status != STATUS_OK || walk_disabled || !window_hit;
   assign walk_emit = walk_active && stage_free;
   assign walk_stop = walk_error || selected_pick_request;
 
   always_comb begin
     if (walk_status != STATUS_OK) begin
       walk_item_status = walk_status;
+    end else if (walk_disabled) begin
+      walk_item_status = STATUS_QUEUE_DISABLED;
     end else if (!window_hit && walk_first) begin
       walk_item_status = STATUS_WINDOW_MISS;
     end else if (!window_hit) begin
@@ -346,6 +349,15 @@ module window_translator
       if (walk_stop) begin
         walk_active <= 1'b0;
       end
+    end
+  end
+
+  // queue disable, registered for timing. the entry check covers the first cycle of a walk
+  always_ff @(posedge clk_div2) begin
+    if (!div2_rst_n || request_take) begin
+      walk_disabled <= 1'b0;
+    end else begin
+      walk_disabled <= !queue_enabled[walk_queue];
     end
   end
 

@@ -12,7 +12,7 @@ from pathlib import Path
 TASKS = ("update", "div2_reset", "por_reset")
 FIELD_BITS = {"state": 2, "gen": 1, "quarantined": 1, "age": 3, "bank": 1, "orphan": 1}
 EDGE_SIGNALS = ("por_div2_rst_n", "div2_rst_n", "tick", "queue_enable_pulse", "finish_release", "finish_slot",
-                "timeout_tick", "scan_turn", "scan", "check_cqe", "check_cpl", "check_slot", "alloc_segment",
+                "timeout_tick", "queue_disabled", "scan_turn", "scan", "check_cqe", "check_cpl", "check_slot", "alloc_segment",
                 "alloc_slot")
 
 parser = argparse.ArgumentParser(description="proof that no slot group of the ordering tracker loses an update "
