@@ -604,15 +604,16 @@ Requests
 
 At most 64 requests are outstanding, one per tag. The controller must not reuse a tag before it has taken that tag's
 notice. The checks at entry are made in this order: tag busy, misaligned address, zero length, queue disabled, first
-address outside every window.
+address outside every window. Requests are walked one at a time, in the order taken. A walk that waits for a free slot
+of its queue therefore holds up the requests behind it on every queue, until the slot frees or the queue is disabled.
 
 Notices
 =======
 
 Exactly one notice is sent for every request accepted on ``ec_req``, unless a reset loses it as described in section
-Reset behaviour at the ports. It is sent when the walk has ended and every
-segment has finished or timed out. The order of notices between requests is free. When several requests complete in
-one cycle, the lowest tag goes first.
+Reset behaviour at the ports. It is sent when the walk has ended and every segment has finished, timed out or been
+ended by a queue disable. The order of notices between requests is free. When several requests complete in one cycle,
+the lowest tag goes first.
 
 .. list-table::
    :header-rows: 1
@@ -666,15 +667,16 @@ one cycle, the lowest tag goes first.
      - a segment's CQE or flush did not come in time
    * - 8
      - QUEUE_DISABLED
-     - the queue is not enabled, blocks_good = 0
+     - the queue is not enabled at entry (blocks_good = 0), or it was disabled while the request was outstanding
    * - 9
      - TAG_BUSY
      - the tag has an active request, blocks_good = 0, nothing else changes
 
-For statuses 4 to 7, blocks_good is the number of blocks from the start of the request that are known good before the
-first failed block. It is the lowest block offset, counted from the request's start, of any segment that failed, timed
-out or was never written. The status and NVMe status are those of the failure at that offset, and the first one seen
-wins a tie. A later failure at a higher offset does not change the notice.
+For statuses 4 to 7, and for QUEUE_DISABLED after entry, blocks_good is the number of blocks from the start of the
+request that are known good before the first failed block. It is the lowest block offset, counted from the request's
+start, of any segment that failed, timed out, was ended by a queue disable or was never written. The status and NVMe
+status are those of the failure at that offset, and the first one seen wins a tie. A later failure at a higher offset
+does not change the notice.
 
 Timeouts
 --------
@@ -686,6 +688,11 @@ finished once with TIMEOUT, so it times out between (TIMEOUT_LIMIT - 1) x TIMEOU
 TIMEOUT_LIMIT x TIMEOUT_TICK + 256 clk_div2 cycles after it was allocated or its flush was sent. A timed-out slot stays
 allocated and unusable until its own CQE or flush completion arrives, or until its queue is enabled again, which frees
 every such slot of the queue. Its late CQE or completion frees the slot and touches no request.
+
+A CQE that never comes leaves its slot quarantined, and the queue's next walk that needs that slot waits for it, with
+every request behind it. Software recovers by clearing QCTRL.enable, which ends that walk, waiting for the notice of
+every request on the queue, deleting and re-creating the SSD's queue pair and setting QCTRL.enable, which frees the
+slot (section Registers). Requests on the other queues then move again.
 
 When the timed-out segment is the last one outstanding of a request whose walk has ended, the request's notice
 follows. With ``ec_ntc_ready`` held high and no reset, ``ec_ntc_valid`` rises with that notice at most 7 + 2n clk_div2
@@ -824,9 +831,27 @@ Queue q has its registers at 0x0100 + 0x20 q.
      - 0x0100_0000
      - [4:0] sq_tail, [12:8] sq_head, [20:16] cq_head, [24] cq_phase
 
-Writing QCTRL.enable from 0 to 1 sets the queue's pointers to 0, cq_phase to 1 and frees the queue's timed-out slots,
-except a slot that waits for its flush completion and already has an orphan (see Requests sent). Software must enable a queue only after creating its queue pair on the SSD, and it must disable or re-enable a queue only
-when every request on it has had its notice.
+Clearing QCTRL.enable ends the queue's work in progress:
+
+* The walk of a request on the queue stops at its next block offset with QUEUE_DISABLED. A segment that waits for a
+  slot of the queue is ended in the same way instead of waiting, and no further segment of the request is written.
+* Every segment of the queue that waits for its CQE is ended with QUEUE_DISABLED and its slot is quarantined, whether
+  or not the SSD has fetched its SQE. A CQE for that slot that arrives later is dropped as a write to a disabled queue
+  and counted in RX_DROPPED.
+* A segment that waits for its flush completion is not ended, since the peer still answers the flush read.
+
+The walk sees the cleared enable one clk_div2 cycle after the register changes. The tracker's slot scan (section
+Timeouts) ends the waiting segments, each of them at most 260 clk_div2 cycles after the register changes, plus one
+cycle for every cycle in which the scan waits while the tracker checks a CQE or flush completion or the core is in
+drain or reset. A CQE that the tracker accepted before the register changed may still finish its segment normally.
+The notice of each request follows, as for any request, once its walk has ended and every segment has finished, and
+its blocks_good follows the rule of statuses 4 to 7. No doorbell is sent for a disabled queue, and a request that
+reaches the entry check while its queue is disabled gets QUEUE_DISABLED with blocks_good 0.
+
+Writing QCTRL.enable from 0 to 1 sets the queue's pointers to 0, cq_phase to 1 and frees the queue's quarantined slots,
+except a slot that waits for its flush completion and already has an orphan (see Requests sent). Software must enable
+a queue only after creating its queue pair on the SSD. It may disable a queue at any time, and it must enable it again
+only when every request on it has had its notice and the SSD's queue pair has been deleted and re-created.
 
 Window w, for w below ``NUM_WINDOWS``, has its registers at 0x1000 + 0x20 w. All are RW with reset 0.
 
@@ -993,6 +1018,9 @@ Concurrent access
    * - Timeout against a late CQE or flush completion
      - The segment is finished exactly once, by whichever comes first. A late arrival after the timeout only frees the
        slot.
+   * - Queue disable against a CQE already accepted
+     - The segment is finished exactly once, by the CQE if it reaches the tracker's check before the scan ends the
+       segment, and otherwise with QUEUE_DISABLED, after which the CQE only frees the slot and moves the SQ head.
    * - Reuse of a request tag
      - A request whose tag has an active record gets a TAG_BUSY notice and changes nothing else. The original request
        goes on and sends its own notice with the same tag. The order of the two notices is free, and the one whose

@@ -93,9 +93,12 @@ Each counterexample below is a testbench case.
        the SSD queue pair and enables the queue again. The segment then times out, its quarantined slot waits for a
        CQE that the SSD no longer owes, and the walk waits at that slot for ever.
      - Deadlock
-     - Clearing QCTRL.enable stops a walk on that queue with QUEUE_DISABLED at its next block offset, and ends at once
-       every segment of the queue still waiting for its CQE with QUEUE_DISABLED, quarantining its slot. The enable
-       frees those slots.
+     - Clearing QCTRL.enable stops a walk on that queue with QUEUE_DISABLED at its next block offset, and a walk
+       waiting for a slot of the queue stops instead of waiting. It ends at once every segment of the queue still
+       waiting for its CQE, whether its SQE was fetched or not, with QUEUE_DISABLED, quarantining its slot, and a later
+       CQE of that slot is dropped as a write to a disabled queue. Segments waiting for their flush completion are not
+       ended. Each request's notice follows once its walk has ended and every segment has finished, with blocks_good
+       as for statuses 4 to 7. Setting QCTRL.enable frees every quarantined slot of the queue.
    * - A segment's flush read is outstanding at the peer when clk_div2 is reset. Software re-creates the SSD queue pair
        and enables the queue, and the next request takes the same slot with generation 0, the generation of the old
        flush tag. The old completion would then release the new command before its data has reached the peer.

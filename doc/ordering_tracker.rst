@@ -42,13 +42,17 @@ The slot table has one entry per SQ slot (256, slot = {queue, SQ index}) in flop
 The command identifier of a slot's SQE is {7'b0, gen, slot}, and the tag of its flush read is {bank, gen, slot}. A
 slot is offered to the queue manager (``slot_free``) when it is FREE, not quarantined and not held in the allocation
 register. The record table has one entry per request tag (64) in flops: active, walk_done, outstanding (9 bits),
-failed, fail_offset (16), fail_status (4), fail_nvme (15), block_count (16) and queue (3).
+failed, fail_offset (16), fail_status (4), fail_nvme (15), block_count (16) and queue (3). walk_done is set by the
+item that carries the walk's last mark. Every error item of the translator carries it, and a segment that the builder
+ends with QUEUE_DISABLED because its queue is disabled keeps the mark of that segment, so the translator's own
+QUEUE_DISABLED item, or the last segment, ends the walk.
 
 The slot table is clocked in eight groups of 32 slots, one per queue, each through its own clock gate. A group's
 gate is enabled during a clk_div2 reset, at every tick and at a re-enable pulse of its queue, and when the allocation
 register, the check stage or the finish stage holds a slot of the group. It is also enabled while the scan points into
-the group, the timeout is on and K has no event. The enable is decoded from these registers and the slot number's
-queue bits, never from a slot's next state, so it may be high in a cycle in which no slot of the group changes.
+the group, the timeout is on or the group's queue is disabled, and K has no event. The enable is decoded from these
+registers and the slot number's queue bits, never from a slot's next state, so it may be high in a cycle in which no
+slot of the group changes.
 
 The context row of a slot is written at allocation and read for every CQE, flush completion and timeout of the slot.
 
@@ -121,7 +125,7 @@ The check stage takes one item per cycle, in this order:
 
 #. the CQE in the CQE register,
 #. the head of the two-entry completion queue,
-#. the slot found by the timeout scan.
+#. the slot found by the slot scan.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +144,9 @@ The check stage takes one item per cycle, in this order:
      - RETIRE, context read, finished OK or FLUSH_ERROR. Quarantined: FREE, no record change.
    * - Completion, any other slot state
      - Stale, counted in STALE_FLUSH.
-   * - Timeout of a WAIT_CQE or WAIT_FLUSH slot, age at least TIMEOUT_LIMIT, not quarantined
+   * - Scan, WAIT_CQE slot of a disabled queue, not quarantined
+     - Quarantined, context read, finished with QUEUE_DISABLED.
+   * - Scan, any other WAIT_CQE or WAIT_FLUSH slot, age at least TIMEOUT_LIMIT, not quarantined
      - Quarantined, context read, finished with TIMEOUT, counted in TIMEOUTS.
 
 Every CQE that reaches K gives a ``cqe_done`` pulse, stale or not, because its CQ row is consumed either way. A CQE
@@ -155,7 +161,7 @@ The pipeline has these stalls and no others:
   the cycle after a completion lost the check stage to a CQE.
 * A completion is not accepted while the core is in drain or reset, or when the completion queue will be full.
 * A completion waits at K while a CQE is there.
-* The timeout scan waits, with its pointer held, while K has an event or the core is in drain or reset.
+* The slot scan waits, with its pointer held, while K has an event or the core is in drain or reset.
 * The flush request is held while the core is in drain or reset.
 * The notice waits for ``ntc_ready``.
 

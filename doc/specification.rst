@@ -64,6 +64,8 @@ queue disabled, first window miss, in that order). A request that fails a check 
 tracker without a slot. An accepted request is walked one segment per clk_div2 cycle. The next address is the smallest
 of the selected window's end, the next 32 KiB boundary and the request's end, so a segment never exceeds 32 KiB and never
 touches more than eight 4 KiB pages, which one PRP list row covers. A window miss part way through ends the walk.
+Requests are walked one at a time, in the order taken, so a walk that waits for a slot of its queue holds up the
+requests behind it on every queue until the slot frees or that queue is disabled.
 
 For each segment the builder takes the tail slot of the queue from the queue manager, writes the SQE row and the
 context in one clk_div2 cycle and the PRP list row in the next, and then commits the slot. The queue manager rings the
@@ -384,9 +386,10 @@ The tracker keeps a slot table of 256 entries in flops (state FREE, WAIT_CQE, WA
 bank and orphan bits, quarantine bit and a three-bit age) and a record table of 64 entries indexed by request tag (active, walk done, segments
 outstanding, failed, lowest failed block offset with its status and NVMe status, block count and queue). The context
 row in SRAM holds the request tag, queue, block offset, block count and flush address of each slot. Five events act on
-these tables: allocation from the builder, a CQE event from fabric_rx, a flush completion from fabric_rx, the timeout
-scan driven by the shared tick, and the release of a completed record as a notice. The context is written at
-allocation, before the builder commits the slot, so no CQE can arrive ahead of it. The stages, stalls and bypasses,
+these tables: allocation from the builder, a CQE event from fabric_rx, a flush completion from fabric_rx, the slot
+scan, which times out aged slots and ends the segments of a disabled queue that wait for their CQE, and the release of
+a completed record as a notice. The context is written at allocation, before the builder commits the slot, so no
+CQE can arrive ahead of it. The stages, stalls and bypasses,
 and the hazards that the cycle model found, are given in the document Ordering tracker pipeline.
 
 Model checking
@@ -396,7 +399,11 @@ The ordering rules are checked in Murphi before the tracker's RTL is written, wi
 SSD, peer, block and controller and one cycle model of the tracker pipeline. ``make model`` runs both outside CI.
 Their sizes, results, what they leave out and what was decided because of them are given in the document Model
 checking. Two decisions came from them. A slot released while its flush read is outstanding keeps that read as an
-orphan on the other tag bank, and a queue is disabled or re-enabled only when every request on it has had its notice.
+orphan on the other tag bank. Clearing a queue's enable stops a walk on that queue at its next block offset, and a walk
+waiting for a slot of it, with QUEUE_DISABLED. It ends every segment of the queue still waiting for its CQE with
+QUEUE_DISABLED and quarantines its slot, while segments waiting for their flush completion finish normally. Setting the
+enable frees those slots, and software sets it only when every request on the queue has had its notice and the SSD's
+queue pair has been re-created. This is also how software recovers a slot whose CQE was lost.
 A request outstanding at a clk_div2 reset gets no notice, and the controller treats it as abandoned. The flush read
 proves that the data has arrived only if the switch keeps the SSD's posted writes to the peer in order ahead of it,
 as PCIe ordering on one path does, which the integration must preserve.
