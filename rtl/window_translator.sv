@@ -28,7 +28,7 @@ module window_translator
   output logic [5:0]             seg_tag,
   output logic [2:0]             seg_queue,
   output logic [63:0]            seg_addr,
-  output logic [38:0]            seg_lba,
+  output logic [39:0]            seg_lba,
   output logic [6:0]             seg_blocks,
   output logic [15:0]            seg_offset,
   output logic [15:0]            seg_block_count,
@@ -85,6 +85,7 @@ module window_translator
   logic [15:0] walk_count;
   logic [5:0]  walk_tag;
   logic [2:0]  walk_queue;
+  logic        walk_disabled;
 
   // walk step
   logic [NUM_WINDOWS-1:0] window_match;
@@ -316,13 +317,15 @@ module window_translator
     end
   end
 
-  assign walk_error = walk_status != STATUS_OK || !window_hit;
+  assign walk_error = walk_status != STATUS_OK || walk_disabled || !window_hit;
   assign walk_emit = walk_active && stage_free;
   assign walk_stop = walk_error || selected_pick_request;
 
   always_comb begin
     if (walk_status != STATUS_OK) begin
       walk_item_status = walk_status;
+    end else if (walk_disabled) begin
+      walk_item_status = STATUS_QUEUE_DISABLED;
     end else if (!window_hit && walk_first) begin
       walk_item_status = STATUS_WINDOW_MISS;
     end else if (!window_hit) begin
@@ -346,6 +349,15 @@ module window_translator
       if (walk_stop) begin
         walk_active <= 1'b0;
       end
+    end
+  end
+
+  // queue disable, registered for timing. the entry check covers the first cycle of a walk
+  always_ff @(posedge clk_div2) begin
+    if (!div2_rst_n || request_take) begin
+      walk_disabled <= 1'b0;
+    end else begin
+      walk_disabled <= !queue_enabled[walk_queue];
     end
   end
 
@@ -415,7 +427,7 @@ module window_translator
     seg_tag <= walk_tag;
     seg_queue <= walk_queue;
     seg_addr <= {stage_addr[63:12] + stage_offset, stage_addr[11:9], 9'd0};
-    seg_lba <= walk_lba + 39'(stage_block_offset);
+    seg_lba <= 40'(walk_lba) + 40'(stage_block_offset);
     seg_blocks <= stage_kind == SEG_KIND_ERROR ? 7'd0 : stage_blocks;
     seg_offset <= stage_block_offset;
     seg_block_count <= walk_count;
