@@ -250,13 +250,14 @@ The table gives the effect of each reset input asserted alone. A dash means that
      - Flags only.
    * - fabric_rx
      - Reset. Credit accounting reset, then PH 16, PD 16 and NPH 8 returned.
-     - Stops accepting, writes accepted CQEs and hands on their events, then resets. Credit accounting carries on.
-     - Accepts nothing while clk_div2 is in reset.
+     - Stops accepting, writes accepted CQEs and hands on their events, then resets. Credit accounting carries on
+       and RX_DROPPED is kept.
+     - Accepts nothing while clk_div2 is in reset. RX_DROPPED cleared.
      - ``-``
    * - completer
      - Reset.
-     - Completes accepted reads, then resets.
-     - Completes accepted reads. Accepts no new ones.
+     - Completes accepted reads, then resets. UR_COUNT is kept.
+     - Completes accepted reads. Accepts no new ones. UR_COUNT cleared.
      - ``-``
    * - fabric_tx
      - Reset, credit counters cleared.

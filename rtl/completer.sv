@@ -3,6 +3,7 @@ module completer
 (
   input  logic clk_core,
   input  logic core_rst_n,
+  input  logic div2_in_reset_core,
   input  logic slot_even_next,
   input  logic scan_en,
   input  logic [15:0] device_id,
@@ -446,11 +447,13 @@ module completer
   assign cpl_idle = !current_valid && in_flight == 2'd0;
 
   // ur count, changed only at even edges
+  // it belongs to the register file, so a clk_div2 reset clears it and a core reset leaves it. the flag rises at
+  // an odd edge, so the count is cleared at the even edge at which the clk_div2 registers reset
   assign ur_event = np_valid && !served;
   assign ur_sum = {2'b00, clear_held ? 16'd0 : ur_count} + {17'd0, ur_held} + {17'd0, ur_seen};
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (div2_in_reset_core) begin
       ur_count <= 16'd0;
       ur_seen <= 1'b0;
       ur_held <= 1'b0;

@@ -455,10 +455,11 @@ module fabric_rx
                 && !cpl_event_valid;
 
   // dropped count, changed only at even edges
+  // it belongs to the register file, so a clk_div2 reset clears it and a core reset leaves it
   assign drop_sum = {2'b00, clear_held ? 16'd0 : rx_dropped_count} + {17'd0, drop_held} + {17'd0, drop_seen};
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (div2_in_reset_core) begin
       rx_dropped_count <= 16'd0;
       drop_seen <= 1'b0;
       drop_held <= 1'b0;
