@@ -178,8 +178,10 @@ module queue_manager (
   end
 
   // fabric_tx takes a request in the middle of a clk_div2 cycle, so none is offered in the cycle that ends at the
-  // reset's edge, where it would be sent for a queue that the reset has disabled
-  assign db_valid = db_pending && div2_rst_n;
+  // reset's edge, where it would be sent for a queue that the reset has disabled. none is offered while the core
+  // is in reset either, where fabric_tx could take it at an edge that also clears db_ready, and the request
+  // would be offered again after the reset as well as sent from its hold register
+  assign db_valid = db_pending && div2_rst_n && !core_in_reset_div2;
 
   always_ff @(posedge clk_div2) begin
     if (db_issue) begin
