@@ -19,7 +19,8 @@ module controller_queues (
   output logic [127:0] req_data,
   input  logic         ntc_valid,
   output logic         ntc_ready,
-  input  logic [127:0] ntc_data
+  input  logic [127:0] ntc_data,
+  output logic [2:0]   ntc_lost
 );
 
   // both sides of a fifo act on the other side's reset register directly, besides its registered flag, so that
@@ -50,6 +51,8 @@ module controller_queues (
   logic [3:0]   ntc_entry_clk;
   logic         ntc_output_clk;
   logic         ntc_presented;
+  logic         ntc_taken;
+  logic         ntc_flush_seen;
 
   assign div4_side_flush = !div4_rst_n || !div2_rst_n || div2_in_reset_div4;
   assign div2_side_flush = !div2_rst_n || !div4_rst_n || div4_in_reset_div2;
@@ -137,7 +140,8 @@ module controller_queues (
   // the port is driven from clk_div4 registers, because the fifo pointers and entries change on clk_div2 edges
   // that fall inside a clk_div4 cycle
   assign ntc_head_valid = !div4_side_flush && ntc_read_pointer != ntc_write_pointer;
-  assign ntc_load = ntc_head_valid && (!ntc_presented || ec_ntc_ready);
+  assign ntc_taken = ec_ntc_valid && ec_ntc_ready;
+  assign ntc_load = ntc_head_valid && (!ntc_presented || ntc_taken);
 
   always_ff @(posedge clk_div4) begin
     if (div4_side_flush) begin
@@ -152,7 +156,7 @@ module controller_queues (
       ntc_presented <= 1'b0;
     end else if (ntc_load) begin
       ntc_presented <= 1'b1;
-    end else if (ec_ntc_ready) begin
+    end else if (ntc_taken) begin
       ntc_presented <= 1'b0;
     end
   end
@@ -168,6 +172,18 @@ module controller_queues (
 
   always_ff @(posedge ntc_output_clk) begin
     ec_ntc_data <= ntc_entry[ntc_read_pointer[1:0]];
+  end
+
+  // notices lost to a clk_div4 reset
+  // counted at the first clk_div2 edge of the flush, when neither pointer nor the presented notice moves any more
+  always_ff @(posedge clk_div2) begin
+    if (!div2_rst_n) begin
+      ntc_flush_seen <= 1'b0;
+      ntc_lost <= 3'd0;
+    end else begin
+      ntc_flush_seen <= div2_side_flush;
+      ntc_lost <= div2_side_flush && !ntc_flush_seen ? ntc_fill + 3'(ntc_presented) : 3'd0;
+    end
   end
 
 endmodule

@@ -52,6 +52,7 @@ module ordering_tracker (
   output logic [15:0] stale_flush_count,
   output logic [15:0] timeout_count,
   output logic [15:0] ntc_dropped_count,
+  input  logic [2:0] ntc_lost,
   input  logic [5:0] count_clear
 );
 
@@ -266,7 +267,7 @@ module ordering_tracker (
   logic        notice_dropped;
   logic        notice_load;
   logic        busy_merged;
-  logic [1:0]  dropped;
+  logic [2:0]  dropped;
 
   // allocation register
   always_ff @(posedge clk_div2) begin
@@ -1066,7 +1067,7 @@ module ordering_tracker (
   end
 
   // counters
-  assign dropped = 2'(notice_dropped) + 2'(busy_merged);
+  assign dropped = 3'(notice_dropped) + 3'(busy_merged) + ntc_lost;
 
   always_ff @(posedge clk_div2) begin
     if (!div2_rst_n) begin

@@ -129,6 +129,7 @@ module p2p_initiator #(
   logic         ntc_valid;
   logic         ntc_ready;
   logic [127:0] ntc_data;
+  logic [2:0]   ntc_lost;
   logic         tag_release_valid;
   logic [5:0]   tag_release_tag;
 
@@ -371,7 +372,8 @@ module p2p_initiator #(
     .req_data           (req_data),
     .ntc_valid          (ntc_valid),
     .ntc_ready          (ntc_ready),
-    .ntc_data           (ntc_data)
+    .ntc_data           (ntc_data),
+    .ntc_lost           (ntc_lost)
   );
 
   window_translator #(
@@ -508,6 +510,7 @@ module p2p_initiator #(
     .stale_flush_count     (stale_flush_count),
     .timeout_count         (timeout_count),
     .ntc_dropped_count     (ntc_dropped_count),
+    .ntc_lost              (ntc_lost),
     .count_clear           (count_clear)
   );
 
