@@ -878,12 +878,16 @@ is low at every edge of the port's own clock after edge 3 until the reset ends. 
 values at edge 5, after the register that joins power-on reset with the domain's own reset, so no transfer is taken at
 an edge at which the logic behind it, or a domain that it must reach, is in reset. A core reset first drains, and the
 edge at which the drain ends takes the place of edge 3 for the core's hold-off. The specification, section Resets, gives
-these edges. One port differs: ``ec_req_ready`` runs on clk_div4 and sees a clk_div2 reset through its ready register,
-at the first clk_div4 edge after clk_div2's edge 3, since a gate at the port driven from clk_div2 would change between
-two clk_div4 edges and leave too little of the port's output budget. When clk_div2's edge 3 falls on a clk_div4 edge, a
-request can still be taken at clk_div2's edge 5, as that domain's registers reset, and it is lost with the requests in
-the FIFO. Each input must stay low for at least 16 clk_core cycles with clk_core running, and ``por_n`` must see at
+these edges. Each input must stay low for at least 16 clk_core cycles with clk_core running, and ``por_n`` must see at
 least one ``div_sync`` pulse while it is low.
+
+The AXI4-Lite ports are held off from edge 2 of a clk_div2 reset, so that every access taken is answered before the
+registers reset. ``axil_awready``, ``axil_wready`` and ``axil_arready`` are low at every clk_div2 edge after edge 2.
+``axil_bvalid`` and ``axil_rvalid`` stay open until the joined reset register falls and are low at every edge after
+edge 4. A read or write whose address and data were taken by edge 2 has its response presented in the cycle that ends at
+edge 4 at the latest. This includes a CTRL write whose apply and overlap check is still running at edge 2, which is
+then answered OKAY without being applied. A response that the master has not taken by edge 4 is lost, as is a write of
+which only the address or only the data was taken by edge 2.
 
 Releases are counted in the same way. Count as edge 1 of a release the first edge of the port's own clock at which the
 last reset input that the port depends on is high. The port's ready is high again by edge 17, that is within 16 cycles

@@ -3,7 +3,7 @@ module axil_regs #(
 ) (
   input  logic                   clk_div2,
   input  logic                   div2_rst_n,
-  input  logic                   div2_ports_open,
+  input  logic                   div2_access_open,
   input  logic                   scan_en,
   input  logic                   axil_awvalid,
   output logic                   axil_awready,
@@ -133,8 +133,8 @@ module axil_regs #(
   logic [31:0]  shadow_high [NUM_WINDOWS][3];
 
   // address and data capture
-  assign axil_awready = div2_ports_open && !aw_full;
-  assign axil_wready = div2_ports_open && !w_full;
+  assign axil_awready = div2_access_open && !aw_full;
+  assign axil_wready = div2_access_open && !w_full;
 
   always_ff @(posedge clk_div2) begin
     if (axil_awvalid && axil_awready) begin
@@ -169,10 +169,12 @@ module axil_regs #(
   assign window_apply = write_enable && write_window && field == WINDOW_CTRL;
   assign register_value = div2_rst_n ? write_data : '0;
 
-  assign axil_bvalid = write_response_valid && div2_ports_open;
+  assign axil_bvalid = write_response_valid && div2_rst_n;
 
   // write sequence
-  // a window enable answers only after the translator has checked it against the enabled windows
+  // a window enable answers only after the translator has checked it against the enabled windows. once the
+  // access hold-off has begun, a window enable answers at once instead, since the reset disables every window
+  // and its check could outlast the edges left to answer in
   always_ff @(posedge clk_div2) begin
     if (!div2_rst_n) begin
       aw_full <= 1'b0;
@@ -191,7 +193,7 @@ module axil_regs #(
       end
       case (write_state)
         WRITE_COLLECT: begin
-          if (window_apply) begin
+          if (window_apply && div2_access_open) begin
             win_apply_valid <= 1'b1;
             write_state <= WRITE_APPLY;
           end else if (write_fire) begin
@@ -201,7 +203,7 @@ module axil_regs #(
           end
         end
         WRITE_APPLY: begin
-          if (win_apply_done) begin
+          if (win_apply_done || !div2_access_open) begin
             write_response_valid <= 1'b1;
             axil_bresp <= RESP_OKAY;
             write_state <= WRITE_RESPOND;
@@ -399,8 +401,8 @@ module axil_regs #(
   end
 
   // read channel
-  assign axil_rvalid = read_response_valid && div2_ports_open;
-  assign axil_arready = div2_ports_open && !ar_full && !read_response_valid;
+  assign axil_rvalid = read_response_valid && div2_rst_n;
+  assign axil_arready = div2_access_open && !ar_full && !read_response_valid;
   assign read_queue = read_addr[7:5];
   assign read_field = read_addr[4:2];
   assign read_window = read_addr[11:5];

@@ -5,7 +5,7 @@ module controller_queues (
   input  logic         div4_rst_n,
   input  logic         div2_in_reset_div4,
   input  logic         div4_in_reset_div2,
-  input  logic         div2_ports_open,
+  input  logic         div2_request_open,
   input  logic         div4_ports_open,
   input  logic         scan_en,
   input  logic         ec_req_valid,
@@ -61,9 +61,9 @@ module controller_queues (
   assign req_push = ec_req_valid && ec_req_ready;
   assign req_write_next = req_write_pointer + 3'(req_push);
   assign req_fill_next = req_write_next - req_read_pointer;
-  // clk_div2's hold-off reaches the port through the ready register at the next clk_div4 edge: gated at the port
-  // itself, a clk_div2 launch between two clk_div4 edges leaves too little of the port's output budget
-  assign req_ready_next = !div4_side_flush && div2_ports_open && req_fill_next != 3'd4;
+  // clk_div2's hold-off reaches the port through the ready register alone: gated at the port itself, a clk_div2
+  // launch between two clk_div4 edges leaves too little of the port's output budget
+  assign req_ready_next = !div4_side_flush && div2_request_open && req_fill_next != 3'd4;
   assign ec_req_ready = req_ready_reg && div4_ports_open;
 
   always_ff @(posedge clk_div4) begin

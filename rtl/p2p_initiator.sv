@@ -87,6 +87,8 @@ module p2p_initiator #(
   logic div4_in_reset_div2;
   logic core_ports_open;
   logic div2_ports_open;
+  logic div2_access_open;
+  logic div2_request_open;
   logic div4_ports_open;
   logic rx_idle;
   logic cpl_idle;
@@ -246,6 +248,8 @@ module p2p_initiator #(
     .div4_in_reset_div2 (div4_in_reset_div2),
     .core_ports_open    (core_ports_open),
     .div2_ports_open    (div2_ports_open),
+    .div2_access_open   (div2_access_open),
+    .div2_request_open  (div2_request_open),
     .div4_ports_open    (div4_ports_open)
   );
 
@@ -358,7 +362,7 @@ module p2p_initiator #(
     .div4_rst_n         (div4_rst_n),
     .div2_in_reset_div4 (div2_in_reset_div4),
     .div4_in_reset_div2 (div4_in_reset_div2),
-    .div2_ports_open    (div2_ports_open),
+    .div2_request_open  (div2_request_open),
     .div4_ports_open    (div4_ports_open),
     .scan_en            (scan_en),
     .ec_req_valid       (ec_req_valid),
@@ -546,7 +550,7 @@ module p2p_initiator #(
   ) u_axil_regs (
     .clk_div2           (clk_div2),
     .div2_rst_n         (div2_rst_n),
-    .div2_ports_open    (div2_ports_open),
+    .div2_access_open   (div2_access_open),
     .scan_en            (scan_en),
     .axil_awvalid       (axil_awvalid),
     .axil_awready       (axil_awready),

@@ -1,8 +1,10 @@
-module reset_sync (
-  input  logic clk,
-  input  logic raw_rst_n,
-  input  logic scan_mode,
-  output logic rst_n
+module reset_sync #(
+  parameter int TAPS = 1
+) (
+  input  logic            clk,
+  input  logic            raw_rst_n,
+  input  logic            scan_mode,
+  output logic [TAPS-1:0] rst_n
 );
 
   logic [2:0] stage;
@@ -12,6 +14,7 @@ module reset_sync (
     stage <= {stage[1:0], raw_rst_n};
   end
 
-  assign rst_n = stage[2] | scan_mode;
+  // the last stage, and with more taps the stages before it, in order
+  assign rst_n = stage[2 -: TAPS] | {TAPS{scan_mode}};
 
 endmodule

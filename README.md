@@ -191,10 +191,6 @@ Each miss below has its attempts in `signoff/pending`.
 - Flow time. On run 021's machine a whole run takes about 9 to 10 hours. The route stage's first passes cost the
   most: 48,843 violations after the first pass, 62% of them on M2 (17,703 end-of-line keep-outs at cell pins),
   with no placement padding.
-- `ec_req_ready` does not meet the requirement that no port takes a transfer while a domain that it must reach is in
-  reset in one phase: when clk_div2's synchronizer settles on a clk_div4 edge, a request can still be taken at the
-  clk_div4 edge at which clk_div2's registers reset, and it is lost with the FIFO's requests (interface document,
-  Reset behaviour at the ports). Gating the port from clk_div2 breaks its output budget.
 - Found by reading and not yet tested or changed: TLPs held in fabric_tx across a clk_div2 reset leave with requester
   ID 0; the tracker's cqe_event_ready stays high during a clk_div2 reset; a core reset clears the RX_DROPPED counter,
   which the documents do not say; the interface document's "fab_rx_ready low within 8 cycles" of a core reset is
