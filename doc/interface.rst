@@ -881,13 +881,18 @@ edge at which the drain ends takes the place of edge 3 for the core's hold-off. 
 these edges. Each input must stay low for at least 16 clk_core cycles with clk_core running, and ``por_n`` must see at
 least one ``div_sync`` pulse while it is low.
 
-The AXI4-Lite ports are held off from edge 2 of a clk_div2 reset, so that every access taken is answered before the
-registers reset. ``axil_awready``, ``axil_wready`` and ``axil_arready`` are low at every clk_div2 edge after edge 2.
-``axil_bvalid`` and ``axil_rvalid`` stay open until the joined reset register falls and are low at every edge after
-edge 4. A read or write whose address and data were taken by edge 2 has its response presented in the cycle that ends at
-edge 4 at the latest. This includes a CTRL write whose apply and overlap check is still running at edge 2, which is
-then answered OKAY without being applied. A response that the master has not taken by edge 4 is lost, as is a write of
-which only the address or only the data was taken by edge 2.
+The AXI4-Lite channel registers are reset by power-on reset alone, so every access taken before the hold-off is
+answered, across a clk_div2 reset if need be. ``axil_awready``, ``axil_wready`` and ``axil_arready`` follow the
+hold-off above, and ``axil_bvalid`` and ``axil_rvalid`` are not held off. A read taken by edge 3 returns the register's
+value before the reset. A write whose address and data were both taken by edge 3 is applied before the registers reset
+at edge 5, unless it is a CTRL write whose apply and overlap check is still running when the hold-off begins, which is
+answered OKAY without being applied. A write of which only the address or only the data was taken by edge 3 takes the
+other half once the port opens again, and is then applied to the reset registers and answered. After power-on reset
+the response registers are empty.
+
+``ec_req_ready`` on clk_div4 takes a clk_div2 reset through its ready register, which also samples synchronizers of
+``rst_div2_n`` and ``por_n`` on clk_core. Their last stages fall by clk_div2's edge 2, so the port is low at every
+clk_div4 edge after clk_div2's edge 4.
 
 Releases are counted in the same way. Count as edge 1 of a release the first edge of the port's own clock at which the
 last reset input that the port depends on is high. The port's ready is high again by edge 17, that is within 16 cycles

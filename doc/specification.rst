@@ -185,13 +185,12 @@ register joins power-on reset with the domain's own reset and fans out to the do
 from the synchronizer's last stage itself: every port whose logic is in the domain, or whose transfer must reach it,
 has its ready (or, for an output, its valid) gated by that stage combinationally, and the gate opens again only when
 the domain's joined reset register has risen. So no port takes a transfer at an edge at which the logic behind it, or
-a domain that the transfer must reach, is in reset. The interface document gives the edges. Two ports take the
-clk_div2 reset from earlier stages. The AXI4-Lite ready signals are gated by the second stage, and the responses by
-the joined reset register alone, so that an access taken before the hold-off is answered before the registers reset.
-``ec_req_ready`` on clk_div4 sees a clk_div2 reset through its ready register, which samples the first stages a
-clk_div2 cycle ahead of the last, because the port's output budget leaves no room for a clk_div2 launch between two
-clk_div4 edges. A metastable first stage can close it one clk_div4 edge late, which is still before the clk_div2
-registers reset.
+a domain that the transfer must reach, is in reset. The interface document gives the edges. ``ec_req_ready`` on
+clk_div4 sees a clk_div2 reset through its ready register, because the port's output budget leaves no room for a
+clk_div2 launch between two clk_div4 edges. So that the register closes the port before clk_div2's registers reset
+in every phase, it also samples three-flop synchronizers of ``rst_div2_n`` and ``por_n`` on clk_core, whose last
+stages fall by clk_div2's edge 2. The AXI4-Lite channel registers are reset by power-on reset alone, so that an access
+taken before the hold-off is answered across a clk_div2 reset.
 
 Each domain publishes a registered in-reset flag to the other two. The clk_core flag seen by clk_div2 rises only when
 the core reset is asserted after the drain, because the tracker must still read the ring for the CQEs that the drain

@@ -2,8 +2,9 @@ module axil_regs #(
   parameter int NUM_WINDOWS = 16
 ) (
   input  logic                   clk_div2,
+  input  logic                   por_div2_rst_n,
   input  logic                   div2_rst_n,
-  input  logic                   div2_access_open,
+  input  logic                   div2_ports_open,
   input  logic                   scan_en,
   input  logic                   axil_awvalid,
   output logic                   axil_awready,
@@ -133,8 +134,8 @@ module axil_regs #(
   logic [31:0]  shadow_high [NUM_WINDOWS][3];
 
   // address and data capture
-  assign axil_awready = div2_access_open && !aw_full;
-  assign axil_wready = div2_access_open && !w_full;
+  assign axil_awready = div2_ports_open && !aw_full;
+  assign axil_wready = div2_ports_open && !w_full;
 
   always_ff @(posedge clk_div2) begin
     if (axil_awvalid && axil_awready) begin
@@ -169,14 +170,15 @@ module axil_regs #(
   assign window_apply = write_enable && write_window && field == WINDOW_CTRL;
   assign register_value = div2_rst_n ? write_data : '0;
 
-  assign axil_bvalid = write_response_valid && div2_rst_n;
+  assign axil_bvalid = write_response_valid;
 
   // write sequence
-  // a window enable answers only after the translator has checked it against the enabled windows. once the
-  // access hold-off has begun, a window enable answers at once instead, since the reset disables every window
-  // and its check could outlast the edges left to answer in
+  // the channel is reset by power-on reset alone, so that an access taken before the hold-off is answered
+  // across a clk_div2 reset and a write of which one half was taken completes after it. a window enable answers
+  // only after the translator has checked it against the enabled windows, or at once without being applied
+  // once the hold-off has begun, since the reset disables every window
   always_ff @(posedge clk_div2) begin
-    if (!div2_rst_n) begin
+    if (!por_div2_rst_n) begin
       aw_full <= 1'b0;
       w_full <= 1'b0;
       write_state <= WRITE_COLLECT;
@@ -193,7 +195,7 @@ module axil_regs #(
       end
       case (write_state)
         WRITE_COLLECT: begin
-          if (window_apply && div2_access_open) begin
+          if (window_apply && div2_ports_open) begin
             win_apply_valid <= 1'b1;
             write_state <= WRITE_APPLY;
           end else if (write_fire) begin
@@ -203,7 +205,7 @@ module axil_regs #(
           end
         end
         WRITE_APPLY: begin
-          if (win_apply_done || !div2_access_open) begin
+          if (win_apply_done || !div2_ports_open) begin
             write_response_valid <= 1'b1;
             axil_bresp <= RESP_OKAY;
             write_state <= WRITE_RESPOND;
@@ -401,8 +403,8 @@ module axil_regs #(
   end
 
   // read channel
-  assign axil_rvalid = read_response_valid && div2_rst_n;
-  assign axil_arready = div2_access_open && !ar_full && !read_response_valid;
+  assign axil_rvalid = read_response_valid;
+  assign axil_arready = div2_ports_open && !ar_full && !read_response_valid;
   assign read_queue = read_addr[7:5];
   assign read_field = read_addr[4:2];
   assign read_window = read_addr[11:5];
@@ -460,7 +462,7 @@ module axil_regs #(
   end
 
   always_ff @(posedge clk_div2) begin
-    if (!div2_rst_n) begin
+    if (!por_div2_rst_n) begin
       ar_full <= 1'b0;
       read_addr <= '0;
       read_response_valid <= 1'b0;

@@ -26,7 +26,6 @@ module clock_reset (
   output logic div4_in_reset_div2,
   output logic core_ports_open,
   output logic div2_ports_open,
-  output logic div2_access_open,
   output logic div2_request_open,
   output logic div4_ports_open
 );
@@ -41,8 +40,7 @@ module clock_reset (
   logic       own_core_rst_n;
   logic       own_div2_rst_n;
   logic       own_div4_rst_n;
-  logic [2:0] por_div2_stage_n;
-  logic [2:0] own_div2_stage_n;
+  logic       div2_early_core_rst_n;
   logic [1:0] core_state;
   logic [8:0] drain_count;
   logic [1:0] reset_hold;
@@ -111,26 +109,27 @@ module clock_reset (
     .rst_n     (own_core_rst_n)
   );
 
-  reset_sync #(
-    .TAPS (3)
-  ) u_por_div2_sync (
+  reset_sync u_por_div2_sync (
     .clk       (clk_div2),
     .raw_rst_n (por_n),
     .scan_mode (scan_mode),
-    .rst_n     (por_div2_stage_n)
+    .rst_n     (por_div2_rst_n)
   );
 
-  reset_sync #(
-    .TAPS (3)
-  ) u_div2_reset_sync (
+  reset_sync u_div2_reset_sync (
     .clk       (clk_div2),
     .raw_rst_n (rst_div2_n),
     .scan_mode (scan_mode),
-    .rst_n     (own_div2_stage_n)
+    .rst_n     (own_div2_rst_n)
   );
 
-  assign por_div2_rst_n = por_div2_stage_n[2];
-  assign own_div2_rst_n = own_div2_stage_n[2];
+  // clk_div2's reset taken on the root clock as well, for the request hold-off
+  reset_sync u_div2_early_sync (
+    .clk       (clk_root),
+    .raw_rst_n (rst_div2_n),
+    .scan_mode (scan_mode),
+    .rst_n     (div2_early_core_rst_n)
+  );
 
   reset_sync u_por_div4_sync (
     .clk       (clk_div4),
@@ -208,14 +207,12 @@ module clock_reset (
   // port hold-offs
   // the ports of a domain close on its synchronizers' last stages, two edges before the joined reset register
   // resets the domain, and open again only once that register has risen. the core closes when the sequencer
-  // enters reset, after the drain. the axi4-lite ports close on the second stages instead, so that an access
-  // taken before them is answered before the registers reset. the request ready register on clk_div4 samples
-  // the first stages, a clk_div2 cycle ahead, since only then is the port low at the first clk_div4 edge after
-  // clk_div2's edge 3. a metastable first stage can close it one edge late, still ahead of the reset
+  // enters reset, after the drain. the request ready register on clk_div4 also takes clk_div2's reset from the
+  // root clock's synchronizers, whose last stages fall by clk_div2's edge 2, so that the port is low at the
+  // first clk_div4 edge after clk_div2's edge 3 whichever clk_div4 phase that edge has
   assign core_ports_open = core_run_next && core_rst_n;
   assign div2_ports_open = por_div2_rst_n && own_div2_rst_n && div2_rst_n;
-  assign div2_access_open = por_div2_stage_n[1] && own_div2_stage_n[1] && div2_rst_n;
-  assign div2_request_open = por_div2_stage_n[0] && own_div2_stage_n[0] && div2_ports_open;
+  assign div2_request_open = por_core_rst_n && div2_early_core_rst_n && div2_ports_open;
   assign div4_ports_open = por_div4_rst_n && own_div4_rst_n && div4_rst_n;
 
 endmodule

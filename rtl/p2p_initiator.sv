@@ -87,7 +87,6 @@ module p2p_initiator #(
   logic div4_in_reset_div2;
   logic core_ports_open;
   logic div2_ports_open;
-  logic div2_access_open;
   logic div2_request_open;
   logic div4_ports_open;
   logic rx_idle;
@@ -248,7 +247,6 @@ module p2p_initiator #(
     .div4_in_reset_div2 (div4_in_reset_div2),
     .core_ports_open    (core_ports_open),
     .div2_ports_open    (div2_ports_open),
-    .div2_access_open   (div2_access_open),
     .div2_request_open  (div2_request_open),
     .div4_ports_open    (div4_ports_open)
   );
@@ -549,8 +547,9 @@ module p2p_initiator #(
     .NUM_WINDOWS (NUM_WINDOWS)
   ) u_axil_regs (
     .clk_div2           (clk_div2),
+    .por_div2_rst_n     (por_div2_rst_n),
     .div2_rst_n         (div2_rst_n),
-    .div2_access_open   (div2_access_open),
+    .div2_ports_open    (div2_ports_open),
     .scan_en            (scan_en),
     .axil_awvalid       (axil_awvalid),
     .axil_awready       (axil_awready),

@@ -1,10 +1,8 @@
-module reset_sync #(
-  parameter int TAPS = 1
-) (
-  input  logic            clk,
-  input  logic            raw_rst_n,
-  input  logic            scan_mode,
-  output logic [TAPS-1:0] rst_n
+module reset_sync (
+  input  logic clk,
+  input  logic raw_rst_n,
+  input  logic scan_mode,
+  output logic rst_n
 );
 
   logic [2:0] stage;
@@ -14,7 +12,6 @@ module reset_sync #(
     stage <= {stage[1:0], raw_rst_n};
   end
 
-  // the last stage, and with more taps the stages before it, in order
-  assign rst_n = stage[2 -: TAPS] | {TAPS{scan_mode}};
+  assign rst_n = stage[2] | scan_mode;
 
 endmodule

@@ -4079,11 +4079,11 @@ module p2p_initiator_tb;
     return e;
   endfunction
 
-  // ec_req_ready may be high at the last clk_div4 edge up to clk_div2's edge 3. with own_domain set, clk_div4's own
-  // edge 3 closes it too
+  // ec_req_ready may be high at clk_div4 edges up to clk_div2's edge 4, since clk_div2's registers reset at its
+  // edge 5. with own_domain set, clk_div4's own edge 3 closes it too
   function automatic longint request_last_high(longint fall, bit own_domain);
     longint e;
-    e = edge_three(fall, 2);
+    e = clock_edge(fall, 2, 4);
     e = e - e % 4;
     if (own_domain && edge_three(fall, 4) < e) e = edge_three(fall, 4);
     return e;
@@ -4377,12 +4377,10 @@ module p2p_initiator_tb;
     first = held_off(P_RX_READY, 1, fall, last, rise, clock_edge(rise, 1, 17), what);
     taken_first(P_RX_VALID, P_RX_READY, first, what);
     void'(held_off(P_RX_NP_READY, 1, fall, last, rise, clock_edge(rise, 1, 17), what));
-    first = held_off(P_AR_READY, 2, fall, clock_edge(fall, 2, 2), rise, clock_edge(rise, 2, 17), what);
+    first = held_off(P_AR_READY, 2, fall, last, rise, clock_edge(rise, 2, 17), what);
     taken_first(P_AR_VALID, P_AR_READY, first, what);
-    void'(held_off(P_AW_READY, 2, fall, clock_edge(fall, 2, 2), rise, clock_edge(rise, 2, 17), what));
-    void'(held_off(P_W_READY, 2, fall, clock_edge(fall, 2, 2), rise, clock_edge(rise, 2, 17), what));
-    void'(held_off(P_B_VALID, 2, fall, clock_edge(fall, 2, 4), rise, -1, what));
-    void'(held_off(P_R_VALID, 2, fall, clock_edge(fall, 2, 4), rise, -1, what));
+    void'(held_off(P_AW_READY, 2, fall, last, rise, clock_edge(rise, 2, 17), what));
+    void'(held_off(P_W_READY, 2, fall, last, rise, clock_edge(rise, 2, 17), what));
     first = held_off(P_REQ_READY, 4, fall, request_last, rise, clock_edge(rise, 4, 17), what);
     taken_first(P_REQ_VALID, P_REQ_READY, first, what);
     $display("%s: fell at edge %0d, rose at edge %0d, ec_req_ready back at edge %0d", what, fall, rise, first);
@@ -4445,10 +4443,10 @@ module p2p_initiator_tb;
     void'(held_off(P_RX_NP_READY, 1, fall, edge_three(fall, 1, 2), rise, clock_edge(rise, 1, 17), what));
     void'(held_off(P_TX_VALID, 1, fall, edge_three(fall, 1), rise, -1, what));
     void'(held_off(P_CR_VALID, 1, fall, edge_three(fall, 1), rise, -1, what));
-    first = held_off(P_AR_READY, 2, fall, clock_edge(fall, 2, 2), rise, clock_edge(rise, 2, 17), what);
+    first = held_off(P_AR_READY, 2, fall, edge_three(fall, 2), rise, clock_edge(rise, 2, 17), what);
     taken_first(P_AR_VALID, P_AR_READY, first, what);
-    void'(held_off(P_AW_READY, 2, fall, clock_edge(fall, 2, 2), rise, clock_edge(rise, 2, 17), what));
-    void'(held_off(P_W_READY, 2, fall, clock_edge(fall, 2, 2), rise, clock_edge(rise, 2, 17), what));
+    void'(held_off(P_AW_READY, 2, fall, edge_three(fall, 2), rise, clock_edge(rise, 2, 17), what));
+    void'(held_off(P_W_READY, 2, fall, edge_three(fall, 2), rise, clock_edge(rise, 2, 17), what));
     void'(held_off(P_B_VALID, 2, fall, clock_edge(fall, 2, 4), rise, -1, what));
     void'(held_off(P_R_VALID, 2, fall, clock_edge(fall, 2, 4), rise, -1, what));
     first = held_off(P_REQ_READY, 4, fall, request_last_high(fall, 1'b1), rise, clock_edge(rise, 4, 17), what);

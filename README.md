@@ -192,8 +192,7 @@ Each miss below has its attempts in `signoff/pending`.
   most: 48,843 violations after the first pass, 62% of them on M2 (17,703 end-of-line keep-outs at cell pins),
   with no placement padding.
 - Found by reading and not yet tested or changed: TLPs held in fabric_tx across a clk_div2 reset leave with requester
-  ID 0; the tracker's cqe_event_ready stays high during a clk_div2 reset; a core reset clears the RX_DROPPED counter,
-  which the documents do not say; the interface document's "fab_rx_ready low within 8 cycles" of a core reset is
+  ID 0; the tracker's cqe_event_ready stays high during a clk_div2 reset; the interface document's "fab_rx_ready low within 8 cycles" of a core reset is
   looser than the RTL, which is low from edge 7.
 - The control mutant that forces record 54's write-finish condition survives. It changes only the outstanding count
   of an inactive record, whose clock runs while the record is active only with scan_en high, so no functional test
