@@ -26,6 +26,7 @@ module clock_reset (
   output logic div4_in_reset_div2,
   output logic core_ports_open,
   output logic div2_ports_open,
+  output logic div2_request_open,
   output logic div4_ports_open
 );
 
@@ -39,6 +40,7 @@ module clock_reset (
   logic       own_core_rst_n;
   logic       own_div2_rst_n;
   logic       own_div4_rst_n;
+  logic       div2_early_core_rst_n;
   logic [1:0] core_state;
   logic [8:0] drain_count;
   logic [1:0] reset_hold;
@@ -121,6 +123,14 @@ module clock_reset (
     .rst_n     (own_div2_rst_n)
   );
 
+  // clk_div2's reset taken on the root clock as well, for the request hold-off
+  reset_sync u_div2_early_sync (
+    .clk       (clk_root),
+    .raw_rst_n (rst_div2_n),
+    .scan_mode (scan_mode),
+    .rst_n     (div2_early_core_rst_n)
+  );
+
   reset_sync u_por_div4_sync (
     .clk       (clk_div4),
     .raw_rst_n (por_n),
@@ -197,9 +207,12 @@ module clock_reset (
   // port hold-offs
   // the ports of a domain close on its synchronizers' last stages, two edges before the joined reset register
   // resets the domain, and open again only once that register has risen. the core closes when the sequencer
-  // enters reset, after the drain
+  // enters reset, after the drain. the request ready register on clk_div4 also takes clk_div2's reset from the
+  // root clock's synchronizers, whose last stages fall by clk_div2's edge 2, so that the port is low at the
+  // first clk_div4 edge after clk_div2's edge 3 whichever clk_div4 phase that edge has
   assign core_ports_open = core_run_next && core_rst_n;
   assign div2_ports_open = por_div2_rst_n && own_div2_rst_n && div2_rst_n;
+  assign div2_request_open = por_core_rst_n && div2_early_core_rst_n && div2_ports_open;
   assign div4_ports_open = por_div4_rst_n && own_div4_rst_n && div4_rst_n;
 
 endmodule

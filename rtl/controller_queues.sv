@@ -5,7 +5,7 @@ module controller_queues (
   input  logic         div4_rst_n,
   input  logic         div2_in_reset_div4,
   input  logic         div4_in_reset_div2,
-  input  logic         div2_ports_open,
+  input  logic         div2_request_open,
   input  logic         div4_ports_open,
   input  logic         scan_en,
   input  logic         ec_req_valid,
@@ -19,7 +19,8 @@ module controller_queues (
   output logic [127:0] req_data,
   input  logic         ntc_valid,
   output logic         ntc_ready,
-  input  logic [127:0] ntc_data
+  input  logic [127:0] ntc_data,
+  output logic [2:0]   ntc_lost
 );
 
   // both sides of a fifo act on the other side's reset register directly, besides its registered flag, so that
@@ -50,6 +51,8 @@ module controller_queues (
   logic [3:0]   ntc_entry_clk;
   logic         ntc_output_clk;
   logic         ntc_presented;
+  logic         ntc_taken;
+  logic         ntc_flush_seen;
 
   assign div4_side_flush = !div4_rst_n || !div2_rst_n || div2_in_reset_div4;
   assign div2_side_flush = !div2_rst_n || !div4_rst_n || div4_in_reset_div2;
@@ -58,9 +61,9 @@ module controller_queues (
   assign req_push = ec_req_valid && ec_req_ready;
   assign req_write_next = req_write_pointer + 3'(req_push);
   assign req_fill_next = req_write_next - req_read_pointer;
-  // clk_div2's hold-off reaches the port through the ready register at the next clk_div4 edge: gated at the port
-  // itself, a clk_div2 launch between two clk_div4 edges leaves too little of the port's output budget
-  assign req_ready_next = !div4_side_flush && div2_ports_open && req_fill_next != 3'd4;
+  // clk_div2's hold-off reaches the port through the ready register alone: gated at the port itself, a clk_div2
+  // launch between two clk_div4 edges leaves too little of the port's output budget
+  assign req_ready_next = !div4_side_flush && div2_request_open && req_fill_next != 3'd4;
   assign ec_req_ready = req_ready_reg && div4_ports_open;
 
   always_ff @(posedge clk_div4) begin
@@ -137,7 +140,8 @@ module controller_queues (
   // the port is driven from clk_div4 registers, because the fifo pointers and entries change on clk_div2 edges
   // that fall inside a clk_div4 cycle
   assign ntc_head_valid = !div4_side_flush && ntc_read_pointer != ntc_write_pointer;
-  assign ntc_load = ntc_head_valid && (!ntc_presented || ec_ntc_ready);
+  assign ntc_taken = ec_ntc_valid && ec_ntc_ready;
+  assign ntc_load = ntc_head_valid && (!ntc_presented || ntc_taken);
 
   always_ff @(posedge clk_div4) begin
     if (div4_side_flush) begin
@@ -152,7 +156,7 @@ module controller_queues (
       ntc_presented <= 1'b0;
     end else if (ntc_load) begin
       ntc_presented <= 1'b1;
-    end else if (ec_ntc_ready) begin
+    end else if (ntc_taken) begin
       ntc_presented <= 1'b0;
     end
   end
@@ -168,6 +172,18 @@ module controller_queues (
 
   always_ff @(posedge ntc_output_clk) begin
     ec_ntc_data <= ntc_entry[ntc_read_pointer[1:0]];
+  end
+
+  // notices lost to a clk_div4 reset
+  // counted at the first clk_div2 edge of the flush, when neither pointer nor the presented notice moves any more
+  always_ff @(posedge clk_div2) begin
+    if (!div2_rst_n) begin
+      ntc_flush_seen <= 1'b0;
+      ntc_lost <= 3'd0;
+    end else begin
+      ntc_flush_seen <= div2_side_flush;
+      ntc_lost <= div2_side_flush && !ntc_flush_seen ? ntc_fill + 3'(ntc_presented) : 3'd0;
+    end
   end
 
 endmodule

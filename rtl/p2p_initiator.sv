@@ -87,6 +87,7 @@ module p2p_initiator #(
   logic div4_in_reset_div2;
   logic core_ports_open;
   logic div2_ports_open;
+  logic div2_request_open;
   logic div4_ports_open;
   logic rx_idle;
   logic cpl_idle;
@@ -129,6 +130,7 @@ module p2p_initiator #(
   logic         ntc_valid;
   logic         ntc_ready;
   logic [127:0] ntc_data;
+  logic [2:0]   ntc_lost;
   logic         tag_release_valid;
   logic [5:0]   tag_release_tag;
 
@@ -245,6 +247,7 @@ module p2p_initiator #(
     .div4_in_reset_div2 (div4_in_reset_div2),
     .core_ports_open    (core_ports_open),
     .div2_ports_open    (div2_ports_open),
+    .div2_request_open  (div2_request_open),
     .div4_ports_open    (div4_ports_open)
   );
 
@@ -290,29 +293,30 @@ module p2p_initiator #(
   );
 
   completer u_completer (
-    .clk_core       (clk_root),
-    .core_rst_n     (core_rst_n),
-    .slot_even_next (slot_even_next),
-    .scan_en        (scan_en),
-    .device_id      (device_id),
-    .aperture_base  (aperture_base),
-    .np_valid       (np_valid),
-    .np_hdr         (np_hdr),
-    .np_slot_ok     (np_slot_ok),
-    .sqe_wr_valid   (sqe_wr_valid),
-    .sqe_wr_row     (sqe_wr_row),
-    .sqe_wr_data    (sqe_wr_data),
-    .prp_wr_valid   (prp_wr_valid),
-    .prp_wr_row     (prp_wr_row),
-    .prp_wr_data    (prp_wr_data),
-    .cpl_valid      (cpl_valid),
-    .cpl_ready      (cpl_ready),
-    .cpl_hdr        (cpl_hdr),
-    .cpl_data       (cpl_data),
-    .cpl_dwen       (cpl_dwen),
-    .ur_count       (ur_count),
-    .ur_clear       (count_clear[4]),
-    .cpl_idle       (cpl_idle)
+    .clk_core           (clk_root),
+    .core_rst_n         (core_rst_n),
+    .div2_in_reset_core (div2_in_reset_core),
+    .slot_even_next     (slot_even_next),
+    .scan_en            (scan_en),
+    .device_id          (device_id),
+    .aperture_base      (aperture_base),
+    .np_valid           (np_valid),
+    .np_hdr             (np_hdr),
+    .np_slot_ok         (np_slot_ok),
+    .sqe_wr_valid       (sqe_wr_valid),
+    .sqe_wr_row         (sqe_wr_row),
+    .sqe_wr_data        (sqe_wr_data),
+    .prp_wr_valid       (prp_wr_valid),
+    .prp_wr_row         (prp_wr_row),
+    .prp_wr_data        (prp_wr_data),
+    .cpl_valid          (cpl_valid),
+    .cpl_ready          (cpl_ready),
+    .cpl_hdr            (cpl_hdr),
+    .cpl_data           (cpl_data),
+    .cpl_dwen           (cpl_dwen),
+    .ur_count           (ur_count),
+    .ur_clear           (count_clear[4]),
+    .cpl_idle           (cpl_idle)
   );
 
   fabric_tx u_fabric_tx (
@@ -356,7 +360,7 @@ module p2p_initiator #(
     .div4_rst_n         (div4_rst_n),
     .div2_in_reset_div4 (div2_in_reset_div4),
     .div4_in_reset_div2 (div4_in_reset_div2),
-    .div2_ports_open    (div2_ports_open),
+    .div2_request_open  (div2_request_open),
     .div4_ports_open    (div4_ports_open),
     .scan_en            (scan_en),
     .ec_req_valid       (ec_req_valid),
@@ -370,7 +374,8 @@ module p2p_initiator #(
     .req_data           (req_data),
     .ntc_valid          (ntc_valid),
     .ntc_ready          (ntc_ready),
-    .ntc_data           (ntc_data)
+    .ntc_data           (ntc_data),
+    .ntc_lost           (ntc_lost)
   );
 
   window_translator #(
@@ -508,6 +513,7 @@ module p2p_initiator #(
     .stale_flush_count     (stale_flush_count),
     .timeout_count         (timeout_count),
     .ntc_dropped_count     (ntc_dropped_count),
+    .ntc_lost              (ntc_lost),
     .count_clear           (count_clear)
   );
 
@@ -542,6 +548,7 @@ module p2p_initiator #(
     .NUM_WINDOWS (NUM_WINDOWS)
   ) u_axil_regs (
     .clk_div2           (clk_div2),
+    .por_div2_rst_n     (por_div2_rst_n),
     .div2_rst_n         (div2_rst_n),
     .div2_ports_open    (div2_ports_open),
     .scan_en            (scan_en),
