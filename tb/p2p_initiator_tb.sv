@@ -338,6 +338,7 @@ module p2p_initiator_tb;
     bit cqe_in;
     bit flush_out;
     bit final_in;
+    bit disabled;
     longint bind_edge;
     longint cqe_edge;
     longint flush_edge;
@@ -1181,6 +1182,7 @@ module p2p_initiator_tb;
         s.cqe_in = 1'b0;
         s.flush_out = 1'b0;
         s.final_in = 1'b0;
+        s.disabled = 1'b0;
         s.bind_edge = -1;
         s.cqe_edge = -1;
         s.flush_edge = -1;
@@ -1233,7 +1235,9 @@ module p2p_initiator_tb;
     for (int i = 0; i < reqs[id].nseg; i++) begin
       sid = reqs[id].first_seg + i;
       fault = segs[sid].fault;
-      if (fault == F_CMD_ERROR) begin
+      if (segs[sid].disabled) begin
+        failures.push_back('{segs[sid].offset, ST_QUEUE_DISABLED, 0});
+      end else if (fault == F_CMD_ERROR) begin
         failures.push_back('{segs[sid].offset, ST_COMMAND_ERROR, segs[sid].nvme});
         check(segs[sid].cqe_in, $sformatf("notice of request %0d before the error CQE of block offset %0d arrived", id,
                                           segs[sid].offset));
@@ -1938,10 +1942,21 @@ module p2p_initiator_tb;
     q_enabled[q] = 1'b1;
   endtask
 
+  // the disable stops the queue's walk at its next block offset and ends every segment of the queue still waiting
+  // for its CQE, whose slot stays quarantined until the next enable. segments waiting for a flush completion go on
   task automatic disable_queue(int q);
+    int sid;
     axi_write(queue_reg(q, 16'h00), 32'h0);
     q_enabled[q] = 1'b0;
     ssd_live[q] = 1'b0;
+    foreach (reqs[i]) begin
+      if (reqs[i].r.queue != q || !reqs[i].accepted || reqs[i].noticed || reqs[i].lost_ok || reqs[i].dropped) continue;
+      for (int k = 0; k < reqs[i].nseg; k++) begin
+        sid = reqs[i].first_seg + k;
+        if (!segs[sid].cqe_in && !segs[sid].final_in && !fault_times_out(segs[sid].fault)) segs[sid].disabled = 1'b1;
+      end
+    end
+    seg_fifo[q].delete();
   endtask
 
   // model state after the block's own reset
@@ -2753,6 +2768,93 @@ module p2p_initiator_tb;
     return write_beat(addr, dws, count, SSD_ID);
   endfunction
 
+  // a queue disabled while a walk waits for a quarantined slot, and while a request waits for its CQEs
+  localparam string DISABLE_RULE = "QCTRL.enable cleared (Decisions from the model)";
+  localparam int DISABLE_BOUND = 2000;
+
+  task automatic queue_disable_cases();
+    int first;
+    int id;
+    int tag;
+    int ids[$];
+    int waited;
+    int open_count;
+    longint disabled_at;
+    fast_models();
+
+    // the SQE of a one-block request on queue 7 is fetched and its CQE never comes, so slot 0 stays quarantined
+    axi_write(R_TIMEOUT_TICK, 32'd10);
+    axi_write(R_TIMEOUT_LIMIT, 32'd2);
+    enable_queue(7);
+    tag = alloc_tag();
+    first = new_request(tag_region(tag) + 64'h3000, 64'h2_0000, 1, 7, tag);
+    plan(first, 0, F_DROP_CQE);
+    wait_notice(first, 3000, "errors: lost CQE before a queue disable");
+    axi_write(R_TIMEOUT_TICK, 32'd0);
+
+    // 40 requests on queue 7 and 8 on other queues. the walk that needs slot 0 again waits there, and every request
+    // taken after it waits behind it
+    for (int n = 0; n < 48; n++) begin
+      tag = alloc_tag();
+      while (tag < 0) begin
+        tick();
+        tag = alloc_tag();
+      end
+      ids.push_back(new_request(tag_region(tag) + 64'h3000, 64'h2_1000 + 64'(n) * 8, 1, (n % 6 == 5) ? n % 7 : 7, tag));
+    end
+    waited = 0;
+    while ((ec_pending.size() > 0 || !traffic_idle()) && waited < 200) begin
+      tick();
+      waited++;
+      if (open_requests == open_count) continue;
+      open_count = open_requests;
+      waited = 0;
+    end
+
+    // every outstanding request on queue 7 ends, the waiting one with QUEUE_DISABLED, and the others go on
+    disable_queue(7);
+    disabled_at = edge_n;
+    waited = 0;
+    while (open_requests > 0 && waited < DISABLE_BOUND) begin
+      tick();
+      waited++;
+    end
+    foreach (ids[i]) begin
+      check(reqs[ids[i]].noticed && reqs[ids[i]].notice_edge <= disabled_at + DISABLE_BOUND, $sformatf(
+          "errors: request %0d on queue %0d has no notice %0d cycles after %s on queue 7 with a walk waiting for a quarantined slot",
+          ids[i], reqs[ids[i]].r.queue, DISABLE_BOUND, DISABLE_RULE));
+    end
+
+    // the device's queue pair is created again and the enable frees the quarantined slot
+    enable_queue(7);
+    for (int n = 0; n < 4; n++) begin
+      tag = alloc_tag();
+      id = new_request(tag_region(tag) + 64'h3000, 64'h2_2000 + 64'(n) * 8, 1, 7, tag);
+    end
+    wait_idle(2000, $sformatf("errors: requests on queue 7 after %s and set again", DISABLE_RULE));
+
+    // both SQEs of a two-segment request fetched and both CQEs held, then the queue is disabled
+    ssd_hold_cqe = 1'b1;
+    id = big_request(128, 7);
+    waited = 0;
+    while ((cqe_held.size() < 2 || cmds.size() > 0 || !reqs[id].accepted) && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    check(cqe_held.size() == 2, "errors: bench: the two CQEs of a request on queue 7 were not held");
+    disable_queue(7);
+    wait_notice(id, DISABLE_BOUND, $sformatf("errors: two segments waiting for their CQEs at %s", DISABLE_RULE));
+
+    // the held CQEs come to a disabled queue and are dropped
+    ssd_hold_cqe = 1'b0;
+    while (cqe_held.size() > 0) cqe_q[cqe_held[0].queue].push_back(cqe_held.pop_front());
+    wait_idle(2000, "errors: CQEs after a queue disable");
+    enable_queue(7);
+    id = big_request(128, 7);
+    wait_idle(2000, "errors: request after the queue was enabled again");
+    lively_models();
+  endtask
+
   task automatic test_errors();
     int id;
     int dup;
@@ -2875,6 +2977,7 @@ module p2p_initiator_tb;
     axi_write(queue_reg(3, 16'h08), sqdb_addr[3][31:0]);
     axi_expect(R_TIMEOUT_LIMIT, 32'h7, 32'h7, "TIMEOUT_LIMIT");
 
+    queue_disable_cases();
     check_counters("end of errors");
     clear_counters();
     check_counters("after clearing the counters");
