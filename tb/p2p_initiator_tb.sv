@@ -740,6 +740,9 @@ module p2p_initiator_tb;
     end
     build_sqe(want, segs[sid].trans, segs[sid].blocks, segs[sid].lba, reqs[segs[sid].req].nsid,
               command_id(row, gen), aperture, q, row % 32);
+    check({got[11], got[10]} == segs[sid].lba, $sformatf(
+        "SQE of slot %0d (request %0d, LBA %h, block offset %0d): SLBA %h, expected the request LBA plus the block offset, %h (SQE table, DW10 and DW11)",
+        row, segs[sid].req, reqs[segs[sid].req].r.lba, segs[sid].offset, {got[11], got[10]}, segs[sid].lba));
     for (int i = 0; i < 16; i++) begin
       check(got[i] == want[i], $sformatf("SQE of slot %0d (request %0d, block offset %0d): DW%0d is %h, expected %h",
                                          row, segs[sid].req, segs[sid].offset, i, got[i], want[i]));
@@ -2645,6 +2648,9 @@ module p2p_initiator_tb;
     prp_full_row_pct = saved_full_row_pct;
   endtask
 
+  // the last MiB of the large region, which big_request leaves alone
+  localparam longint unsigned SLBA_REGION = BIG_REGION + 64'hf0_0000;
+
   task automatic test_windows();
     bit [31:0] data;
     int id;
@@ -2755,6 +2761,12 @@ module p2p_initiator_tb;
     apply_window(standard_count() - 2, 1'b0);
     id = new_request(standard_base(standard_count() - 2) + 64'h1000, 64'h0, 8, 7, alloc_tag());
     wait_idle(4000, "windows: disabled window");
+
+    // the second segment's SLBA carries into bit 39, past the request's LBA field
+    id = new_request(SLBA_REGION, 64'h80_0000_0000 - 64, 128, 0, alloc_tag());
+    wait_idle(4000, "windows: SLBA carry");
+    check(reqs[id].nseg == 2 && segs[reqs[id].first_seg + 1].sqe_read, $sformatf(
+        "windows: bench: the request at LBA 2^39-64 did not have its two SQEs read (%0d segments)", reqs[id].nseg));
     check_counters("end of windows");
     check_credit_balance("end of windows");
     check_queues("end of windows");
