@@ -1517,6 +1517,10 @@ module p2p_initiator_tb;
   // axi4-lite master
 
   function automatic void drive_axi();
+    if (axi_pair) begin
+      drive_axi_pair();
+      return;
+    end
     if (axi_state == 0 && axi_q.size() > 0) begin
       axi_cur = axi_q.pop_front();
       axi_aw_wait = rand_range(0, axi_delay_max);
@@ -1566,6 +1570,56 @@ module p2p_initiator_tb;
     end
   endfunction
 
+  // a read and a write offered together, outside the master above
+  localparam string AXI_RULE = "AXI4: one R for every accepted read address and one B for every accepted write";
+  bit axi_pair = 1'b0;
+  bit pair_ar = 1'b0;
+  bit pair_aw = 1'b0;
+  bit pair_w = 1'b0;
+  int pair_ar_taken = 0;
+  int pair_aw_taken = 0;
+  int pair_w_taken = 0;
+  int pair_r = 0;
+  int pair_b = 0;
+
+  function automatic void drive_axi_pair();
+    axil_arvalid = pair_ar;
+    axil_araddr = R_DEVICE_ID;
+    axil_awvalid = pair_aw;
+    axil_awaddr = R_TIMEOUT_LIMIT;
+    axil_wvalid = pair_w;
+    axil_wdata = 32'h3;
+    axil_wstrb = 4'hf;
+    axil_rready = 1'b1;
+    axil_bready = 1'b1;
+  endfunction
+
+  function automatic void sample_axi_pair();
+    if (axil_arvalid && axil_arready) begin
+      pair_ar = 1'b0;
+      pair_ar_taken++;
+    end
+    if (axil_awvalid && axil_awready) begin
+      pair_aw = 1'b0;
+      pair_aw_taken++;
+    end
+    if (axil_wvalid && axil_wready) begin
+      pair_w = 1'b0;
+      pair_w_taken++;
+    end
+    if (axil_rvalid && axil_rready) begin
+      pair_r++;
+      check(pair_r <= pair_ar_taken, $sformatf("R response %0d with %0d read addresses accepted (%s)", pair_r,
+                                               pair_ar_taken, AXI_RULE));
+    end
+    if (axil_bvalid && axil_bready) begin
+      pair_b++;
+      check(pair_b <= pair_aw_taken && pair_b <= pair_w_taken, $sformatf(
+          "B response %0d with %0d write addresses and %0d write data accepted (%s)", pair_b, pair_aw_taken,
+          pair_w_taken, AXI_RULE));
+    end
+  endfunction
+
   int axi_idle_cycles = 0;
   int axi_done_seen = 0;
 
@@ -1583,6 +1637,10 @@ module p2p_initiator_tb;
   function automatic void sample_axi();
     int state;
     bit exempt;
+    if (axi_pair) begin
+      sample_axi_pair();
+      return;
+    end
     exempt = por_low > 0 || div2_low > 0;
     state = axi_state;
     if (axi_prev_b_stalled && !exempt) check(axil_bvalid, "axil_bvalid dropped before axil_bready");
@@ -3794,6 +3852,58 @@ module p2p_initiator_tb;
     tick(40);
   endtask
 
+  // refused reads and dropped posted writes, counted in UR_COUNT and RX_DROPPED
+  task automatic counted_errors(int refused, int dropped);
+    int tag;
+    for (int n = 0; n < refused; n++) begin
+      tag = issue_bad_read(mem_header(1'b0, aperture + 64'h1_0000 + 64'(n) * 128, 4, SSD_ID, 10'd0), 16, 0);
+    end
+    for (int n = 0; n < dropped; n++) rx_posted.push_back(crafted_write(aperture + 64'hf000 + 64'(n) * 64, 1));
+    exp_rx_dropped += dropped;
+    wait_idle(2000, "registers: refused reads and dropped writes");
+  endtask
+
+  task automatic expect_error_counts(string what);
+    axi_expect(R_UR_COUNT, 32'(exp_ur), 32'hffff, {what, ": UR_COUNT"});
+    axi_expect(R_RX_DROPPED, 32'(exp_rx_dropped), 32'hffff, {what, ": RX_DROPPED"});
+  endtask
+
+  // a read of DEVICE_ID and a write of TIMEOUT_LIMIT first offered at edge offer, rst_div2_n falling at edge fall and
+  // low for 60 cycles. the master keeps each valid up until it is taken, before or after the release
+  task automatic axi_pair_across_div2(longint offer, longint fall);
+    longint rise;
+    string what;
+    what = $sformatf("registers: read and write offered %0d cycles after rst_div2_n fell", offer - fall);
+    pair_ar_taken = 0;
+    pair_aw_taken = 0;
+    pair_w_taken = 0;
+    pair_r = 0;
+    pair_b = 0;
+    rise = fall + 60;
+    while (edge_n + 1 < rise || div2_low > 0) begin
+      if (edge_n + 2 == offer) begin
+        pair_ar = 1'b1;
+        pair_aw = 1'b1;
+        pair_w = 1'b1;
+      end
+      if (edge_n + 1 == fall) div2_drive = 1'b0;
+      if (edge_n + 1 == rise) div2_drive = 1'b1;
+      tick();
+    end
+    registers_after_reset();
+    for (int k = 0; k < 120 && (pair_ar || pair_aw || pair_w || pair_r < pair_ar_taken || pair_b < pair_aw_taken); k++) tick();
+    tick(8);
+    check(!pair_ar && !pair_aw && !pair_w, $sformatf(
+        "%s: read %0staken, write address %0staken, write data %0staken within 120 cycles of the release", what,
+        pair_ar ? "not " : "", pair_aw ? "not " : "", pair_w ? "not " : ""));
+    check(pair_r == pair_ar_taken && pair_b == pair_aw_taken && pair_b == pair_w_taken, $sformatf(
+        "%s: %0d read addresses accepted and %0d R, %0d write addresses and %0d write data accepted and %0d B (%s)",
+        what, pair_ar_taken, pair_r, pair_aw_taken, pair_w_taken, pair_b, AXI_RULE));
+    pair_ar = 1'b0;
+    pair_aw = 1'b0;
+    pair_w = 1'b0;
+  endtask
+
   task automatic test_registers();
     bit [31:0] data;
     watchdog_edges = 40000;
@@ -3837,9 +3947,22 @@ module p2p_initiator_tb;
     check_counters("registers: after traffic");
     check_queues("registers: after traffic");
 
+    // the error counters keep their values across a core reset and return to 0 at a clk_div2 reset
+    counted_errors(4, 6);
+    expect_error_counts("registers: before a core reset");
+    core_drive = 1'b0;
+    tick(300);
+    core_drive = 1'b1;
+    tick(60);
+    expect_error_counts("registers: after a core reset, which leaves the register file alone (Resets table)");
+    clear_counters();
+    counted_errors(3, 5);
+    expect_error_counts("registers: before a clk_div2 reset");
+
     // a clk_div2 reset returns every register to its reset value
     register_sweep(2);
     div2_reset_pulse();
+    expect_error_counts("registers: after a clk_div2 reset, which returns every counter to its reset value (Resets table)");
     check_reset_values("after a clk_div2 reset");
     configure_block(APERTURE_LOW, DOORBELLS_LOW, 0, 7);
     standard_windows();
@@ -3854,6 +3977,15 @@ module p2p_initiator_tb;
     power_on_reset(1);
     wait_credit_advertisement();
     check_reset_values("after a second power-on reset");
+
+    // a read and a write offered from 6 cycles before to 12 cycles after rst_div2_n falls
+    axi_pair = 1'b1;
+    for (int d = -6; d <= 12; d++) begin
+      while (edge_n % 2 != 0) tick();
+      axi_pair_across_div2(edge_n + 20, edge_n + 20 - d);
+      tick(4);
+    end
+    axi_pair = 1'b0;
   endtask
 
   // slots: every slot and every tag through the paths that act on one entry alone
