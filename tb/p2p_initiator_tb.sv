@@ -1039,7 +1039,9 @@ module p2p_initiator_tb;
         found = 1'b1;
         check(ssd_live[q], $sformatf("SQ %0d tail doorbell while the queue pair does not exist", q));
         advance = (int'(value) - ssd_sq_db[q] + 32) % 32;
-        check(advance != 0, $sformatf("SQ %0d tail doorbell repeats %0d", q, value));
+        check(advance != 0, $sformatf(
+            "SQ %0d tail doorbell repeats %0d, where each value must be ahead of the previous by 1 to 31 (two queues on one doorbell path)",
+            q, value));
         for (int i = 0; i < advance; i++) bind_slot(q, (ssd_sq_db[q] + i) % 32);
         ssd_sq_db[q] = int'(value) % 32;
         sq_commits[q] += advance;
@@ -1052,7 +1054,8 @@ module p2p_initiator_tb;
         advance = (int'(value) - ssd_cq_head[q] + 32) % 32;
         pending = (ssd_cq_tail[q] - ssd_cq_head[q] + 32) % 32;
         check(advance != 0 && advance <= pending, $sformatf(
-            "CQ %0d head doorbell %0d: head was %0d with %0d entries posted", q, value, ssd_cq_head[q], pending));
+            "CQ %0d head doorbell %0d: head was %0d with %0d entries posted, where each value must be ahead of the previous by 1 to 31 and within the posted entries (two queues on one doorbell path)",
+            q, value, ssd_cq_head[q], pending));
         ssd_cq_head[q] = int'(value) % 32;
       end
     end
@@ -3585,6 +3588,111 @@ module p2p_initiator_tb;
     reconfigure();
   endtask
 
+  // a notice against a clk_div4 reset is delivered or counted in NTC_DROPPED, exactly once
+  localparam string NOTICE_RULE = "notice against a clk_div4 reset (Concurrent access)";
+
+  task automatic settle_notices(int ids[$], int first_dropped, string what);
+    bit [31:0] data;
+    int delivered;
+    int counted;
+    tick(100);
+    axi_read(R_NTC_DROPPED, data);
+    counted = int'(data[15:0]) - first_dropped;
+    delivered = 0;
+    foreach (ids[i]) if (reqs[ids[i]].noticed) delivered++;
+    foreach (ids[i]) begin
+      if (reqs[ids[i]].noticed) continue;
+      reqs[ids[i]].dropped = 1'b1;
+      open_requests--;
+      // a notice lost uncounted may leave its record behind, so its tag is not used again
+      if (counted == ids.size() - delivered) tag_reserved[reqs[ids[i]].r.tag] = 1'b0;
+    end
+    check(delivered + counted == ids.size(), $sformatf(
+        "%s: %0d notices delivered and %0d counted in NTC_DROPPED for %0d requests (%s)", what, delivered, counted,
+        ids.size(), NOTICE_RULE));
+    exp_ntc_dropped = int'(data[15:0]);
+  endtask
+
+  task automatic notices_against_div4_reset();
+    int ids[$];
+    int tag;
+    int delays[$] = {1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 20, 47};
+    bit [31:0] data;
+    string what;
+    fast_models();
+
+    // the flush completion of a one-segment request is taken at edge t, and rst_div4_n falls at edge t + d
+    foreach (delays[i]) begin
+      what = $sformatf("resets: rst_div4_n low %0d cycles after the flush completion", delays[i]);
+      axi_read(R_NTC_DROPPED, data);
+      tag = alloc_tag();
+      ids = {new_request(tag_region(tag) + 64'h2000, 64'h3_1000 + 64'(i) * 8, 8, i % QUEUES, tag)};
+      while (!(reqs[ids[0]].accepted && reqs[ids[0]].nseg == 1 && segs[reqs[ids[0]].first_seg].final_in) &&
+             edge_n < watchdog_edges) tick();
+      tick(delays[i] - 1);
+      div4_drive = 1'b0;
+      tick(40);
+      div4_drive = 1'b1;
+      settle_notices(ids, int'(data[15:0]), what);
+    end
+
+    // one notice presented and two behind it when the reset begins
+    what = "resets: rst_div4_n with three notices waiting";
+    axi_read(R_NTC_DROPPED, data);
+    ntc_ready_low = 1'b1;
+    ids.delete();
+    for (int n = 0; n < 3; n++) begin
+      tag = alloc_tag();
+      ids.push_back(new_request(tag_region(tag) + 64'h2000, 64'h3_2000 + 64'(n) * 8, 8, n, tag));
+    end
+    foreach (ids[i]) begin
+      while (!(reqs[ids[i]].accepted && reqs[ids[i]].nseg == 1 && segs[reqs[ids[i]].first_seg].final_in) &&
+             edge_n < watchdog_edges) tick();
+    end
+    tick(60);
+    check(ec_ntc_valid, $sformatf("%s: bench: no notice presented", what));
+    div4_drive = 1'b0;
+    tick(40);
+    div4_drive = 1'b1;
+    tick(80);
+    ntc_ready_low = 1'b0;
+    settle_notices(ids, int'(data[15:0]), what);
+    check_counters("after notices against a clk_div4 reset");
+    clear_counters();
+    lively_models();
+    ssd_delay_max = 20;
+  endtask
+
+  // the CQE of a one-segment request on queue 0 is taken a few cycles before rst_core_n falls, so that the queue
+  // manager offers the CQ head doorbell as the drain ends. tx_doorbell holds each value to the doorbell rule
+  task automatic doorbells_against_core_reset();
+    int id;
+    int tag;
+    int sid;
+    int low;
+    longint taken;
+    fast_models();
+    for (int offset = 0; offset <= 12; offset++) begin
+      ssd_hold_cqe = 1'b1;
+      tag = alloc_tag();
+      id = new_request(tag_region(tag) + 64'h2000, 64'h3_3000 + 64'(offset) * 8, 8, 0, tag);
+      while (!(cqe_held.size() == 1 && cmds.size() == 0) && edge_n < watchdog_edges) tick();
+      sid = reqs[id].first_seg;
+      ssd_hold_cqe = 1'b0;
+      cqe_q[0].push_back(cqe_held.pop_front());
+      while (!segs[sid].cqe_in && edge_n < watchdog_edges) tick();
+      taken = edge_n;
+      while (edge_n + 1 < taken + 64'(offset)) tick();
+      low = (offset == 5) ? 700 : 20 + 20 * (offset % 3);
+      core_drive = 1'b0;
+      tick(low);
+      core_drive = 1'b1;
+      wait_idle(3000, $sformatf("resets: CQE taken %0d cycles before a core reset of %0d cycles", offset, low));
+    end
+    lively_models();
+    ssd_delay_max = 20;
+  endtask
+
   task automatic test_resets();
     int id;
     int ids[$];
@@ -3744,6 +3852,8 @@ module p2p_initiator_tb;
     expect_status(32'h0, 32'h1, "phase_error after W1C");
     run_traffic(10, 32, 10, 3000, "resets: traffic after a phase error");
     wait_idle(6000, "resets: traffic after a phase error");
+    notices_against_div4_reset();
+    doorbells_against_core_reset();
     check_counters("end of resets");
   endtask
 
