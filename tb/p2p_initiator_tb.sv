@@ -4436,11 +4436,11 @@ module p2p_initiator_tb;
     return e;
   endfunction
 
-  // ec_req_ready sees a clk_div2 reset through its ready register, at the first clk_div4 edge after clk_div2's edge
-  // 3, and is high at that edge. with own_domain set, clk_div4's own edge 3 closes it too
+  // ec_req_ready is low at every clk_div4 edge after clk_div2's edge 3. with own_domain set, clk_div4's own edge 3
+  // closes it too
   function automatic longint request_last_high(longint fall, bit own_domain);
     longint e;
-    e = clock_edge(edge_three(fall, 2) + 1, 4, 1);
+    e = edge_three(fall, 2);
     if (own_domain && edge_three(fall, 4) < e) e = edge_three(fall, 4);
     return e;
   endfunction
@@ -4683,8 +4683,8 @@ module p2p_initiator_tb;
     rx_hold = 1'b1;
     while (rx_cur_valid || reads_active > 0) tick();
 
-    // clk_div2's edge 3 falls on a clk_div4 edge, and a request is first offered at the next clk_div4 edge, the last
-    // at which ec_req_ready may be high
+    // clk_div2's edge 3 falls on a clk_div4 edge, the last at which ec_req_ready may be high, and a request is first
+    // offered there
     ec_hold = 1'b1;
     tag = alloc_tag();
     late_id = new_request(tag_region(tag) + 64'h1000, 64'h4_1000, 8, 2, tag);
@@ -4753,8 +4753,48 @@ module p2p_initiator_tb;
     ssd_hold_cqe = 1'b0;
     tick(600);
     if (reqs[late_id].dropped) tag_reserved[reqs[late_id].r.tag] = 1'b0;
+    request_against_div2_reset();
     clear_counters();
     reconfigure();
+  endtask
+
+  // rst_div2_n falls at each phase of clk_div4, with a request offered from the first clk_div4 edge after clk_div2's
+  // edge 3. ec_req_ready must be low at every clk_div4 edge after clk_div2's edge 3 until the release
+  task automatic request_against_div2_reset();
+    longint fall;
+    longint rise;
+    int id;
+    int tag;
+    int lost[$];
+    string what;
+    for (int phase = 0; phase < 4; phase++) begin
+      what = $sformatf(
+          "reset_ports: rst_div2_n falling at clk_div4 phase %0d, no transfer while the logic behind the port is in reset (Reset behaviour at the ports)",
+          (phase + 1) % 4);
+      ec_hold = 1'b1;
+      tag = alloc_tag();
+      id = new_request(tag_region(tag) + 64'h1000, 64'h4_2000 + 64'(phase) * 8, 8, 2, tag);
+      while (edge_n % 4 != phase) tick();
+      port_trace.delete();
+      port_tracing = 1'b1;
+      div2_drive = 1'b0;
+      fall = edge_n + 1;
+      while (edge_n < clock_edge(edge_three(fall, 2) + 1, 4, 1) - 4) tick();
+      ec_hold = 1'b0;
+      while (edge_n < fall + 15) tick();
+      forget_requests(1'b1);
+      registers_after_reset();
+      tick(25);
+      div2_drive = 1'b1;
+      rise = edge_n + 1;
+      wait_taken(axi_issued, reqs[id].dropped ? -1 : id, 400, what);
+      tick(40);
+      port_tracing = 1'b0;
+      void'(held_off(P_REQ_READY, 4, fall, edge_three(fall, 2), rise, clock_edge(rise, 4, 17), what));
+      if (reqs[id].dropped) lost.push_back(tag);
+      else wait_notice(id, 2000, what);
+    end
+    foreach (lost[i]) tag_reserved[lost[i]] = 1'b0;
   endtask
 
   task automatic ports_power_on_reset();
