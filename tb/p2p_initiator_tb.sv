@@ -338,6 +338,7 @@ module p2p_initiator_tb;
     bit cqe_in;
     bit flush_out;
     bit final_in;
+    bit disabled;
     longint bind_edge;
     longint cqe_edge;
     longint flush_edge;
@@ -739,6 +740,9 @@ module p2p_initiator_tb;
     end
     build_sqe(want, segs[sid].trans, segs[sid].blocks, segs[sid].lba, reqs[segs[sid].req].nsid,
               command_id(row, gen), aperture, q, row % 32);
+    check({got[11], got[10]} == segs[sid].lba, $sformatf(
+        "SQE of slot %0d (request %0d, LBA %h, block offset %0d): SLBA %h, expected the request LBA plus the block offset, %h (SQE table, DW10 and DW11)",
+        row, segs[sid].req, reqs[segs[sid].req].r.lba, segs[sid].offset, {got[11], got[10]}, segs[sid].lba));
     for (int i = 0; i < 16; i++) begin
       check(got[i] == want[i], $sformatf("SQE of slot %0d (request %0d, block offset %0d): DW%0d is %h, expected %h",
                                          row, segs[sid].req, segs[sid].offset, i, got[i], want[i]));
@@ -1035,7 +1039,9 @@ module p2p_initiator_tb;
         found = 1'b1;
         check(ssd_live[q], $sformatf("SQ %0d tail doorbell while the queue pair does not exist", q));
         advance = (int'(value) - ssd_sq_db[q] + 32) % 32;
-        check(advance != 0, $sformatf("SQ %0d tail doorbell repeats %0d", q, value));
+        check(advance != 0, $sformatf(
+            "SQ %0d tail doorbell repeats %0d, where each value must be ahead of the previous by 1 to 31 (two queues on one doorbell path)",
+            q, value));
         for (int i = 0; i < advance; i++) bind_slot(q, (ssd_sq_db[q] + i) % 32);
         ssd_sq_db[q] = int'(value) % 32;
         sq_commits[q] += advance;
@@ -1048,7 +1054,8 @@ module p2p_initiator_tb;
         advance = (int'(value) - ssd_cq_head[q] + 32) % 32;
         pending = (ssd_cq_tail[q] - ssd_cq_head[q] + 32) % 32;
         check(advance != 0 && advance <= pending, $sformatf(
-            "CQ %0d head doorbell %0d: head was %0d with %0d entries posted", q, value, ssd_cq_head[q], pending));
+            "CQ %0d head doorbell %0d: head was %0d with %0d entries posted, where each value must be ahead of the previous by 1 to 31 and within the posted entries (two queues on one doorbell path)",
+            q, value, ssd_cq_head[q], pending));
         ssd_cq_head[q] = int'(value) % 32;
       end
     end
@@ -1181,6 +1188,7 @@ module p2p_initiator_tb;
         s.cqe_in = 1'b0;
         s.flush_out = 1'b0;
         s.final_in = 1'b0;
+        s.disabled = 1'b0;
         s.bind_edge = -1;
         s.cqe_edge = -1;
         s.flush_edge = -1;
@@ -1233,7 +1241,9 @@ module p2p_initiator_tb;
     for (int i = 0; i < reqs[id].nseg; i++) begin
       sid = reqs[id].first_seg + i;
       fault = segs[sid].fault;
-      if (fault == F_CMD_ERROR) begin
+      if (segs[sid].disabled) begin
+        failures.push_back('{segs[sid].offset, ST_QUEUE_DISABLED, 0});
+      end else if (fault == F_CMD_ERROR) begin
         failures.push_back('{segs[sid].offset, ST_COMMAND_ERROR, segs[sid].nvme});
         check(segs[sid].cqe_in, $sformatf("notice of request %0d before the error CQE of block offset %0d arrived", id,
                                           segs[sid].offset));
@@ -1510,6 +1520,10 @@ module p2p_initiator_tb;
   // axi4-lite master
 
   function automatic void drive_axi();
+    if (axi_pair) begin
+      drive_axi_pair();
+      return;
+    end
     if (axi_state == 0 && axi_q.size() > 0) begin
       axi_cur = axi_q.pop_front();
       axi_aw_wait = rand_range(0, axi_delay_max);
@@ -1559,6 +1573,56 @@ module p2p_initiator_tb;
     end
   endfunction
 
+  // a read and a write offered together, outside the master above
+  localparam string AXI_RULE = "AXI4: one R for every accepted read address and one B for every accepted write";
+  bit axi_pair = 1'b0;
+  bit pair_ar = 1'b0;
+  bit pair_aw = 1'b0;
+  bit pair_w = 1'b0;
+  int pair_ar_taken = 0;
+  int pair_aw_taken = 0;
+  int pair_w_taken = 0;
+  int pair_r = 0;
+  int pair_b = 0;
+
+  function automatic void drive_axi_pair();
+    axil_arvalid = pair_ar;
+    axil_araddr = R_DEVICE_ID;
+    axil_awvalid = pair_aw;
+    axil_awaddr = R_TIMEOUT_LIMIT;
+    axil_wvalid = pair_w;
+    axil_wdata = 32'h3;
+    axil_wstrb = 4'hf;
+    axil_rready = 1'b1;
+    axil_bready = 1'b1;
+  endfunction
+
+  function automatic void sample_axi_pair();
+    if (axil_arvalid && axil_arready) begin
+      pair_ar = 1'b0;
+      pair_ar_taken++;
+    end
+    if (axil_awvalid && axil_awready) begin
+      pair_aw = 1'b0;
+      pair_aw_taken++;
+    end
+    if (axil_wvalid && axil_wready) begin
+      pair_w = 1'b0;
+      pair_w_taken++;
+    end
+    if (axil_rvalid && axil_rready) begin
+      pair_r++;
+      check(pair_r <= pair_ar_taken, $sformatf("R response %0d with %0d read addresses accepted (%s)", pair_r,
+                                               pair_ar_taken, AXI_RULE));
+    end
+    if (axil_bvalid && axil_bready) begin
+      pair_b++;
+      check(pair_b <= pair_aw_taken && pair_b <= pair_w_taken, $sformatf(
+          "B response %0d with %0d write addresses and %0d write data accepted (%s)", pair_b, pair_aw_taken,
+          pair_w_taken, AXI_RULE));
+    end
+  endfunction
+
   int axi_idle_cycles = 0;
   int axi_done_seen = 0;
 
@@ -1576,6 +1640,10 @@ module p2p_initiator_tb;
   function automatic void sample_axi();
     int state;
     bit exempt;
+    if (axi_pair) begin
+      sample_axi_pair();
+      return;
+    end
     exempt = por_low > 0 || div2_low > 0;
     state = axi_state;
     if (axi_prev_b_stalled && !exempt) check(axil_bvalid, "axil_bvalid dropped before axil_bready");
@@ -1938,10 +2006,21 @@ module p2p_initiator_tb;
     q_enabled[q] = 1'b1;
   endtask
 
+  // the disable stops the queue's walk at its next block offset and ends every segment of the queue still waiting
+  // for its CQE, whose slot stays quarantined until the next enable. segments waiting for a flush completion go on
   task automatic disable_queue(int q);
+    int sid;
     axi_write(queue_reg(q, 16'h00), 32'h0);
     q_enabled[q] = 1'b0;
     ssd_live[q] = 1'b0;
+    foreach (reqs[i]) begin
+      if (reqs[i].r.queue != q || !reqs[i].accepted || reqs[i].noticed || reqs[i].lost_ok || reqs[i].dropped) continue;
+      for (int k = 0; k < reqs[i].nseg; k++) begin
+        sid = reqs[i].first_seg + k;
+        if (!segs[sid].cqe_in && !segs[sid].final_in && !fault_times_out(segs[sid].fault)) segs[sid].disabled = 1'b1;
+      end
+    end
+    seg_fifo[q].delete();
   endtask
 
   // model state after the block's own reset
@@ -2630,6 +2709,9 @@ module p2p_initiator_tb;
     prp_full_row_pct = saved_full_row_pct;
   endtask
 
+  // the last MiB of the large region, which big_request leaves alone
+  localparam longint unsigned SLBA_REGION = BIG_REGION + 64'hf0_0000;
+
   task automatic test_windows();
     bit [31:0] data;
     int id;
@@ -2740,6 +2822,12 @@ module p2p_initiator_tb;
     apply_window(standard_count() - 2, 1'b0);
     id = new_request(standard_base(standard_count() - 2) + 64'h1000, 64'h0, 8, 7, alloc_tag());
     wait_idle(4000, "windows: disabled window");
+
+    // the second segment's SLBA carries into bit 39, past the request's LBA field
+    id = new_request(SLBA_REGION, 64'h80_0000_0000 - 64, 128, 0, alloc_tag());
+    wait_idle(4000, "windows: SLBA carry");
+    check(reqs[id].nseg == 2 && segs[reqs[id].first_seg + 1].sqe_read, $sformatf(
+        "windows: bench: the request at LBA 2^39-64 did not have its two SQEs read (%0d segments)", reqs[id].nseg));
     check_counters("end of windows");
     check_credit_balance("end of windows");
     check_queues("end of windows");
@@ -2752,6 +2840,93 @@ module p2p_initiator_tb;
     for (int i = 0; i < 16; i++) dws[i] = 32'hdead_0000 + 32'(i);
     return write_beat(addr, dws, count, SSD_ID);
   endfunction
+
+  // a queue disabled while a walk waits for a quarantined slot, and while a request waits for its CQEs
+  localparam string DISABLE_RULE = "QCTRL.enable cleared (Decisions from the model)";
+  localparam int DISABLE_BOUND = 2000;
+
+  task automatic queue_disable_cases();
+    int first;
+    int id;
+    int tag;
+    int ids[$];
+    int waited;
+    int open_count;
+    longint disabled_at;
+    fast_models();
+
+    // the SQE of a one-block request on queue 7 is fetched and its CQE never comes, so slot 0 stays quarantined
+    axi_write(R_TIMEOUT_TICK, 32'd10);
+    axi_write(R_TIMEOUT_LIMIT, 32'd2);
+    enable_queue(7);
+    tag = alloc_tag();
+    first = new_request(tag_region(tag) + 64'h3000, 64'h2_0000, 1, 7, tag);
+    plan(first, 0, F_DROP_CQE);
+    wait_notice(first, 3000, "errors: lost CQE before a queue disable");
+    axi_write(R_TIMEOUT_TICK, 32'd0);
+
+    // 40 requests on queue 7 and 8 on other queues. the walk that needs slot 0 again waits there, and every request
+    // taken after it waits behind it
+    for (int n = 0; n < 48; n++) begin
+      tag = alloc_tag();
+      while (tag < 0) begin
+        tick();
+        tag = alloc_tag();
+      end
+      ids.push_back(new_request(tag_region(tag) + 64'h3000, 64'h2_1000 + 64'(n) * 8, 1, (n % 6 == 5) ? n % 7 : 7, tag));
+    end
+    waited = 0;
+    while ((ec_pending.size() > 0 || !traffic_idle()) && waited < 200) begin
+      tick();
+      waited++;
+      if (open_requests == open_count) continue;
+      open_count = open_requests;
+      waited = 0;
+    end
+
+    // every outstanding request on queue 7 ends, the waiting one with QUEUE_DISABLED, and the others go on
+    disable_queue(7);
+    disabled_at = edge_n;
+    waited = 0;
+    while (open_requests > 0 && waited < DISABLE_BOUND) begin
+      tick();
+      waited++;
+    end
+    foreach (ids[i]) begin
+      check(reqs[ids[i]].noticed && reqs[ids[i]].notice_edge <= disabled_at + DISABLE_BOUND, $sformatf(
+          "errors: request %0d on queue %0d has no notice %0d cycles after %s on queue 7 with a walk waiting for a quarantined slot",
+          ids[i], reqs[ids[i]].r.queue, DISABLE_BOUND, DISABLE_RULE));
+    end
+
+    // the device's queue pair is created again and the enable frees the quarantined slot
+    enable_queue(7);
+    for (int n = 0; n < 4; n++) begin
+      tag = alloc_tag();
+      id = new_request(tag_region(tag) + 64'h3000, 64'h2_2000 + 64'(n) * 8, 1, 7, tag);
+    end
+    wait_idle(2000, $sformatf("errors: requests on queue 7 after %s and set again", DISABLE_RULE));
+
+    // both SQEs of a two-segment request fetched and both CQEs held, then the queue is disabled
+    ssd_hold_cqe = 1'b1;
+    id = big_request(128, 7);
+    waited = 0;
+    while ((cqe_held.size() < 2 || cmds.size() > 0 || !reqs[id].accepted) && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    check(cqe_held.size() == 2, "errors: bench: the two CQEs of a request on queue 7 were not held");
+    disable_queue(7);
+    wait_notice(id, DISABLE_BOUND, $sformatf("errors: two segments waiting for their CQEs at %s", DISABLE_RULE));
+
+    // the held CQEs come to a disabled queue and are dropped
+    ssd_hold_cqe = 1'b0;
+    while (cqe_held.size() > 0) cqe_q[cqe_held[0].queue].push_back(cqe_held.pop_front());
+    wait_idle(2000, "errors: CQEs after a queue disable");
+    enable_queue(7);
+    id = big_request(128, 7);
+    wait_idle(2000, "errors: request after the queue was enabled again");
+    lively_models();
+  endtask
 
   task automatic test_errors();
     int id;
@@ -2875,6 +3050,7 @@ module p2p_initiator_tb;
     axi_write(queue_reg(3, 16'h08), sqdb_addr[3][31:0]);
     axi_expect(R_TIMEOUT_LIMIT, 32'h7, 32'h7, "TIMEOUT_LIMIT");
 
+    queue_disable_cases();
     check_counters("end of errors");
     clear_counters();
     check_counters("after clearing the counters");
@@ -3412,6 +3588,111 @@ module p2p_initiator_tb;
     reconfigure();
   endtask
 
+  // a notice against a clk_div4 reset is delivered or counted in NTC_DROPPED, exactly once
+  localparam string NOTICE_RULE = "notice against a clk_div4 reset (Concurrent access)";
+
+  task automatic settle_notices(int ids[$], int first_dropped, string what);
+    bit [31:0] data;
+    int delivered;
+    int counted;
+    tick(100);
+    axi_read(R_NTC_DROPPED, data);
+    counted = int'(data[15:0]) - first_dropped;
+    delivered = 0;
+    foreach (ids[i]) if (reqs[ids[i]].noticed) delivered++;
+    foreach (ids[i]) begin
+      if (reqs[ids[i]].noticed) continue;
+      reqs[ids[i]].dropped = 1'b1;
+      open_requests--;
+      // a notice lost uncounted may leave its record behind, so its tag is not used again
+      if (counted == ids.size() - delivered) tag_reserved[reqs[ids[i]].r.tag] = 1'b0;
+    end
+    check(delivered + counted == ids.size(), $sformatf(
+        "%s: %0d notices delivered and %0d counted in NTC_DROPPED for %0d requests (%s)", what, delivered, counted,
+        ids.size(), NOTICE_RULE));
+    exp_ntc_dropped = int'(data[15:0]);
+  endtask
+
+  task automatic notices_against_div4_reset();
+    int ids[$];
+    int tag;
+    int delays[$] = {1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 20, 47};
+    bit [31:0] data;
+    string what;
+    fast_models();
+
+    // the flush completion of a one-segment request is taken at edge t, and rst_div4_n falls at edge t + d
+    foreach (delays[i]) begin
+      what = $sformatf("resets: rst_div4_n low %0d cycles after the flush completion", delays[i]);
+      axi_read(R_NTC_DROPPED, data);
+      tag = alloc_tag();
+      ids = {new_request(tag_region(tag) + 64'h2000, 64'h3_1000 + 64'(i) * 8, 8, i % QUEUES, tag)};
+      while (!(reqs[ids[0]].accepted && reqs[ids[0]].nseg == 1 && segs[reqs[ids[0]].first_seg].final_in) &&
+             edge_n < watchdog_edges) tick();
+      tick(delays[i] - 1);
+      div4_drive = 1'b0;
+      tick(40);
+      div4_drive = 1'b1;
+      settle_notices(ids, int'(data[15:0]), what);
+    end
+
+    // one notice presented and two behind it when the reset begins
+    what = "resets: rst_div4_n with three notices waiting";
+    axi_read(R_NTC_DROPPED, data);
+    ntc_ready_low = 1'b1;
+    ids.delete();
+    for (int n = 0; n < 3; n++) begin
+      tag = alloc_tag();
+      ids.push_back(new_request(tag_region(tag) + 64'h2000, 64'h3_2000 + 64'(n) * 8, 8, n, tag));
+    end
+    foreach (ids[i]) begin
+      while (!(reqs[ids[i]].accepted && reqs[ids[i]].nseg == 1 && segs[reqs[ids[i]].first_seg].final_in) &&
+             edge_n < watchdog_edges) tick();
+    end
+    tick(60);
+    check(ec_ntc_valid, $sformatf("%s: bench: no notice presented", what));
+    div4_drive = 1'b0;
+    tick(40);
+    div4_drive = 1'b1;
+    tick(80);
+    ntc_ready_low = 1'b0;
+    settle_notices(ids, int'(data[15:0]), what);
+    check_counters("after notices against a clk_div4 reset");
+    clear_counters();
+    lively_models();
+    ssd_delay_max = 20;
+  endtask
+
+  // the CQE of a one-segment request on queue 0 is taken a few cycles before rst_core_n falls, so that the queue
+  // manager offers the CQ head doorbell as the drain ends. tx_doorbell holds each value to the doorbell rule
+  task automatic doorbells_against_core_reset();
+    int id;
+    int tag;
+    int sid;
+    int low;
+    longint taken;
+    fast_models();
+    for (int offset = 0; offset <= 12; offset++) begin
+      ssd_hold_cqe = 1'b1;
+      tag = alloc_tag();
+      id = new_request(tag_region(tag) + 64'h2000, 64'h3_3000 + 64'(offset) * 8, 8, 0, tag);
+      while (!(cqe_held.size() == 1 && cmds.size() == 0) && edge_n < watchdog_edges) tick();
+      sid = reqs[id].first_seg;
+      ssd_hold_cqe = 1'b0;
+      cqe_q[0].push_back(cqe_held.pop_front());
+      while (!segs[sid].cqe_in && edge_n < watchdog_edges) tick();
+      taken = edge_n;
+      while (edge_n + 1 < taken + 64'(offset)) tick();
+      low = (offset == 5) ? 700 : 20 + 20 * (offset % 3);
+      core_drive = 1'b0;
+      tick(low);
+      core_drive = 1'b1;
+      wait_idle(3000, $sformatf("resets: CQE taken %0d cycles before a core reset of %0d cycles", offset, low));
+    end
+    lively_models();
+    ssd_delay_max = 20;
+  endtask
+
   task automatic test_resets();
     int id;
     int ids[$];
@@ -3571,6 +3852,8 @@ module p2p_initiator_tb;
     expect_status(32'h0, 32'h1, "phase_error after W1C");
     run_traffic(10, 32, 10, 3000, "resets: traffic after a phase error");
     wait_idle(6000, "resets: traffic after a phase error");
+    notices_against_div4_reset();
+    doorbells_against_core_reset();
     check_counters("end of resets");
   endtask
 
@@ -3679,6 +3962,58 @@ module p2p_initiator_tb;
     tick(40);
   endtask
 
+  // refused reads and dropped posted writes, counted in UR_COUNT and RX_DROPPED
+  task automatic counted_errors(int refused, int dropped);
+    int tag;
+    for (int n = 0; n < refused; n++) begin
+      tag = issue_bad_read(mem_header(1'b0, aperture + 64'h1_0000 + 64'(n) * 128, 4, SSD_ID, 10'd0), 16, 0);
+    end
+    for (int n = 0; n < dropped; n++) rx_posted.push_back(crafted_write(aperture + 64'hf000 + 64'(n) * 64, 1));
+    exp_rx_dropped += dropped;
+    wait_idle(2000, "registers: refused reads and dropped writes");
+  endtask
+
+  task automatic expect_error_counts(string what);
+    axi_expect(R_UR_COUNT, 32'(exp_ur), 32'hffff, {what, ": UR_COUNT"});
+    axi_expect(R_RX_DROPPED, 32'(exp_rx_dropped), 32'hffff, {what, ": RX_DROPPED"});
+  endtask
+
+  // a read of DEVICE_ID and a write of TIMEOUT_LIMIT first offered at edge offer, rst_div2_n falling at edge fall and
+  // low for 60 cycles. the master keeps each valid up until it is taken, before or after the release
+  task automatic axi_pair_across_div2(longint offer, longint fall);
+    longint rise;
+    string what;
+    what = $sformatf("registers: read and write offered %0d cycles after rst_div2_n fell", offer - fall);
+    pair_ar_taken = 0;
+    pair_aw_taken = 0;
+    pair_w_taken = 0;
+    pair_r = 0;
+    pair_b = 0;
+    rise = fall + 60;
+    while (edge_n + 1 < rise || div2_low > 0) begin
+      if (edge_n + 2 == offer) begin
+        pair_ar = 1'b1;
+        pair_aw = 1'b1;
+        pair_w = 1'b1;
+      end
+      if (edge_n + 1 == fall) div2_drive = 1'b0;
+      if (edge_n + 1 == rise) div2_drive = 1'b1;
+      tick();
+    end
+    registers_after_reset();
+    for (int k = 0; k < 120 && (pair_ar || pair_aw || pair_w || pair_r < pair_ar_taken || pair_b < pair_aw_taken); k++) tick();
+    tick(8);
+    check(!pair_ar && !pair_aw && !pair_w, $sformatf(
+        "%s: read %0staken, write address %0staken, write data %0staken within 120 cycles of the release", what,
+        pair_ar ? "not " : "", pair_aw ? "not " : "", pair_w ? "not " : ""));
+    check(pair_r == pair_ar_taken && pair_b == pair_aw_taken && pair_b == pair_w_taken, $sformatf(
+        "%s: %0d read addresses accepted and %0d R, %0d write addresses and %0d write data accepted and %0d B (%s)",
+        what, pair_ar_taken, pair_r, pair_aw_taken, pair_w_taken, pair_b, AXI_RULE));
+    pair_ar = 1'b0;
+    pair_aw = 1'b0;
+    pair_w = 1'b0;
+  endtask
+
   task automatic test_registers();
     bit [31:0] data;
     watchdog_edges = 40000;
@@ -3722,9 +4057,22 @@ module p2p_initiator_tb;
     check_counters("registers: after traffic");
     check_queues("registers: after traffic");
 
+    // the error counters keep their values across a core reset and return to 0 at a clk_div2 reset
+    counted_errors(4, 6);
+    expect_error_counts("registers: before a core reset");
+    core_drive = 1'b0;
+    tick(300);
+    core_drive = 1'b1;
+    tick(60);
+    expect_error_counts("registers: after a core reset, which leaves the register file alone (Resets table)");
+    clear_counters();
+    counted_errors(3, 5);
+    expect_error_counts("registers: before a clk_div2 reset");
+
     // a clk_div2 reset returns every register to its reset value
     register_sweep(2);
     div2_reset_pulse();
+    expect_error_counts("registers: after a clk_div2 reset, which returns every counter to its reset value (Resets table)");
     check_reset_values("after a clk_div2 reset");
     configure_block(APERTURE_LOW, DOORBELLS_LOW, 0, 7);
     standard_windows();
@@ -3739,6 +4087,15 @@ module p2p_initiator_tb;
     power_on_reset(1);
     wait_credit_advertisement();
     check_reset_values("after a second power-on reset");
+
+    // a read and a write offered from 6 cycles before to 12 cycles after rst_div2_n falls
+    axi_pair = 1'b1;
+    for (int d = -6; d <= 12; d++) begin
+      while (edge_n % 2 != 0) tick();
+      axi_pair_across_div2(edge_n + 20, edge_n + 20 - d);
+      tick(4);
+    end
+    axi_pair = 1'b0;
   endtask
 
   // slots: every slot and every tag through the paths that act on one entry alone
@@ -4395,8 +4752,48 @@ module p2p_initiator_tb;
     ssd_hold_cqe = 1'b0;
     tick(600);
     if (reqs[late_id].dropped) tag_reserved[reqs[late_id].r.tag] = 1'b0;
+    request_against_div2_reset();
     clear_counters();
     reconfigure();
+  endtask
+
+  // rst_div2_n falls at each phase of clk_div4, with a request offered from the first clk_div4 edge after clk_div2's
+  // edge 3. ec_req_ready must be low at every clk_div4 edge after clk_div2's edge 3 until the release
+  task automatic request_against_div2_reset();
+    longint fall;
+    longint rise;
+    int id;
+    int tag;
+    int lost[$];
+    string what;
+    for (int phase = 0; phase < 4; phase++) begin
+      what = $sformatf(
+          "reset_ports: rst_div2_n falling at clk_div4 phase %0d, no transfer while the logic behind the port is in reset (Reset behaviour at the ports)",
+          (phase + 1) % 4);
+      ec_hold = 1'b1;
+      tag = alloc_tag();
+      id = new_request(tag_region(tag) + 64'h1000, 64'h4_2000 + 64'(phase) * 8, 8, 2, tag);
+      while (edge_n % 4 != phase) tick();
+      port_trace.delete();
+      port_tracing = 1'b1;
+      div2_drive = 1'b0;
+      fall = edge_n + 1;
+      while (edge_n < clock_edge(edge_three(fall, 2) + 1, 4, 1) - 4) tick();
+      ec_hold = 1'b0;
+      while (edge_n < fall + 15) tick();
+      forget_requests(1'b1);
+      registers_after_reset();
+      tick(25);
+      div2_drive = 1'b1;
+      rise = edge_n + 1;
+      wait_taken(axi_issued, reqs[id].dropped ? -1 : id, 400, what);
+      tick(40);
+      port_tracing = 1'b0;
+      void'(held_off(P_REQ_READY, 4, fall, edge_three(fall, 2), rise, clock_edge(rise, 4, 17), what));
+      if (reqs[id].dropped) lost.push_back(tag);
+      else wait_notice(id, 2000, what);
+    end
+    foreach (lost[i]) tag_reserved[lost[i]] = 1'b0;
   endtask
 
   task automatic ports_power_on_reset();
