@@ -4758,7 +4758,8 @@ module p2p_initiator_tb;
   endtask
 
   // rst_div2_n falls at each phase of clk_div4, with a request offered from the first clk_div4 edge after clk_div2's
-  // edge 3. ec_req_ready must be low at every clk_div4 edge after clk_div2's edge 3 until the release
+  // edge 3. ec_req_ready must be low at every clk_div4 edge after clk_div2's edge 4, at whose next edge the clk_div2
+  // registers reset, until the release
   task automatic request_against_div2_reset();
     longint fall;
     longint rise;
@@ -4789,7 +4790,7 @@ module p2p_initiator_tb;
       wait_taken(axi_issued, reqs[id].dropped ? -1 : id, 400, what);
       tick(40);
       port_tracing = 1'b0;
-      void'(held_off(P_REQ_READY, 4, fall, edge_three(fall, 2), rise, clock_edge(rise, 4, 17), what));
+      void'(held_off(P_REQ_READY, 4, fall, request_last_high(fall, 1'b0), rise, clock_edge(rise, 4, 17), what));
       if (reqs[id].dropped) lost.push_back(tag);
       else wait_notice(id, 2000, what);
     end
