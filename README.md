@@ -218,6 +218,12 @@ Changes after the freeze:
 | b234e78 | the ordering tracker and the queue manager offer flush and doorbell requests only while div2_rst_n is high | review of the hand-off against the specification's reset table, which gives fabric_tx no new flush or doorbell request while clk_div2 is in reset: fabric_tx takes a request in the middle of a clk_div2 cycle, so one offered in the cycle that ends at the reset edge could be taken and sent after the reset. No bench run reaches that cycle |
 | 49c2074 | fab_tx_valid is also gated by the core hold-off, nothing enters the transmit register while it is closed, and a TLP that a core reset clears is always refunded | interface document, section Reset behaviour at the ports, which holds fabric_tx idle after the drain: the completion held by fab_tx_ready was withdrawn at edge 6935 of the reset_memories run, where the core registers reset, two edges after the hold-off |
 | 1f530a3 | the slot groups' clock gate enable of the ordering tracker also opens on power-on reset | `make slot_gate_proof`: the power-on branch failed, group 7 kept slot 255's state at the first clk_div2 edge of a power-on reset with its gate shut, since div2_rst_n follows por_div2_rst_n one edge later |
+| 89f13c7 | the segment LBA is formed and carried in 40 bits from the translator to the SQE | bench run test=windows: a request at LBA 2^39 - 64 with 128 blocks gave its second SQE SLBA 0 instead of 2^39 (interface document, SQE table) |
+| d7926a1 | clearing QCTRL.enable stops the queue's walk at its next block offset and ends every segment waiting for its CQE with QUEUE_DISABLED, quarantining its slot; the enable frees those slots | bench run test=errors: after one lost CQE the walk waited for ever at its quarantined slot and held up every queue (11 requests without a notice), and a disable ended nothing; the model checking document's first decision |
+| c67acbf | UR_COUNT and RX_DROPPED are cleared by a clk_div2 reset and kept by a core reset | bench run test=registers: both read 0 after a core reset and kept their counts after a clk_div2 reset (specification, Resets) |
+| 00c9eb8 | notices lost in the crossing FIFO or at the port to a clk_div4 reset are counted in NTC_DROPPED | bench run test=resets: notices lost without a count for resets 2 to 13 cycles after the flush completion, and all three of a full FIFO |
+| 1594828 | the queue manager offers no doorbell while the core is in reset | bench run test=resets: a CQ head doorbell taken by fabric_tx at the core reset's first edge was sent twice |
+| b0f9617 | the AXI4-Lite channel registers take power-on reset alone, and the ec_req_ready register also samples clk_core synchronizers of rst_div2_n and por_n | bench run test=registers: accesses taken at clk_div2's edges 2 and 3 of a clk_div2 reset got no response; test=reset_ports: ec_req_ready high at clk_div2's edge 5, where the clk_div2 registers reset |
 | 1f530a3 | ec_req_ready takes clk_div2's hold-off through its ready register instead of a gate at the port | the gate of 0df8e3e, driven from clk_div2 between two clk_div4 edges, missed the port's output budget by about 165 ps on the synthesized netlist at SS; the interface document states the one-edge exception |
 
 ## Layout of the repository
