@@ -839,16 +839,18 @@ Clearing QCTRL.enable ends the queue's work in progress:
   slot of the queue is ended in the same way instead of waiting, and no further segment of the request is written.
 * Every segment of the queue that waits for its CQE is ended with QUEUE_DISABLED and its slot is quarantined, whether
   or not the SSD has fetched its SQE. A CQE for that slot that arrives later is dropped as a write to a disabled queue
-  and counted in RX_DROPPED.
+  and counted in RX_DROPPED. A CQE that fabric_rx accepted before the register changed but that the tracker takes
+  after it is dropped without a count, and its slot stays quarantined.
 * A segment that waits for its flush completion is not ended, since the peer still answers the flush read.
 
 The walk sees the cleared enable one clk_div2 cycle after the register changes. The tracker's slot scan (section
 Timeouts) ends the waiting segments, each of them at most 260 clk_div2 cycles after the register changes, plus one
 cycle for every cycle in which the scan waits while the tracker checks a CQE or flush completion or the core is in
-drain or reset. A CQE that the tracker accepted before the register changed may still finish its segment normally.
+drain or reset. A CQE that the tracker took before the register changed finishes its segment normally.
 The notice of each request follows, as for any request, once its walk has ended and every segment has finished, and
-its blocks_good follows the rule of statuses 4 to 7. No doorbell is sent for a disabled queue, and a request that
-reaches the entry check while its queue is disabled gets QUEUE_DISABLED with blocks_good 0.
+its blocks_good follows the rule of statuses 4 to 7. No doorbell is issued for a disabled queue, although one issued
+before the register changed is still sent, and a request that reaches the entry check while its queue is disabled
+gets QUEUE_DISABLED with blocks_good 0.
 
 Writing QCTRL.enable from 0 to 1 sets the queue's pointers to 0, cq_phase to 1 and frees the queue's quarantined slots,
 except a slot that waits for its flush completion and already has an orphan (see Requests sent). Software must enable
@@ -912,8 +914,8 @@ The AXI4-Lite channel registers are reset by power-on reset alone, so every acce
 answered, across a clk_div2 reset if need be. ``axil_awready``, ``axil_wready`` and ``axil_arready`` follow the
 hold-off above, and ``axil_bvalid`` and ``axil_rvalid`` are not held off. A read taken by edge 3 returns the register's
 value before the reset. A write whose address and data were both taken by edge 3 is applied before the registers reset
-at edge 5, unless it is a CTRL write whose apply and overlap check is still running when the hold-off begins, which is
-answered OKAY without being applied. A write of which only the address or only the data was taken by edge 3 takes the
+at edge 5, except a window CTRL write, which is answered OKAY without being applied if its overlap check has not ended
+when the hold-off begins or has not yet started. A write of which only the address or only the data was taken by edge 3 takes the
 other half once the port opens again, and is then applied to the reset registers and answered. After power-on reset
 the response registers are empty.
 
@@ -1032,8 +1034,9 @@ Concurrent access
      - The segment is finished exactly once, by whichever comes first. A late arrival after the timeout only frees the
        slot.
    * - Queue disable against a CQE already accepted
-     - The segment is finished exactly once, by the CQE if it reaches the tracker's check before the scan ends the
-       segment, and otherwise with QUEUE_DISABLED, after which the CQE only frees the slot and moves the SQ head.
+     - The segment is finished exactly once. A CQE that the tracker took before the register changed reaches its check
+       ahead of the scan and finishes the segment. One that fabric_rx accepted but the tracker takes after the change
+       is dropped without a count, and the scan ends the segment with QUEUE_DISABLED.
    * - Reuse of a request tag
      - A request whose tag has an active record gets a TAG_BUSY notice and changes nothing else. The original request
        goes on and sends its own notice with the same tag. The order of the two notices is free, and the one whose

@@ -103,7 +103,7 @@ Each counterexample below is a testbench case.
        and enables the queue, and the next request takes the same slot with generation 0, the generation of the old
        flush tag. The old completion would then release the new command before its data has reached the peer.
      - Ownership, and data through it
-     - The enable takes effect at once and frees the queue's timed-out slots. A clk_div2 reset or a re-enable releases a
+     - The enable takes effect at once and frees the queue's quarantined slots. A clk_div2 reset or a re-enable releases a
        slot that waits for its flush completion with its outstanding read kept as an orphan, and the slot's next flush
        read uses the other tag bank (interface document, section Requests sent). A slot that already has an orphan stays
        quarantined until its own completion returns. The tracker pipeline model checks this rule at a re-enable

@@ -208,8 +208,8 @@ module clock_reset (
   // the ports of a domain close on its synchronizers' last stages, two edges before the joined reset register
   // resets the domain, and open again only once that register has risen. the core closes when the sequencer
   // enters reset, after the drain. the request ready register on clk_div4 also takes clk_div2's reset from the
-  // root clock's synchronizers, whose last stages fall by clk_div2's edge 2, so that the port is low at the
-  // first clk_div4 edge after clk_div2's edge 3 whichever clk_div4 phase that edge has
+  // root clock's synchronizers, whose last stages fall by clk_div2's edge 2, so that the port is low at every
+  // clk_div4 edge after clk_div2's edge 4 whichever clk_div4 phase those edges have
   assign core_ports_open = core_run_next && core_rst_n;
   assign div2_ports_open = por_div2_rst_n && own_div2_rst_n && div2_rst_n;
   assign div2_request_open = por_core_rst_n && div2_early_core_rst_n && div2_ports_open;

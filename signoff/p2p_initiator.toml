@@ -32,7 +32,7 @@ scheme = "reset"
 from = ["por_n", "rst_core_n", "rst_div2_n", "rst_div4_n"]
 modes = ["func"]
 stages = 3
-reason = "Asynchronous reset inputs. Each enters only three-flop reset synchronizers in the domains that it resets."
+reason = "Asynchronous reset inputs. Each enters only three-flop reset synchronizers, in the domains that it resets and, for rst_div2_n, on clk_core for the ec_req_ready hold-off."
 
 [[crossing]]
 scheme = "static"
