@@ -237,3 +237,14 @@ Runs
      - 110,487 cells after synthesis
      - the flow repeats exactly on another machine; 4 h 27 min to the route stage's database; the clock slew cause
        at TT found in the leaf nets' routes
+   * - 022
+     - ad1926e
+     - route stage (stopped at the session's end)
+     - placement clk_core -15.9; global routes -183.7 before repair, -97.1 after its slew and load session
+     - placement -178.5; global routes -11,174 before repair, -2,237 after its first session
+     - hold stage last session -45.0 ps (68 endpoints)
+     - none (28.50% of resources)
+     - not reached
+     - 109,530 cells placed (13.8% SLVT), utilization 51.23% at the start of placement
+     - the RTL repairs of the lost CQE, the SLBA carry and the resets, and the repair margins applied; first layout
+       of them, no stream in the session

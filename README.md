@@ -25,26 +25,31 @@ and every miss stands in `signoff/pending` with its figure, its cause and the at
 remains commit af44340 with run 018 (its record is `runs/018_repair_on_routed_database.rst`); the integration notes
 and the views they describe are run 018's, and runs 019 and 020 are not declared releases.
 
-Run 021 (commit c2bd528, `make signoff SIGNOFF_ARGS=--record` from an empty build folder on a new machine) repeated
-runs 018 to 020 to the figure up to the route stage's database, but this machine took 4 h 27 min to get there
-against run 019's 1 h 56 min (detailed routing 1 h 56 min against 46), so the run was still in the repair on the
-routed database when its record was written and gave no sign-off figure. Its record,
-`runs/021_main_line_slow_machine.rst`, has the stage times, the first detailed pass's violations by layer, the
-repair sessions that ran, and the cause of the clock slew at TT. With the stem hold change (commit e7d31c5) the
-repair's sessions met setup and hold on the estimates of their changed nets: its first setup session left +2.5 ps
-at SS (run 020: -26.9 ps), and its last session went from -106.7 ps on 2 endpoints to +3.3 ps with hold +9.6 ps
-(run 020: -241.0 to -24.2 ps); its route stopped on DRT-1231 at the pin of runs 018 to 020 and was routing again
-when the record was written, so no routed or sign-off figure of it exists yet.
+Main carries RTL and flow changes that no layout has yet taken to the stream, so run 020's sign-off is not of this
+RTL:
 
-After run 021 started, main took one more change that no run has yet carried: the second route first repairs slew
-and load on the extracted routes at SS and FF (commit b3f2a9f), tried on run 021's route stage database with
-routing held off (177 slew misses found at SS and 52 cells changed, none at FF).
+- RTL: clearing QCTRL.enable now ends the queue's walk and every segment waiting for its CQE with QUEUE_DISABLED,
+  so one lost CQE no longer stops the block; the segment LBA keeps its carry into bit 39; UR_COUNT and RX_DROPPED
+  follow the register file's resets; notices lost to a clk_div4 reset are counted in NTC_DROPPED; no doorbell is
+  sent twice around a core reset; AXI4-Lite accesses taken before a clk_div2 reset are answered; and
+  ec_req_ready meets the clk_div2 hold-off in every phase, so no port exception is left. Each has a bench check
+  that fails on the earlier RTL. The function checks pass on main (bench 16 of 16 items, coverage 99.10% of lines
+  and 97.85% of branches, mutants 30 of 30 and 19 of 20, `make ci_function` at commit f5e4b7e).
+- Flow (commit a25d6f0): the slew and load repairs after placement apply the declared 20% margins, which they
+  had left out, and the fast-corner hold sessions of the repair on the routed database take their 5 ps margin in
+  ps (run 020 repaired with 0.005 ps).
+- From run 020 on, main also took commits 2d9676b (nets without wires reported and routed again), e7d31c5 (hold
+  cells off the stems of inputs whose setup misses), c2bd528 (the repair's own route stops after 20 passes) and
+  b3f2a9f (slew and load repair on the extracted routes in the second route), which no run has taken to the
+  stream either.
 
-The flow on main after run 020 carries two changes that no run has yet taken to the stream: commit 2d9676b puts
-every net that the router leaves without wires into its violation report and routes the layout globally again
-after a router stop, and commit e7d31c5 takes the hold cells off the stems of inputs whose setup misses and puts
-hold delay ahead of the data pins that need it (tried without routing on run 020's databases: 2 of 221 setup misses
-at SS left, 20 delay cells for the 22 hold misses at FF).
+Run 022 (`make signoff SIGNOFF_ARGS=--record` at commit ad1926e with the flow of a25d6f0, from an empty build
+folder) is the first layout of these changes. On a machine as slow as run 021's it reached the route stage in the
+session and gave no sign-off figure. Up to there it read clk_core -15.9 ps at placement (runs 018 to 021: -57.3
+ps) and -183.7 ps on the global routes before their repair (-458.0 ps), -97.1 ps after its slew and load session;
+global routing has no overflow. Its record is `runs/022_rtl_repairs_and_repair_margins.rst`. Run 021 (commit
+c2bd528) repeated runs 018 to 020 to the route stage's database and traced the clock slew at TT; its record is
+`runs/021_main_line_slow_machine.rst`. A whole run takes about 10 hours on such a machine, more than a session.
 
 Closed or improved in run 020:
 
@@ -89,14 +94,14 @@ and coverage figures are of commit dd1927a. `runs/runs.rst` has the table, and e
 
 | Item | Target | Measured | State |
 |---|---|---|---|
-| Clock clk_core at placement | 888.889 ps at SS with 5% OCV; aim about -44 ps | WNS -57.3 ps, TNS -1,977 ps, ideal clocks (runs 017, 018 and 019, at the transmit data registers) | 13.3 ps past the aim |
-| Setup at global route | all clocks met at SS | before repair -458.0 ps (runs 018 and 019), from wide nets of high fanout that the placement estimate misses; after the repair on the global routes -164.8 ps, TNS -1,231 ps (runs 018 and 019, the same figures) | open |
+| Clock clk_core at placement | 888.889 ps at SS with 5% OCV; aim about -44 ps | WNS -15.9 ps, TNS -178.5 ps, ideal clocks (run 022, commit ad1926e with the flow of a25d6f0); runs 017 to 021 -57.3 ps, TNS -1,977 ps | met |
+| Setup at global route | all clocks met at SS | run 022: before repair -183.7 ps (TNS -11,174 ps), -97.1 ps after the slew and load session; runs 018 and 019: -458.0 ps before repair, from wide nets of high fanout that the placement estimate misses, -164.8 ps (TNS -1,231 ps) after it | open |
 | Setup after routing | all clocks met at SS | sign-off, SS, func: -41.9 ps at fab_rx_hdr[101], 107 endpoints, 1.471 ns in all, each behind hold cells on an input's stem (run 020; run 019 -56.9 ps, 174 endpoints); the flow reads the same | open |
 | Hold after routing | 8 ps uncertainty | sign-off: met at SS in both modes; TT -10.5 ps and FF -28.4 ps on one net without wires; apart from it FF -3.3 ps (func, 8 endpoints) and -7.8 ps (shift, 12), worst fab_rx_data[304] (run 020; run 019 met at SS and TT, FF -4.5 and -8.2 ps) | open at TT and FF |
 | Slew and load | Liberty limits, 320 ps at SS | sign-off: slew 9 pins over at SS, 9 at TT, 14 at FF, worst 345.5 ps at SS; load met (run 020; run 019 46, 34, 39) | slew open |
 | Routing | no violation | 0 router violations after eight passes in the route stage (46 min, run 019) and after the second route of the repair (runs 019 and 020), 0 overflow at global route (28.3% of resources); sign-off drc passes, but routing and lvs find 51 signal nets without wires (run 020; run 019 passed all three) | open |
 | Placed cells | about 116,000, the specification's estimate by unit from run 014's synthesis (115,921 cells) | 110,487 cells after synthesis (runs 018 to 020), 117,490 after routing without fill and taps (run 018) | within the estimate; the first estimate, 50,000, gave the tracker's slot and record tables 1,500 flops, where they take 6,528 flops and 52,570 cells; below the limit of 150,000 synthesized |
-| Utilization at the start of placement | 52% | 51.01% (run 017's floorplan check on the placed database; the same check on run 018's final database reads 51.09%) | met |
+| Utilization at the start of placement | 52% | 51.23% (run 022's floorplan check on its placed database, commit ad1926e; run 017 51.01%) | met |
 | Outline | 1.4:1, die at most 59,840 um2 | die 288.576 x 207.360 um (59,839 um2), core 285.120 x 203.040 um (floorplan of runs 014 to 018) | met |
 | SLVT share | at most 28% | 14.8% of the cells after routing (17,381 of 117,187 standard cells counted by the floorplan check, run 020) | met |
 | Skew in each domain | 80 ps | routed, SS: clk_core 104.2 ps (set by context bank 0 at 399.3 ps), clk_div2 76.6, clk_div4 42.6 ps (run 020; run 019 104.5, 77.2, 42.6 ps; run 018 104.7, 77.2, 42.6 ps, FF 72.4, 51.3, 29.2 ps; run 013: SS 175.2, 106.7, 64.1 ps) | clk_core open at SS; met otherwise |
@@ -110,9 +115,9 @@ and coverage figures are of commit dd1927a. `runs/runs.rst` has the table, and e
 | completion_beat_interval | at most 2.0 clk_core cycles | 2.000 (run 018's sign-off, bench) | met |
 | sqe_build_interval | at most 2.0 clk_div2 cycles | 1.993 (run 018's sign-off, bench) | met |
 | completer_latency_cycles | at most 8 | 7 (run 018's sign-off, bench) | met |
-| Testbench | every run passes | 12 runs pass on the RTL, and on the synthesized and the routed netlist from three random starts and from all ones (run 018's sign-off: bench 16 of 16 items, gatesim 24 of 24) | met |
-| Coverage | 90% of lines and branches | 99.08% of lines, 97.79% of branches (run 018's sign-off); mutants 30 of 30, 19 of 20 in control | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (run 018's sign-off) | met |
+| Testbench | every run passes | 12 runs pass on the RTL (`make ci_function` at commit f5e4b7e: bench 16 of 16 items), and on the synthesized and the routed netlist from three random starts and from all ones (run 018's sign-off: gatesim 24 of 24; not yet run on the current RTL) | met on the RTL |
+| Coverage | 90% of lines and branches | 99.10% of lines, 97.85% of branches (`make ci_function` at commit f5e4b7e) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (`make ci_function` at commit f5e4b7e) | met |
 | Sign-off | SIGNOFF PASS in both modes at both corners | run 020, whole: SIGNOFF FAIL, 22 checks pass; routing, lvs, parasitics and slack fail, electrical and clock slew at TT open (run 019: 25 pass) | open |
 
 ## Sign-off of run 020
@@ -160,6 +165,8 @@ One whole `signoff run` from `make signoff SIGNOFF_ARGS=--record`, both modes at
 
 Each miss below has its attempts in `signoff/pending`.
 
+- The RTL and flow changes on main since run 020 (Status, above) have no routed layout and no sign-off yet; run 022
+  reached the route stage. The sign-off figures below are run 020's, on the earlier RTL.
 - Open nets (routing, lvs, parasitics). Run 020's second route stopped on DRT-1231, and its restart gave the 66
   nets that it took the wires off guides by the incremental global router, which left some without; the router
   then ended at 0 violations with 51 signal nets without wires. Commit 2d9676b (not yet run) reports such nets as
@@ -186,14 +193,19 @@ Each miss below has its attempts in `signoff/pending`.
   which is clocked 57 ps ahead of its writers. Sign-off reads 7 clock pins over 60 ps at TT (108.3 ps): leaf nets
   of clock gate copies with 2 to 6 registers 30 to 40 um apart, routed on M1 to M4 (the worst, 19.5 fF and 3.9 kOhm,
   takes the gate's 39.5 ps to 108.3 ps), which the tree stage estimates on M5. The global-route estimate already
-  shows them (40 pins over 60 ps at TT on run 021's hold stage database); the global router's clock layer range
-  moved no clock net in a trial (run 021).
-- Flow time. On run 021's machine a whole run takes about 9 to 10 hours. The route stage's first passes cost the
+  shows them (40 pins over 60 ps at TT on run 021's hold stage database, 166 on run 022's global routes, worst
+  143.4 ps on u_command_builder.sqe_clk, one gate with 12 registers over 23 x 24 um); the global router's clock
+  layer range moved no clock net in a trial (run 021).
+- Flow time. On the machines of runs 021 and 022 a whole run takes about 10 hours, more than a session. The route stage's first passes cost the
   most: 48,843 violations after the first pass, 62% of them on M2 (17,703 end-of-line keep-outs at cell pins),
   with no placement padding.
 - Found by reading and not yet tested or changed: TLPs held in fabric_tx across a clk_div2 reset leave with requester
-  ID 0; the tracker's cqe_event_ready stays high during a clk_div2 reset; the interface document's "fab_rx_ready low within 8 cycles" of a core reset is
-  looser than the RTL, which is low from edge 7.
+  ID 0; the tracker's cqe_event_ready stays high during a clk_div2 reset; the interface document's "fab_rx_ready low
+  within 8 cycles" of a core reset is looser than the RTL, which is low from edge 7; a slot group's clock gate of a
+  disabled queue opens in idle cycles for the slot scan, which may raise idle power (not measured).
+- Bench weaknesses: the queue disable is checked against a bound of 2,000 clk_core cycles, not the interface
+  document's 260 clk_div2 cycles plus the scan's waits; no run splits an AXI4-Lite write across a clk_div2 reset
+  (address before it, data after it), which the documents say completes after the release.
 - The control mutant that forces record 54's write-finish condition survives. It changes only the outstanding count
   of an inactive record, whose clock runs while the record is active only with scan_en high, so no functional test
   can see it.
