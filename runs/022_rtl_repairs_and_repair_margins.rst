@@ -51,14 +51,21 @@ From synthesis to the route stage
                                                          1,268,218 um
    repair on the global routes                           first session -183.7 ps (TNS -11,174 ps), 464 slew and 14
                                                          load misses at the 20% margin -> -97.1 ps (TNS -2,237 ps),
-                                                         729 buffers, 153 resized (run 021: -458.0 ps before)
+                                                         729 buffers, 153 resized (run 021: -458.0 ps before);
+                                                         FF func hold -81.2 ps (683 ep) -> -21.7 ps (862 cells);
+                                                         FF shift -21.7 -> 0.0 (18); SS shift +4.4 (none);
+                                                         last session -200.3 ps (TNS -53,974 ps) -> -11.4 ps
+                                                         (TNS -37 ps), hold -19.0 ps (20 ep), 41 slew misses
+                                                         (runs 018 to 021: -164.8 ps, TNS -1,231 ps, hold
+                                                         -30.5 ps, 173 slew misses); ended at 23:22
 
 The placement estimate and the global routes are much closer than in runs 018 to 021 (-15.9 against -183.7 ps,
-where those runs read -57.3 against -458.0 ps). Both the RTL and the margins changed at once, so this run does not
+where those runs read -57.3 against -458.0 ps), and the repair on the global routes ends 153 ps closer to meeting
+setup (-11.4 ps on a TNS of -37 ps, against -164.8 ps on -1,231 ps). Both the RTL and the margins changed at once, so this run does not
 tell which of them gave it; the margin buffers the scan enable and the widest nets further from their limits before
 global routing reads them, which is the loss that the margin was set for in run 011.
 
-The repair on the global routes and the route stage were still running when this part was written.
+The route stage started at 23:22 and was in the detailed router's first passes when this record was closed.
 
 Clock slew at TT on the global routes
 -------------------------------------

@@ -240,9 +240,9 @@ Runs
    * - 022
      - ad1926e
      - route stage (stopped at the session's end)
-     - placement clk_core -15.9; global routes -183.7 before repair, -97.1 after its slew and load session
-     - placement -178.5; global routes -11,174 before repair, -2,237 after its first session
-     - hold stage last session -45.0 ps (68 endpoints)
+     - placement clk_core -15.9; global routes -183.7 before repair, -11.4 after it
+     - placement -178.5; global routes -11,174 before repair, -37 after it
+     - -19.0 ps at SS (20 endpoints) after the repair on the global routes
      - none (28.50% of resources)
      - not reached
      - 109,530 cells placed (13.8% SLVT), utilization 51.23% at the start of placement

@@ -46,8 +46,8 @@ RTL:
 Run 022 (`make signoff SIGNOFF_ARGS=--record` at commit ad1926e with the flow of a25d6f0, from an empty build
 folder) is the first layout of these changes. On a machine as slow as run 021's it reached the route stage in the
 session and gave no sign-off figure. Up to there it read clk_core -15.9 ps at placement (runs 018 to 021: -57.3
-ps) and -183.7 ps on the global routes before their repair (-458.0 ps), -97.1 ps after its slew and load session;
-global routing has no overflow. Its record is `runs/022_rtl_repairs_and_repair_margins.rst`. Run 021 (commit
+ps) and -183.7 ps on the global routes before their repair (-458.0 ps), -11.4 ps (TNS -37 ps) after it (runs 018
+to 021: -164.8 ps, TNS -1,231 ps); global routing has no overflow. Its record is `runs/022_rtl_repairs_and_repair_margins.rst`. Run 021 (commit
 c2bd528) repeated runs 018 to 020 to the route stage's database and traced the clock slew at TT; its record is
 `runs/021_main_line_slow_machine.rst`. A whole run takes about 10 hours on such a machine, more than a session.
 
@@ -95,7 +95,7 @@ and coverage figures are of commit dd1927a. `runs/runs.rst` has the table, and e
 | Item | Target | Measured | State |
 |---|---|---|---|
 | Clock clk_core at placement | 888.889 ps at SS with 5% OCV; aim about -44 ps | WNS -15.9 ps, TNS -178.5 ps, ideal clocks (run 022, commit ad1926e with the flow of a25d6f0); runs 017 to 021 -57.3 ps, TNS -1,977 ps | met |
-| Setup at global route | all clocks met at SS | run 022: before repair -183.7 ps (TNS -11,174 ps), -97.1 ps after the slew and load session; runs 018 and 019: -458.0 ps before repair, from wide nets of high fanout that the placement estimate misses, -164.8 ps (TNS -1,231 ps) after it | open |
+| Setup at global route | all clocks met at SS | run 022: before repair -183.7 ps (TNS -11,174 ps), after it -11.4 ps (TNS -37 ps), hold -19.0 ps on 20 endpoints, 41 slew misses; runs 018 and 019: -458.0 ps before repair, from wide nets of high fanout that the placement estimate misses, -164.8 ps (TNS -1,231 ps) after it | open |
 | Setup after routing | all clocks met at SS | sign-off, SS, func: -41.9 ps at fab_rx_hdr[101], 107 endpoints, 1.471 ns in all, each behind hold cells on an input's stem (run 020; run 019 -56.9 ps, 174 endpoints); the flow reads the same | open |
 | Hold after routing | 8 ps uncertainty | sign-off: met at SS in both modes; TT -10.5 ps and FF -28.4 ps on one net without wires; apart from it FF -3.3 ps (func, 8 endpoints) and -7.8 ps (shift, 12), worst fab_rx_data[304] (run 020; run 019 met at SS and TT, FF -4.5 and -8.2 ps) | open at TT and FF |
 | Slew and load | Liberty limits, 320 ps at SS | sign-off: slew 9 pins over at SS, 9 at TT, 14 at FF, worst 345.5 ps at SS; load met (run 020; run 019 46, 34, 39) | slew open |
