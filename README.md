@@ -180,7 +180,8 @@ Each miss below has its attempts in `signoff/pending`.
   read the constraints before their parasitics.
 - Hold at TT and FF. Apart from one open net (-10.5 ps at TT, -28.4 ps at FF), FF misses by at most 3.3 ps (func)
   and 7.8 ps (shift) on fabric receive data inputs (run 020), which the last setup session and the routing moved
-  after the fast-corner sessions had repaired them with a margin of 0.005 ps (meant as 5 ps). Hold at SS passes in both modes.
+  after the fast-corner sessions had repaired them with a margin of 0.005 ps (meant as 5 ps). Hold at SS passes in
+  both modes.
 - Slew. 9 pins at SS, 9 at TT and 14 at FF (run 020; 46, 34 and 39 in run 019), worst 345.5 ps at SS, on nets that
   the repair sessions, which time changed nets on placement estimates, did not see over the limit.
 - The repair on the routed database stops on DRT-1231 at one scan enable pin whose neighbours did not change, in
@@ -196,9 +197,9 @@ Each miss below has its attempts in `signoff/pending`.
   shows them (40 pins over 60 ps at TT on run 021's hold stage database, 166 on run 022's global routes, worst
   143.4 ps on u_command_builder.sqe_clk, one gate with 12 registers over 23 x 24 um); the global router's clock
   layer range moved no clock net in a trial (run 021).
-- Flow time. On the machines of runs 021 and 022 a whole run takes about 10 hours, more than a session. The route stage's first passes cost the
-  most: 48,843 violations after the first pass, 62% of them on M2 (17,703 end-of-line keep-outs at cell pins),
-  with no placement padding.
+- Flow time. On the machines of runs 021 and 022 a whole run takes about 10 hours, more than a session. The route
+  stage's first passes cost the most: 48,843 violations after the first pass, 62% of them on M2 (17,703 end-of-line
+  keep-outs at cell pins), with no placement padding.
 - Found by reading and not yet tested or changed: TLPs held in fabric_tx across a clk_div2 reset leave with requester
   ID 0; the tracker's cqe_event_ready stays high during a clk_div2 reset; the interface document's "fab_rx_ready low
   within 8 cycles" of a core reset is looser than the RTL, which is low from edge 7; a slot group's clock gate of a
