@@ -43,12 +43,12 @@ RTL:
   b3f2a9f (slew and load repair on the extracted routes in the second route), which no run has taken to the
   stream either.
 
-Run 022 (`make signoff SIGNOFF_ARGS=--record` at commit ad1926e with the flow of a25d6f0, from an empty build
-folder) is the first layout of these changes. On a machine as slow as run 021's it reached the route stage in the
-session and gave no sign-off figure. Up to there it read clk_core -15.9 ps at placement (runs 018 to 021: -57.3
-ps) and -183.7 ps on the global routes before their repair (-458.0 ps), -11.4 ps (TNS -37 ps) after it (runs 018
-to 021: -164.8 ps, TNS -1,231 ps); global routing has no overflow. Its record is `runs/022_rtl_repairs_and_repair_margins.rst`. Run 021 (commit
-c2bd528) repeated runs 018 to 020 to the route stage's database and traced the clock slew at TT; its record is
+Run 022 (`make signoff SIGNOFF_ARGS=--record` at commit ad1926e with the flow of a25d6f0, from an empty build folder)
+is the first layout of these changes. On a machine as slow as run 021's it reached the route stage in the session and
+gave no sign-off figure. Up to there it read clk_core -15.9 ps at placement (runs 018 to 021: -57.3 ps) and -183.7 ps
+on the global routes before their repair (-458.0 ps), -11.4 ps (TNS -37 ps) after it (runs 018 to 021: -164.8 ps, TNS
+-1,231 ps); global routing has no overflow. Its record is `runs/022_rtl_repairs_and_repair_margins.rst`. Run 021
+(commit c2bd528) repeated runs 018 to 020 to the route stage's database and traced the clock slew at TT; its record is
 `runs/021_main_line_slow_machine.rst`. A whole run takes about 10 hours on such a machine, more than a session.
 
 Closed or improved in run 020:
