@@ -65,7 +65,9 @@ setup (-11.4 ps on a TNS of -37 ps, against -164.8 ps on -1,231 ps). Both the RT
 tell which of them gave it; the margin buffers the scan enable and the widest nets further from their limits before
 global routing reads them, which is the loss that the margin was set for in run 011.
 
-The route stage started at 23:22 and was in the detailed router's first passes when this record was closed.
+The route stage started at 23:22. The detailed router's first pass ended at 23:44 with 46,541 violations in 25 min
+51 s on fourteen threads (run 021: 48,843 in 27 min 58 s), and the run was in its second pass when this record was
+closed.
 
 Clock slew at TT on the global routes
 -------------------------------------

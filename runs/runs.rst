@@ -244,7 +244,7 @@ Runs
      - placement -178.5; global routes -11,174 before repair, -37 after it
      - -19.0 ps at SS (20 endpoints) after the repair on the global routes
      - none (28.50% of resources)
-     - not reached
+     - 46,541 violations after the first detailed pass (run stopped in the second)
      - 109,530 cells placed (13.8% SLVT), utilization 51.23% at the start of placement
      - the RTL repairs of the lost CQE, the SLBA carry and the resets, and the repair margins applied; first layout
        of them, no stream in the session
