@@ -89,8 +89,11 @@ Closed or improved in run 018 (routing, drc, lvs, rtl, equiv and gatesim pass ag
 
 Each figure names its run. The runs' commits (RTL, and the flow where it differs): run 010 and 011 5747e01 (flow
 4d1505a for 011), 012 and 013 flow 10f489f on run 011's netlist, 014 62d5269, 015 91d639f, 016 91d639f's RTL with flow
-aa6b145, 017 RTL 1f530a3 with placement flow 9061347 and tree flow 78c40c7, 018 RTL 1f530a3 with flow af44340, 019 RTL 1f530a3 with flow 07e48af, 020 RTL 1f530a3 with flow 76469f9 on run 019's route stage database, 021 RTL 1f530a3 with flow c2bd528 (stopped in the repair on the routed database, no sign-off); bench
-and coverage figures are of commit dd1927a. `runs/runs.rst` has the table, and each run its record.
+aa6b145, 017 RTL 1f530a3 with placement flow 9061347 and tree flow 78c40c7, 018 RTL 1f530a3 with flow af44340, 019 RTL
+1f530a3 with flow 07e48af, 020 RTL 1f530a3 with flow 76469f9 on run 019's route stage database, 021 RTL 1f530a3 with
+flow c2bd528 (stopped in the repair on the routed database, no sign-off), 022 RTL ad1926e with flow a25d6f0 (stopped
+in the route stage, no sign-off); the bench, coverage and mutant figures are of commit f5e4b7e. `runs/runs.rst` has
+the table, and each run its record.
 
 | Item | Target | Measured | State |
 |---|---|---|---|
