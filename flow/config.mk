@@ -4,7 +4,9 @@ export PLATFORM        = asap7
 
 export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_DIR    := $(PROJECT_DIR)/flow
-export NUM_CORES    = 4
+# a fixed thread count, so that a run repeats exactly; the stages up to the
+# repair on the global routes run alone on a 15-core machine
+export NUM_CORES    = 12
 
 # sources and constraints
 DESIGN_JSON ?= $(PROJECT_DIR)/design.json
