@@ -722,7 +722,7 @@ field names read 0 and ignore writes.
      - ID
      - RO
      - 0x5032_5001
-     -
+     - [31:0] block identifier
    * - 0x0004
      - STATUS
      - RO, W1C
@@ -742,7 +742,7 @@ field names read 0 and ignore writes.
      - APERTURE_HI
      - RW
      - 0
-     - base[63:32]
+     - [31:0] base[63:32]
    * - 0x0018
      - TIMEOUT_TICK
      - RW
@@ -806,7 +806,7 @@ Queue q has its registers at 0x0100 + 0x20 q.
      - NSID
      - RW
      - 0
-     - namespace of the queue's commands
+     - [31:0] namespace of the queue's commands
    * - +0x08
      - SQDB_LO
      - RW
@@ -816,7 +816,7 @@ Queue q has its registers at 0x0100 + 0x20 q.
      - SQDB_HI
      - RW
      - 0
-     - address [63:32]
+     - [31:0] address[63:32]
    * - +0x10
      - CQDB_LO
      - RW
@@ -826,7 +826,7 @@ Queue q has its registers at 0x0100 + 0x20 q.
      - CQDB_HI
      - RW
      - 0
-     - address [63:32]
+     - [31:0] address[63:32]
    * - +0x18
      - QSTATUS
      - RO
@@ -1024,7 +1024,7 @@ Concurrent access
        presented on ``ec_ntc`` when it begins are lost and counted in NTC_DROPPED, and the request's record is freed.
        A notice produced after the reset ends is delivered.
    * - Two flush completions for one slot
-     - The first one whose generation matches the slot's and finds it waiting frees the slot and toggles its
+     - The first one whose generation and bank match the slot's and finds it waiting frees the slot and toggles its
        generation. A second completion then finds the slot free, or waiting again with the other generation, and is
        dropped and counted in STALE_FLUSH. Since a timed-out slot is kept until its own completion arrives, a stale
        completion can only match again if a duplicate arrives after two further uses of the slot.
@@ -1038,8 +1038,9 @@ Concurrent access
        ahead of the scan and finishes the segment. One that fabric_rx accepted but the tracker takes after the change
        is dropped without a count, and the scan ends the segment with QUEUE_DISABLED.
    * - Reuse of a request tag
-     - A request whose tag has an active record gets a TAG_BUSY notice and changes nothing else. The original request
-       goes on and sends its own notice with the same tag. The order of the two notices is free, and the one whose
+     - A request whose tag has an active record gets a TAG_BUSY notice, or is merged into one that is still waiting
+       (section Notices), and changes nothing else. The original request goes on and sends its own notice with the
+       same tag. The order of the two notices is free, and the one whose
        status is not TAG_BUSY belongs to the original.
    * - Several requests complete in one cycle
      - One notice per cycle, lowest tag first.

@@ -100,8 +100,8 @@ Each counterexample below is a testbench case.
        ended. Each request's notice follows once its walk has ended and every segment has finished, with blocks_good
        as for statuses 4 to 7. Setting QCTRL.enable frees every quarantined slot of the queue.
    * - A segment's flush read is outstanding at the peer when clk_div2 is reset. Software re-creates the SSD queue pair
-       and enables the queue, and the next request takes the same slot with generation 0, the generation of the old
-       flush tag. The old completion would then release the new command before its data has reached the peer.
+       and enables the queue, and the next request takes the same slot with the generation of the old flush tag,
+       since the model's reset clears every generation to 0. The old completion would then release the new command before its data has reached the peer.
      - Ownership, and data through it
      - The enable takes effect at once and frees the queue's quarantined slots. A clk_div2 reset or a re-enable releases a
        slot that waits for its flush completion with its outstanding read kept as an orphan, and the slot's next flush
@@ -139,4 +139,5 @@ not covered here. The model also leaves out:
 * the entry checks that need no slot (MISALIGNED, ZERO_LENGTH, WINDOW_MISS at the first address, TAG_BUSY)
 * resets of clk_core and clk_div4, and more than one hazard in a run
 * the timeout tick and ages, replaced by a timeout that may occur at any time while a slot waits
-* flush reads that never return, which hold their slot and the enable for ever
+* flush reads that never return, which under this model's enable rule would hold the enable for ever, and in the
+  design hold only their own slot
