@@ -384,6 +384,7 @@ module p2p_initiator_tb;
   window_t win_flux_old[MAX_WINDOWS];
   int notices_seen = 0;
   longint notice_log[$];
+  longint check_event_log[$];
   int open_requests = 0;
 
   // device model
@@ -1323,6 +1324,7 @@ module p2p_initiator_tb;
         np_accept_count++;
       end
       RK_CQE: begin
+        check_event_log.push_back(edge_n + 1);
         q = int'(hdr_addr(b.hdr) - aperture) / 4096 - 8;
         if (q >= 0 && q < QUEUES && q_enabled[q]) begin
           sq_reported[q] = int'(b.data[(int'(hdr_addr(b.hdr) >> 2) % 16 + 2) * 32 +: 5]);
@@ -1338,6 +1340,7 @@ module p2p_initiator_tb;
         end
       end
       RK_FLUSH_CPL: begin
+        check_event_log.push_back(edge_n + 1);
         if (sid >= 0 && seg_orphan[sid]) begin
           exp_stale_flush++;
           tag = cpl_tag(b.hdr);
@@ -1584,6 +1587,9 @@ module p2p_initiator_tb;
   int pair_w_taken = 0;
   int pair_r = 0;
   int pair_b = 0;
+  longint pair_w_edge = -1;
+  longint pair_b_edge = -1;
+  bit [1:0] pair_bresp = 2'b00;
 
   function automatic void drive_axi_pair();
     axil_arvalid = pair_ar;
@@ -1609,6 +1615,7 @@ module p2p_initiator_tb;
     if (axil_wvalid && axil_wready) begin
       pair_w = 1'b0;
       pair_w_taken++;
+      pair_w_edge = edge_n + 1;
     end
     if (axil_rvalid && axil_rready) begin
       pair_r++;
@@ -1617,6 +1624,8 @@ module p2p_initiator_tb;
     end
     if (axil_bvalid && axil_bready) begin
       pair_b++;
+      pair_b_edge = edge_n + 1;
+      pair_bresp = axil_bresp;
       check(pair_b <= pair_aw_taken && pair_b <= pair_w_taken, $sformatf(
           "B response %0d with %0d write addresses and %0d write data accepted (%s)", pair_b, pair_aw_taken,
           pair_w_taken, AXI_RULE));
@@ -2843,7 +2852,32 @@ module p2p_initiator_tb;
 
   // a queue disabled while a walk waits for a quarantined slot, and while a request waits for its CQEs
   localparam string DISABLE_RULE = "QCTRL.enable cleared (Decisions from the model)";
-  localparam int DISABLE_BOUND = 2000;
+  localparam string DISABLE_TIMING = "interface document, Registers and Timeouts";
+  localparam int DISABLE_IDLE = 2000;
+
+  // the scan ends a waiting segment within 260 + w clk_div2 cycles of the change, w the cycles in which the check
+  // stage holds a CQE or completion, and ec_ntc_valid rises within 7 + 2n more, n the notices ahead. from the B edge,
+  // by which the enable reads cleared, to the transfer one clk_div4 cycle after the rise, that is
+  // 2 (267 + w + 2n) + 4 clk_core cycles. the documents do not say whether the 260 holds the finish stage that the 7
+  // counts, so both are added. n is counted from the write's offer and w from 32 cycles before it, since a beat taken
+  // just before the change can reach the check stage after it, so both can only exceed the document's
+  function automatic void check_disable_bound(int id, longint offered, longint changed, string what);
+    longint last;
+    int events;
+    int others;
+    longint bound;
+    string state;
+    last = reqs[id].noticed ? reqs[id].notice_edge : edge_n + 1;
+    events = 0;
+    others = 0;
+    foreach (check_event_log[i]) if (check_event_log[i] >= offered - 32 && check_event_log[i] < last) events++;
+    foreach (notice_log[i]) if (notice_log[i] >= offered && notice_log[i] < last) others++;
+    bound = 2 * (267 + 64'(events) + 2 * 64'(others)) + 4;
+    state = reqs[id].noticed ? "noticed" : "without a notice";
+    check(reqs[id].noticed && last - changed <= bound, $sformatf(
+        "%s: request %0d %s %0d clk_core cycles after the B response of %s, bound %0d with %0d CQEs and completions and %0d other notices (%s)",
+        what, id, state, last - changed, DISABLE_RULE, bound, events, others, DISABLE_TIMING));
+  endfunction
 
   task automatic queue_disable_cases();
     int first;
@@ -2852,6 +2886,8 @@ module p2p_initiator_tb;
     int ids[$];
     int waited;
     int open_count;
+    int stopped;
+    longint offered;
     longint disabled_at;
     fast_models();
 
@@ -2884,18 +2920,27 @@ module p2p_initiator_tb;
       waited = 0;
     end
 
-    // every outstanding request on queue 7 ends, the waiting one with QUEUE_DISABLED, and the others go on
+    // every outstanding request on queue 7 ends, the waiting one with QUEUE_DISABLED, and the others go on. the
+    // documents give the stopped walk one clk_div2 cycle to see the change and no figure for its notice, so it is
+    // held to the scan's bound. the requests behind it have no bound of their own
+    stopped = -1;
+    foreach (ids[i]) begin
+      if (stopped < 0 && reqs[ids[i]].r.queue == 7 && reqs[ids[i]].accepted && !reqs[ids[i]].noticed) stopped = ids[i];
+    end
+    check(stopped >= 0, "errors: bench: no request on queue 7 waits for a slot before the queue disable");
+    offered = edge_n;
     disable_queue(7);
     disabled_at = edge_n;
     waited = 0;
-    while (open_requests > 0 && waited < DISABLE_BOUND) begin
+    while (open_requests > 0 && waited < DISABLE_IDLE) begin
       tick();
       waited++;
     end
+    if (stopped >= 0) check_disable_bound(stopped, offered, disabled_at, "errors: walk waiting for a quarantined slot");
     foreach (ids[i]) begin
-      check(reqs[ids[i]].noticed && reqs[ids[i]].notice_edge <= disabled_at + DISABLE_BOUND, $sformatf(
+      check(reqs[ids[i]].noticed, $sformatf(
           "errors: request %0d on queue %0d has no notice %0d cycles after %s on queue 7 with a walk waiting for a quarantined slot",
-          ids[i], reqs[ids[i]].r.queue, DISABLE_BOUND, DISABLE_RULE));
+          ids[i], reqs[ids[i]].r.queue, DISABLE_IDLE, DISABLE_RULE));
     end
 
     // the device's queue pair is created again and the enable frees the quarantined slot
@@ -2915,8 +2960,11 @@ module p2p_initiator_tb;
       waited++;
     end
     check(cqe_held.size() == 2, "errors: bench: the two CQEs of a request on queue 7 were not held");
+    offered = edge_n;
     disable_queue(7);
-    wait_notice(id, DISABLE_BOUND, $sformatf("errors: two segments waiting for their CQEs at %s", DISABLE_RULE));
+    disabled_at = edge_n;
+    wait_notice(id, DISABLE_IDLE, $sformatf("errors: two segments waiting for their CQEs at %s", DISABLE_RULE));
+    check_disable_bound(id, offered, disabled_at, "errors: two segments waiting for their CQEs");
 
     // the held CQEs come to a disabled queue and are dropped
     ssd_hold_cqe = 1'b0;
@@ -4014,6 +4062,42 @@ module p2p_initiator_tb;
     pair_w = 1'b0;
   endtask
 
+  // the write's address is taken before rst_div2_n falls and its data offered after clk_div2's edge 3, so the write
+  // takes its data once the port opens and is applied to the reset registers
+  task automatic axi_split_across_div2();
+    longint fall;
+    longint rise;
+    string what;
+    what = "registers: write address taken before rst_div2_n fell, data offered during the reset";
+    pair_aw_taken = 0;
+    pair_w_taken = 0;
+    pair_b = 0;
+    pair_w_edge = -1;
+    pair_b_edge = -1;
+    pair_aw = 1'b1;
+    while (pair_aw) tick();
+    tick(2);
+    div2_drive = 1'b0;
+    fall = edge_n + 1;
+    while (edge_n < edge_three(fall, 2)) tick();
+    pair_w = 1'b1;
+    tick(60);
+    div2_drive = 1'b1;
+    rise = edge_n + 1;
+    for (int k = 0; k < 120 && (pair_w || pair_b == 0); k++) tick();
+    tick(16);
+    check(pair_w_taken == 1 && pair_w_edge > rise, $sformatf(
+        "%s: write data taken %0d times, last at edge %0d, expected once after the release at edge %0d", what,
+        pair_w_taken, pair_w_edge, rise));
+    check(pair_b == 1 && pair_b_edge > rise && pair_bresp == 2'b00, $sformatf(
+        "%s: %0d B responses, last at edge %0d with response %0d, expected one OKAY after the release at edge %0d (%s)",
+        what, pair_b, pair_b_edge, pair_bresp, rise, AXI_RULE));
+    pair_w = 1'b0;
+    axi_pair = 1'b0;
+    registers_after_reset();
+    axi_expect(R_TIMEOUT_LIMIT, 32'h3, 32'hffff_ffff, what);
+  endtask
+
   task automatic test_registers();
     bit [31:0] data;
     watchdog_edges = 40000;
@@ -4095,7 +4179,7 @@ module p2p_initiator_tb;
       axi_pair_across_div2(edge_n + 20, edge_n + 20 - d);
       tick(4);
     end
-    axi_pair = 1'b0;
+    axi_split_across_div2();
   endtask
 
   // slots: every slot and every tag through the paths that act on one entry alone

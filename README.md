@@ -207,9 +207,11 @@ Each miss below has its attempts in `signoff/pending`.
   ID 0; the tracker's cqe_event_ready stays high during a clk_div2 reset; the interface document's "fab_rx_ready low
   within 8 cycles" of a core reset is looser than the RTL, which is low from edge 7; a slot group's clock gate of a
   disabled queue opens in idle cycles for the slot scan, which may raise idle power (not measured).
-- Bench weaknesses: the queue disable is checked against a bound of 2,000 clk_core cycles, not the interface
-  document's 260 clk_div2 cycles plus the scan's waits; no run splits an AXI4-Lite write across a clk_div2 reset
-  (address before it, data after it), which the documents say completes after the release.
+- Bench weaknesses: the queue disable's bound (the interface document's 260 clk_div2 cycles and the scan's waits,
+  then 7 + 2n for the notice, 538 clk_core cycles with no other traffic) is checked in two cases only, with the scan
+  at whatever slot it has reached, and the segments that the scan ends take 238 of the 538 cycles. The walk stopped
+  while it waits for a slot has no figure of its own and is held to the same bound (it takes 16 cycles), and the
+  requests behind it are only checked to get their notices within 2,000 cycles.
 - The control mutant that forces record 54's write-finish condition survives. It changes only the outstanding count
   of an inactive record, whose clock runs while the record is active only with scan_en high, so no functional test
   can see it.
