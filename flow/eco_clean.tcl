@@ -65,36 +65,6 @@ proc read_violations { report } {
 }
 set violations [read_violations $input_report]
 
-# global routes for the repair sessions
-# each repair session routes its changed nets incrementally on the input's
-# global routes, and the repair's own route leaves none in its database
-# (run 023 stopped here with FLW-0989). The input is then routed globally
-# once, with the route stage's layers, in a session of its own, and the copy
-# keeps the input's extraction, since its wires are the input's.
-set script $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_guides.tcl
-set out [open $script w]
-puts $out "read_db $results/$input.odb"
-puts $out "if { !\[grt::have_routes\] } {"
-puts $out "  source $::env(FLOW_DIR)/route_layers.tcl"
-puts $out "  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT)_guides.rpt"
-puts $out "  write_db $results/$::env(ECO_OUTPUT)_guides.odb"
-puts $out "}"
-close $out
-file delete -force $results/$::env(ECO_OUTPUT)_guides.odb
-exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
-if { [file exists $results/$::env(ECO_OUTPUT)_guides.odb] } {
-  if { ![file exists $results/$input.spef] } {
-    utl::error FLW 951 "$input.spef not found"
-  }
-  # file copy keeps the source's date, and the repair sessions extract again
-  # a database newer than its parasitics
-  file copy -force $results/$input.spef $results/$::env(ECO_OUTPUT)_guides.spef
-  file mtime $results/$::env(ECO_OUTPUT)_guides.spef [clock seconds]
-  file copy -force $input_report $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_guides_drc.rpt
-  utl::info FLW 952 "$input routed globally for the repair sessions as $::env(ECO_OUTPUT)_guides"
-  set input $::env(ECO_OUTPUT)_guides
-}
-
 # slew and load repair on the extracted routes, one corner a session; each
 # session writes its database with the changed nets globally routed and
 # without wires, and its own parasitics
