@@ -67,9 +67,27 @@ set violations [read_violations $input_report]
 
 # slew and load repair on the extracted routes, one corner a session; each
 # session writes its database with the changed nets globally routed and
-# without wires, and its own parasitics
+# without wires, and its own parasitics. The sessions route their changes
+# incrementally on the input's global routes, and the repair's own route
+# leaves none when it ends without a restart (run 023 stopped here with
+# FLW-0989; a global route of the routed database routes no net that has
+# wires), so the repair is left out on such an input and the log says so.
+set script $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_have_routes.tcl
+set out [open $script w]
+puts $out "read_db $results/$input.odb"
+puts $out "puts \"global routes: \[grt::have_routes\]\""
+close $out
+set have_routes [exec $::env(OPENROAD_EXE) -exit -no_init -threads 1 $script 2>@ stderr]
+if { ![regexp {global routes: ([01])} $have_routes -> have_routes] } {
+  utl::error FLW 951 "no answer on the global routes of $input.odb"
+}
+set repair_corners $::env(ECO_CLEAN_REPAIR_CORNERS)
+if { !$have_routes && [llength $repair_corners] > 0 } {
+  utl::warn FLW 952 "$input.odb holds no global routes, so its slew and load repair at [join $repair_corners { and }] is left out"
+  set repair_corners {}
+}
 set repaired 0
-foreach corner $::env(ECO_CLEAN_REPAIR_CORNERS) {
+foreach corner $repair_corners {
   set output $::env(ECO_OUTPUT)_design_$corner
   set log $::env(LOG_DIR)/$output.log
   array set saved [array get ::env]
