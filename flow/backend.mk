@@ -8,7 +8,8 @@ finish: $(RESULTS)/6_final.gds
 abstract: $(RESULTS)/p2p_initiator.lef
 
 # stage inputs
-cts_inputs = flow/config.mk flow/config_backend.mk flow/cts_pre.tcl flow/cts_post.tcl $(SDC_FILE) $(SCAN_SDC_FILE)
+cts_inputs = flow/config.mk flow/config_backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_pins.tcl $(SDC_FILE) \
+             $(SCAN_SDC_FILE)
 global_route_inputs = flow/config.mk flow/config_backend.mk flow/route_pre.tcl flow/route_layers.tcl $(SCAN_SDC_FILE)
 grt_repair_inputs = flow/config.mk flow/config_backend.mk flow/grt_repair.tcl flow/repair_design.tcl flow/liberty.tcl flow/route_layers.tcl constraints/shift.sdc $(SDC_FILE) \
                     $(SCAN_SDC_FILE)

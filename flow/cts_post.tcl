@@ -1,5 +1,46 @@
-global macro_clock_pins clock_root_cells
+global macro_clock_pins clock_root_cells root_sinks
 set block [ord::get_db_block]
+
+# sinks that the tree builder dropped
+# clock_tree_synthesis left the clock pin of one of run 023's 1,251 clk_div2
+# sinks without a net (u_ordering_tracker.g_record[21].u_record_gate.u_icg_copy_10,
+# three registers unclocked, found by sign-off's structure, crossings, equiv
+# and gatesim checks). Such a pin joins the net of the nearest sink of the
+# same root that the tree reached.
+set dropped 0
+foreach entry $root_sinks {
+  lassign $entry root inst_name mterm_name
+  set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+  if { [$iterm getNet] != "NULL" } {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach other $root_sinks {
+    lassign $other other_root other_inst other_mterm
+    if { $other_root != $root || $other_inst == $inst_name } {
+      continue
+    }
+    set other_iterm [[$block findInst $other_inst] findITerm $other_mterm]
+    if { [$other_iterm getNet] == "NULL" } {
+      continue
+    }
+    lassign [$other_iterm getAvgXY] found other_x other_y
+    set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+    if { $best == "" || $distance < $best_distance } {
+      set best [$other_iterm getNet]
+      set best_distance $distance
+    }
+  }
+  if { $best == "" } {
+    utl::error FLW 953 "$inst_name/$mterm_name lost its clock net in the tree builder, and no sink of $root has one"
+  }
+  $iterm connect $best
+  incr dropped
+  utl::warn FLW 954 "$inst_name/$mterm_name lost its clock net in the tree builder and joins [$best getName]"
+}
+utl::info FLW 814 "$dropped of [llength $root_sinks] tree sinks joined again"
 
 proc is_buffer { inst } {
   return [get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer]
@@ -641,6 +682,8 @@ dict for {name leaf} [clock_network_nets $block $clock_root_cells] {
 }
 utl::info FLW 872 "$trunks clock trunk nets take the rule CLOCK_TRUNK"
 
+source $::env(FLOW_DIR)/clock_pins.tcl
+check_clock_pins $block "tree stage"
 report_clock_skew -setup
 report_clock_skew -hold
 report_tns

@@ -334,6 +334,17 @@ utl::info FLW 883 "$group_buffers group buffers $::env(CLOCK_GROUP_BUFFER) for t
   [join $clock_root_nets {, }]"
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$clock_root_nets}"
 
+# sinks of the root nets, checked once the tree is built
+global root_sinks
+set root_sinks {}
+foreach root_name $clock_root_nets {
+  foreach iterm [[$block findNet $root_name] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend root_sinks [list $root_name [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+}
+
 # the root mux in the fastest threshold voltage, since every clock passes it
 set mux_master AO22x2_ASAP7_75t_SL
 [$block findInst $root_mux] swapMaster [[ord::get_db] findMaster $mux_master]
