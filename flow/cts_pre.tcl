@@ -193,8 +193,41 @@ utl::info FLW 868 [format "clk_core_pin_buffer %s at %.3f %.3f um" $::env(CLOCK_
 # CLOCK_GROUP_SPAN um in either direction, since the driver reaches them on
 # one net (run 016's first trial had a gate copy with registers 125 um apart,
 # 130 ps of clock slew and the latest arrival of its clock).
+# A group with sinks on both sides of a macro is split at the macro, since
+# its net has to go round the macro on the thin layers (run 023's global
+# routes: one gate with 12 registers on either side of an SQE bank, 120 um
+# of wire and 143 ps of clock slew at TT).
+proc macro_split { sinks } {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set x_max [tcl::mathfunc::max {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set y_max [tcl::mathfunc::max {*}$ys]
+  foreach box $::clock_macro_boxes {
+    lassign $box left bottom right top
+    if { $left >= $x_max || $right <= $x_min || $bottom >= $y_max || $top <= $y_min } {
+      continue
+    }
+    foreach {index low high} [list 1 $left $right 2 $bottom $top] {
+      set below [lmap sink $sinks { expr { [lindex $sink $index] <= $low ? $sink : [continue] } }]
+      set above [lmap sink $sinks { expr { [lindex $sink $index] >= $high ? $sink : [continue] } }]
+      if { [llength $below] > 0 && [llength $above] > 0 && [llength $below] + [llength $above] == [llength $sinks] } {
+        return [list $below $above]
+      }
+    }
+  }
+  return {}
+}
+
 proc sink_groups { sinks size } {
   set count [llength $sinks]
+  if { $count > 1 } {
+    set parts [macro_split $sinks]
+    if { [llength $parts] == 2 } {
+      return [concat [sink_groups [lindex $parts 0] $size] [sink_groups [lindex $parts 1] $size]]
+    }
+  }
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set x_span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
@@ -213,7 +246,20 @@ proc sink_groups { sinks size } {
 }
 
 set ::clock_group_span 30.0
+set ::clock_macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend ::clock_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# gates with more than CLOCK_GATE_STRONG_SINKS registers take the strong
+# gate. On run 023's global routes an ICGx4 with 22 registers gave 61 to 87
+# ps of clock slew at TT against 60, and ICGx8DC 36 to 67 ps.
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set strong_master [[ord::get_db] findMaster $::env(CLOCK_GATE_STRONG_CELL)]
+set strong_gates 0
 set gates 0
 set copies 0
 foreach inst [$block getInsts] {
@@ -244,10 +290,17 @@ foreach inst [$block getInsts] {
     }
     set group_x [expr { $group_x / [llength $group] - [$gate_master getWidth] / 2 }]
     set group_y [expr { $group_y / [llength $group] }]
+    set master $gate_master
+    if { [llength $group] > $::env(CLOCK_GATE_STRONG_SINKS) } {
+      set master $strong_master
+      incr strong_gates
+    }
+    set group_x [expr { $group_x + [$gate_master getWidth] / 2 - [$master getWidth] / 2 }]
     if { $index == 0 } {
       set gate $inst
+      $gate swapMaster $master
     } else {
-      set gate [odb::dbInst_create $block $gate_master [$inst getName]_copy_$index]
+      set gate [odb::dbInst_create $block $master [$inst getName]_copy_$index]
       set net [odb::dbNet_create $block [$gated_net getName]_copy_$index]
       $net setSigType CLOCK
       foreach pin {CLK ENA SE} {
@@ -269,7 +322,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 869 "$gates clock gates as $::env(CLOCK_GATE_CELL), $copies copies added for groups of at most\
-  $::env(CLOCK_GATE_MAX_SINKS) sinks"
+  $::env(CLOCK_GATE_MAX_SINKS) sinks, $strong_gates of the gates and copies as $::env(CLOCK_GATE_STRONG_CELL)"
 
 # ungated registers in groups
 # registers on a root net, the clk_core tree's or a divider gate's output,
