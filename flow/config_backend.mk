@@ -17,10 +17,10 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_cluster
 # the buffer at the clk_core pin, and the clock gates, one copy for each
 # group of at most CLOCK_GATE_MAX_SINKS neighbouring registers
 export CLOCK_PIN_BUFFER     = BUFx16f_ASAP7_75t_SL
-export CLOCK_GATE_CELL      = ICGx4_ASAP7_75t_SL
+export CLOCK_GATE_CELL      = ICGx5_ASAP7_75t_SL
 export CLOCK_GATE_MAX_SINKS = 24
 export CLOCK_GATE_STRONG_CELL  = ICGx8DC_ASAP7_75t_SL
-export CLOCK_GATE_STRONG_SINKS = 12
+export CLOCK_GATE_STRONG_SINKS = 20
 # the buffer that drives each group of ungated registers, like a gate copy
 export CLOCK_GROUP_BUFFER   = BUFx4f_ASAP7_75t_SL
 # groups earlier than this percentile of their clock's group arrivals are

@@ -256,7 +256,9 @@ foreach inst [$block getInsts] {
 
 # gates with more than CLOCK_GATE_STRONG_SINKS registers take the strong
 # gate. On run 023's global routes an ICGx4 with 22 registers gave 61 to 87
-# ps of clock slew at TT against 60, and ICGx8DC 36 to 67 ps.
+# ps of clock slew at TT against 60, ICGx5 52 to 79 ps and ICGx8DC 36 to
+# 67 ps. ICGx8DC loads the tree with 6.4 fF against 2.4, so it serves only
+# the largest groups.
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set strong_master [[ord::get_db] findMaster $::env(CLOCK_GATE_STRONG_CELL)]
 set strong_gates 0
