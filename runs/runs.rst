@@ -248,3 +248,14 @@ Runs
      - 109,530 cells placed (13.8% SLVT), utilization 51.23% at the start of placement
      - the RTL repairs of the lost CQE, the SLBA carry and the resets, and the repair margins applied; first layout
        of them, no stream in the session
+   * - 023
+     - ad1926e (RTL), d32e0e6 and 5fa989f (flow)
+     - whole sign-off: SIGNOFF FAIL, 16 checks pass
+     - -59.5 at SS after routing (38 endpoints); placement and global routes as run 022
+     - -754 after routing
+     - met at SS, TT and FF in both modes (sign-off, worst +4.1 ps)
+     - none (28.50% of resources)
+     - 0 after six passes (route stage) and after the second route; sign-off drc passes, no open net
+     - 111,208 cells after synthesis, 119,424 standard cells routed (16.6% SLVT)
+     - the RTL repairs streamed; hold, slew and open nets closed; one clock gate copy left unclocked by the tree
+       builder fails six checks

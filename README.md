@@ -8,48 +8,47 @@ completion on only after a one-dword flush read to the peer has returned. It is 
 
 ![routed layout](doc/layout.png)
 
-*Final database of run 020 (the repair on the routed database, streamed with 51 nets left without wires): the
-eleven SRAM macros, the cell density in 5 um bins, the routed clock trunk wires and the east edge of the fabric band,
-made by `make picture_final`. The placement picture of run 007 is `doc/place.png`.*
+*Final database of run 023 (the repair on the routed database after its second route, streamed): the eleven SRAM
+macros, the cell density in 5 um bins, the routed clock trunk wires and the east edge of the fabric band, made by
+`make picture_final`. The placement picture of run 007 is `doc/place.png`.*
 
 ## Status
 
-The design is **not signed off**. The latest run is run 020: the RTL of commit 1f530a3 with the flow of commit
-76469f9, in which the repair on the routed database, its second route, finishing and the stream ran again on run
-019's route stage database, judged by one whole sign-off run in both modes at SS, TT and FF (`make signoff
-SIGNOFF_ARGS=--record`). It gave SIGNOFF FAIL: 22 checks pass (drc, rtl, equiv, gatesim and ir among them); routing,
-lvs and parasitics fail on 51 signal nets that the second route left without wires; slack fails on setup at SS
-(-41.9 ps) and on hold at TT and FF (-10.5 and -28.4 ps on the open nets, at most -7.8 ps elsewhere); electrical
-(slew) and clocks (clock slew at TT) are open. Its record is `runs/020_budget_reference_and_fast_hold_last.rst`,
-and every miss stands in `signoff/pending` with its figure, its cause and the attempts that missed it. Release 1.0
-remains commit af44340 with run 018 (its record is `runs/018_repair_on_routed_database.rst`); the integration notes
-and the views they describe are run 018's, and runs 019 and 020 are not declared releases.
+The design is **not signed off**. The latest run is run 023: the RTL of main (the issue repairs of commits 89f13c7
+to b0f9617, unchanged in function since commit ad1926e) with the flow of commit d32e0e6 and the second route of
+commit 5fa989f, from an empty build folder to the stream in 4 h 40 min, judged by one whole sign-off run in both
+modes at SS, TT and FF (`make signoff SIGNOFF_ARGS=--record`). It gave SIGNOFF FAIL: 16 checks pass (drc, ir, grid, power, sdc and
+exceptions among them). gatesim, equiv, rtl, structure, crossings and constrained fail on one clock pin left without
+a net (below). Slack fails on setup at SS (-59.5 ps on 38 endpoints), and clocks is open on clock slew at TT (78.1 ps
+at 161 pins). routing, lvs, parasitics and electrical fail only because rows of `signoff/pending` for misses that
+this layout no longer has were still listed when it ran; `signoff/pending` is now run 023's. Its record
+is `runs/023_rtl_repairs_streamed.rst`, and every miss stands in `signoff/pending` with its figure and cause.
+Release 1.0 remains commit af44340 with run 018 (its record is `runs/018_repair_on_routed_database.rst`); the
+integration notes and the views they describe are run 018's, and runs 019 to 023 are not declared releases.
 
-Main carries RTL and flow changes that no layout has yet taken to the stream, so run 020's sign-off is not of this
-RTL:
+Run 023's layout is not fit for release. The tree builder left one clock gate copy's clock pin without a net, so
+three registers of record 21's block count (bits 12, 13 and 15) have no clock. structure, crossings, constrained,
+equiv and gatesim fail on that cause alone, and the project's scan shift simulation fails on chains 4 and 5, which
+hold those registers. Commit fe3f6af repairs such a pin after the tree is built and stops the tree stage on any clock
+pin without a net; no layout has it yet. The rtl check also fails at these registers, and at points that it cannot
+match (`fab_tx_hdr[25]`, context bank 0 and SQE bank 0 write data bits) whose RTL registers have no partner in the
+final netlist; that cause is not known.
 
-- RTL: clearing QCTRL.enable now ends the queue's walk and every segment waiting for its CQE with QUEUE_DISABLED,
-  so one lost CQE no longer stops the block; the segment LBA keeps its carry into bit 39; UR_COUNT and RX_DROPPED
-  follow the register file's resets; notices lost to a clk_div4 reset are counted in NTC_DROPPED; no doorbell is
-  sent twice around a core reset; AXI4-Lite accesses taken before a clk_div2 reset are answered; and
-  ec_req_ready meets the clk_div2 hold-off in every phase, so no port exception is left. Each has a bench check
-  that fails on the earlier RTL. The function checks pass on main (bench 16 of 16 items, coverage 99.10% of lines
-  and 97.85% of branches, mutants 30 of 30 and 19 of 20, `make ci_function` at commit f5e4b7e).
-- Flow (commit a25d6f0): the slew and load repairs after placement apply the declared 20% margins, which they
-  had left out, and the fast-corner hold sessions of the repair on the routed database take their 5 ps margin in
-  ps (run 020 repaired with 0.005 ps).
-- From run 020 on, main also took commits 2d9676b (nets without wires reported and routed again), e7d31c5 (hold
-  cells off the stems of inputs whose setup misses), c2bd528 (the repair's own route stops after 20 passes) and
-  b3f2a9f (slew and load repair on the extracted routes in the second route), which no run has taken to the
-  stream either.
+Closed or improved in run 023:
 
-Run 022 (`make signoff SIGNOFF_ARGS=--record` at commit ad1926e with the flow of a25d6f0, from an empty build folder)
-is the first layout of these changes. On a machine as slow as run 021's it reached the route stage in the session and
-gave no sign-off figure. Up to there it read clk_core -15.9 ps at placement (runs 018 to 021: -57.3 ps) and -183.7 ps
-on the global routes before their repair (-458.0 ps), -11.4 ps (TNS -37 ps) after it (runs 018 to 021: -164.8 ps, TNS
--1,231 ps); global routing has no overflow. Its record is `runs/022_rtl_repairs_and_repair_margins.rst`. Run 021
-(commit c2bd528) repeated runs 018 to 020 to the route stage's database and traced the clock slew at TT; its record is
-`runs/021_main_line_slow_machine.rst`. A whole run takes about 10 hours on such a machine, more than a session.
+- Hold at SS, TT and FF in both modes, slew and load at every corner, parasitics, lvs and drc pass (run 020: hold
+  -10.5 ps at TT and -28.4 ps at FF, slew 9 / 9 / 14 pins, 51 open nets). The slew and load repairs after placement
+  now apply their 20% margins, and the fast-corner hold sessions take their 5 ps margin in ps.
+- Setup at SS is -59.5 ps on 38 endpoints (run 020: -41.9 ps on 107, TNS -1,471 ps; now -754 ps). The worst path is
+  an input's, behind 165 ps of hold cells that the fast-corner sessions put ahead of its register.
+- clk_core's skew at SS is 79.9 ps (run 020: 104.2 ps); clk_div2's is 85.8 ps (76.6 ps).
+- The RTL repairs reach a layout: every function check on the RTL passes at the commit that sign-off ran (bench 16 of
+  16 items, coverage, mutants).
+
+The tree stage on main also splits a clock gate's group of registers at a macro and sizes the gates by group
+(commits 0e52a9b and 449b58e): on run 023's placement, through the tree stage and global routing only, 0 of 18,958
+clock pins were over 60 ps at TT on the global routes, against 141, for 19 ps more mean insertion of the divided
+clocks. No layout has it yet.
 
 Closed or improved in run 020:
 
@@ -92,117 +91,112 @@ Each figure names its run. The runs' commits (RTL, and the flow where it differs
 aa6b145, 017 RTL 1f530a3 with placement flow 9061347 and tree flow 78c40c7, 018 RTL 1f530a3 with flow af44340, 019 RTL
 1f530a3 with flow 07e48af, 020 RTL 1f530a3 with flow 76469f9 on run 019's route stage database, 021 RTL 1f530a3 with
 flow c2bd528 (stopped in the repair on the routed database, no sign-off), 022 RTL ad1926e with flow a25d6f0 (stopped
-in the route stage, no sign-off); the bench, coverage and mutant figures are of commit f5e4b7e. `runs/runs.rst` has
+in the route stage, no sign-off), 023 RTL ad1926e (as on main) with flow d32e0e6 and the second route of 5fa989f; the
+bench, coverage and mutant percentages are of commit f5e4b7e. `runs/runs.rst` has
 the table, and each run its record.
 
 | Item | Target | Measured | State |
 |---|---|---|---|
-| Clock clk_core at placement | 888.889 ps at SS with 5% OCV; aim about -44 ps | WNS -15.9 ps, TNS -178.5 ps, ideal clocks (run 022, commit ad1926e with the flow of a25d6f0); runs 017 to 021 -57.3 ps, TNS -1,977 ps | met |
-| Setup at global route | all clocks met at SS | run 022: before repair -183.7 ps (TNS -11,174 ps), after it -11.4 ps (TNS -37 ps), hold -19.0 ps on 20 endpoints, 41 slew misses; runs 018 and 019: -458.0 ps before repair, from wide nets of high fanout that the placement estimate misses, -164.8 ps (TNS -1,231 ps) after it | open |
-| Setup after routing | all clocks met at SS | sign-off, SS, func: -41.9 ps at fab_rx_hdr[101], 107 endpoints, 1.471 ns in all, each behind hold cells on an input's stem (run 020; run 019 -56.9 ps, 174 endpoints); the flow reads the same | open |
-| Hold after routing | 8 ps uncertainty | sign-off: met at SS in both modes; TT -10.5 ps and FF -28.4 ps on one net without wires; apart from it FF -3.3 ps (func, 8 endpoints) and -7.8 ps (shift, 12), worst fab_rx_data[304] (run 020; run 019 met at SS and TT, FF -4.5 and -8.2 ps) | open at TT and FF |
-| Slew and load | Liberty limits, 320 ps at SS | sign-off: slew 9 pins over at SS, 9 at TT, 14 at FF, worst 345.5 ps at SS; load met (run 020; run 019 46, 34, 39) | slew open |
-| Routing | no violation | 0 router violations after eight passes in the route stage (46 min, run 019) and after the second route of the repair (runs 019 and 020), 0 overflow at global route (28.3% of resources); sign-off drc passes, but routing and lvs find 51 signal nets without wires (run 020; run 019 passed all three) | open |
-| Placed cells | about 116,000, the specification's estimate by unit from run 014's synthesis (115,921 cells) | 110,487 cells after synthesis (runs 018 to 020), 117,490 after routing without fill and taps (run 018) | within the estimate; the first estimate, 50,000, gave the tracker's slot and record tables 1,500 flops, where they take 6,528 flops and 52,570 cells; below the limit of 150,000 synthesized |
-| Utilization at the start of placement | 52% | 51.23% (run 022's floorplan check on its placed database, commit ad1926e; run 017 51.01%) | met |
+| Clock clk_core at placement | 888.889 ps at SS with 5% OCV; aim about -44 ps | WNS -15.9 ps, TNS -178.5 ps, ideal clocks (runs 022 and 023, the RTL of commit ad1926e with the flows of a25d6f0 and d32e0e6); runs 017 to 021 -57.3 ps, TNS -1,977 ps | met |
+| Setup at global route | all clocks met at SS | runs 022 and 023: before repair -183.7 ps (TNS -11,174 ps), after it -11.4 ps (TNS -37 ps), hold -19.0 ps on 20 endpoints, 41 slew misses; runs 018 and 019: -458.0 ps before repair, -164.8 ps (TNS -1,231 ps) after it | open |
+| Setup after routing | all clocks met at SS | sign-off, SS, func: -59.5 ps at fab_rx_hdr[29], 38 endpoints, 0.754 ns in all, behind hold cells that the fast-corner sessions put ahead of the registers (run 023; run 020 -41.9 ps, 107 endpoints, 1.471 ns); the flow reads the same | open |
+| Hold after routing | 8 ps uncertainty | sign-off: met at SS, TT and FF in both modes, worst +4.1 ps (run 023; run 020 -10.5 ps at TT and -28.4 ps at FF) | met |
+| Slew and load | Liberty limits, 320 ps at SS | sign-off: met at SS, TT and FF (run 023; run 020 9, 9 and 14 pins over) | met |
+| Routing | no violation | 0 router violations after six passes in the route stage (56 min) and after the second route of the repair, 0 nets without wires, 0 overflow at global route (28.50% of resources); sign-off drc passes, and routing and lvs find no open net (run 023; run 020 51 open nets) | met |
+| Placed cells | about 116,000, the specification's estimate by unit from run 014's synthesis (115,921 cells) | 111,208 cells after synthesis, counted by sign-off, and 119,424 standard cells in the final database counted by the floorplan check (run 023) | within the estimate; the first estimate, 50,000, gave the tracker's slot and record tables 1,500 flops, where they take 6,528 flops and 52,570 cells; below the limit of 150,000 synthesized |
+| Utilization at the start of placement | 52% | 51.23% (run 023's floorplan check on its final database; run 017 51.01%) | met |
 | Outline | 1.4:1, die at most 59,840 um2 | die 288.576 x 207.360 um (59,839 um2), core 285.120 x 203.040 um (floorplan of runs 014 to 018) | met |
-| SLVT share | at most 28% | 14.8% of the cells after routing (17,381 of 117,187 standard cells counted by the floorplan check, run 020) | met |
-| Skew in each domain | 80 ps | routed, SS: clk_core 104.2 ps (set by context bank 0 at 399.3 ps), clk_div2 76.6, clk_div4 42.6 ps (run 020; run 019 104.5, 77.2, 42.6 ps; run 018 104.7, 77.2, 42.6 ps, FF 72.4, 51.3, 29.2 ps; run 013: SS 175.2, 106.7, 64.1 ps) | clk_core open at SS; met otherwise |
-| Insertion delay | 350 ps clk_core, 420 ps divided | routed: SS 503.5, 512.9, 493.6 ps (run 020); FF 337.9, 323.5, 312.1 ps (run 018; run 013 SS 631.5, 555.9, 522.9 ps) | open at SS, met at FF |
-| Crossing mismatch | 80 ps | routed, SS: clk_core to clk_div2 +59.9 / -28.7 ps, clk_div2 to clk_core +14.3 / -76.0 ps (run 020); FF within 37.3 ps (run 018; run 013 SS 95.1 ps) | met |
-| Macro clock offset | divided clocks 20 to 60 ps after the macros | routed, SS, against each macro's writers' mean arrival: 10 of 11 (SQE bank 3 13.5 ps); against the earliest writer, 3 of 11 (`make clock_mismatch`) (run 020) | open |
-| Static IR drop | 1% of 0.7 V per rail, the block's share of 3% (the switch's grid has 2%) | 2.22 mV on VDD, 2.48 mV on VSS (0.32% and 0.35% of 0.7 V) in the flow's own analysis at SS, fed over every top strap (run 018) | met; the sign-off ir check, which bars the block at 3%, passes (see the sign-off table) |
+| SLVT share | at most 28% | 16.6% of the cells after routing (19,813 of 119,424 standard cells counted by the floorplan check, run 023; run 020 14.8%) | met |
+| Skew in each domain | 80 ps | routed, SS: clk_core 79.9 ps, clk_div2 85.8 ps, clk_div4 34.5 ps; FF 57.8, 63.5, 25.3 ps (run 023; run 020 SS 104.2, 76.6, 42.6 ps) | clk_div2 open at SS; met otherwise |
+| Insertion delay | 350 ps clk_core, 420 ps divided | routed: SS 499.1, 537.3, 488.8 ps; FF 330.9, 348.8, 311.7 ps (run 023; run 020 SS 503.5, 512.9, 493.6 ps) | open at SS, met at FF |
+| Crossing mismatch | 80 ps | routed, SS: clk_core to clk_div2 +67.0 / -14.7 ps, clk_div2 to clk_core +9.0 / -73.5 ps; FF passes (run 023) | met |
+| Macro clock offset | divided clocks 20 to 60 ps after the macros | routed, SS, against each macro's writers' mean arrival: 9 of 11 (SQE bank 1 2.0 ps, SQE bank 2 16.6 ps); against the earliest writer, 4 of 11 (`make clock_mismatch`) (run 023) | open |
+| Static IR drop | 1% of 0.7 V per rail, the block's share of 3% (the switch's grid has 2%) | 2.51 mV on VDD, 2.56 mV on VSS (0.36% and 0.37% of 0.7 V) in the flow's own analysis at SS (0.63 V, 62.1 mW), fed over every top strap (run 023's final report, `6_report.log`; run 018 2.22 and 2.48 mV) | met; the sign-off ir check, which bars the block at 3%, passes (see the sign-off table) |
 | M7 reservation | one track in three free | 1,503 reserved tracks free in the GDS (none of 5,579 merged M7 shapes on them) and in the abstract (run 018, `make views`) | met |
-| Scan | 16 chains by location | 16 chains of 1,182 to 1,183 scan flops and 2 lockup latches; shift simulation passes on run 018's final database (18,927 flops, 1,279 shift cycles) | met |
-| Unknown outputs after reset | none | none of 22 outputs over 400 cycles (`make xcheck` in run 018's `make signoff`) | met |
+| Scan | 16 chains by location | 16 chains of 1,184 to 1,185 scan flops and 2 lockup latches; shift simulation on run 023's final database fails on chains 4 and 5, which hold the three registers without a clock (run 018's passed) | open |
+| Unknown outputs after reset | none | none of 22 outputs over 400 cycles (`make xcheck` in run 023's `make signoff`) | met |
 | completion_beat_interval | at most 2.0 clk_core cycles | 2.000 (run 018's sign-off, bench) | met |
 | sqe_build_interval | at most 2.0 clk_div2 cycles | 1.993 (run 018's sign-off, bench) | met |
 | completer_latency_cycles | at most 8 | 7 (run 018's sign-off, bench) | met |
-| Testbench | every run passes | 12 runs pass on the RTL (`make ci_function` at commit f5e4b7e: bench 16 of 16 items), and on the synthesized and the routed netlist from three random starts and from all ones (run 018's sign-off: gatesim 24 of 24; not yet run on the current RTL) | met on the RTL |
-| Coverage | 90% of lines and branches | 99.10% of lines, 97.85% of branches (`make ci_function` at commit f5e4b7e) | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (`make ci_function` at commit f5e4b7e) | met |
-| Sign-off | SIGNOFF PASS in both modes at both corners | run 020, whole: SIGNOFF FAIL, 22 checks pass; routing, lvs, parasitics and slack fail, electrical and clock slew at TT open (run 019: 25 pass) | open |
+| Testbench | every run passes | 12 runs pass on the RTL (run 023's sign-off: bench 16 of 16 items, the bench of commit f6dec86); on the routed netlist 10 runs fail from seed 2 and from all ones on the registers without a clock (gatesim 14 of 24, run 023) | met on the RTL, open on the routed netlist |
+| Coverage | 90% of lines and branches | coverage passes, 3 of 3 items (run 023's sign-off); 99.10% of lines, 97.85% of branches (`make ci_function` at commit f5e4b7e) | met |
+| Mutants | 26 of 30, 14 of 20 in control | mutants passes, 2 of 2 items (run 023's sign-off); 30 of 30, 19 of 20 (`make ci_function` at commit f5e4b7e) | met |
+| Sign-off | SIGNOFF PASS in both modes at both corners | run 023, whole: SIGNOFF FAIL, 16 checks pass; the unclocked registers fail six checks, setup at SS and clock slew at TT are open (run 020: 22 pass) | open |
 
-## Sign-off of run 020
+## Sign-off of run 023
 
 One whole `signoff run` from `make signoff SIGNOFF_ARGS=--record`, both modes at SS, TT and FF:
 
 | Sign-off check | Result | Figure or first miss |
 |---|---|---|
-| lock | PASS | 2 of 2 items |
-| design | PASS | 14 of 14 items |
-| bench | PASS | 16 of 16 items |
-| coverage | PASS | 3 of 3 items |
-| mutants | PASS | 2 of 2 items; the control survivor is record 54's write-finish condition (below) |
-| gatesim | PASS | 24 of 24 items |
-| size | PASS | 2 of 2 items; 110,476 synthesized cells counted by sign-off |
-| equiv | PASS | 6 of 6 items |
-| rtl | PASS | 7 of 7 items |
-| structure | PASS | 7 of 7 items |
-| crossings | PASS | 4 of 4 items |
+| lock | PASS | 2 of 2 items passed |
+| design | PASS | 14 of 14 items passed |
+| bench | PASS | 16 of 16 items passed |
+| coverage | PASS | 3 of 3 items passed |
+| mutants | PASS | 2 of 2 items passed; the control survivor is record 54's write-finish condition (below) |
+| gatesim | FAIL | 14 of 24 items passed; 10 runs fail on the routed netlist from seed 2 and from all ones: tag 21's notices carry bit 12 of blocks_good, one of the three registers without a clock |
+| size | PASS | 2 of 2 items passed; 111,208 synthesized cells counted by sign-off |
+| equiv | FAIL | 4 of 6 items passed; 3 registers of record 21's block count have no clock |
+| rtl | FAIL | 2 of 6 items passed; the same 3 registers, and points that the check cannot match (fab_tx_hdr[25], fab_tx_hdr[27], context bank 0 wd_in[32:38], SQE bank 0 wd_in[1]) |
+| structure | FAIL | 6 of 7 items passed; 1 undriven pin, u_ordering_tracker.g_record[21].u_record_gate.u_icg_copy_10.CLK |
+| crossings | FAIL | 3 of 4 items passed; the 3 registers without a clock |
 | frozen | N/A | the configuration freezes nothing |
-| placement | PASS | 4 of 4 items |
-| macros | PASS | 11 of 11 items |
-| grid | PASS | 7 of 7 items |
+| placement | PASS | 4 of 4 items passed |
+| macros | PASS | 11 of 11 items passed |
+| grid | PASS | 7 of 7 items passed |
 | antenna | N/A | the kit has no antenna rules |
-| power | PASS | 4 of 4 items |
-| drc | PASS | 3 of 3 items |
-| lvs | FAIL | 6 of 7 items: 51 of 119,871 nets open, the nets that the second route left without wires |
-| corners | PASS | 11 of 11 items |
-| parasitics | FAIL | 0 of 3 items: the same 51 nets have no parasitics at SS, TT and FF |
-| slack | FAIL | 31 of 36 items: setup/func/SS -41.9 ps on 107 endpoints; hold at TT -10.5 ps (1 endpoint) and at FF -28.4 ps on an open net, the other FF misses at most -3.3 ps (func) and -7.8 ps (shift) |
-| electrical | OPEN | 7 of 13 items: slew 9 pins at SS, 9 at TT, 14 at FF in both modes, each a pending row |
+| power | PASS | 4 of 4 items passed |
+| drc | PASS | 3 of 3 items passed |
+| lvs | FAIL | 7 of 8 items passed; only the stale pending row for run 020's open nets; no net is open |
+| corners | PASS | 11 of 11 items passed |
+| parasitics | FAIL | 3 of 6 items passed; only the stale pending rows for run 020's open nets |
+| slack | FAIL | 35 of 40 items passed; setup/func/SS -59.5 ps on 38 endpoints; hold passes at every corner (worst +4.1 ps), the 4 stale hold rows fail |
+| electrical | FAIL | 13 of 19 items passed; only the stale pending rows for run 020's slew misses; slew and load pass |
 | rebuilt | N/A | no [[rebuilt]] view is listed |
-| routing | FAIL | 5 of 6 items: 51 of 119,869 signal nets open |
-| ir | PASS | 2 of 2 items |
-| clocks | OPEN | 14 of 16 items: port skew passes at every corner; clock slew at TT 108.3 ps at 7 of 18,929 pins against 60 ps |
-| sdc | PASS | 21 of 21 items |
-| constrained | PASS | 19 of 19 items |
-| exceptions | PASS | 3 of 3 items |
+| routing | FAIL | 6 of 7 items passed; only the stale pending row for run 020's open nets |
+| ir | PASS | 2 of 2 items passed |
+| clocks | OPEN | 14 of 16 items passed; clock slew at TT 78.1 ps at 161 of 18,944 pins against 60 ps; port skew passes |
+| sdc | PASS | 21 of 21 items passed |
+| constrained | FAIL | 14 of 19 items passed; the 3 registers without a clock, and 10 endpoints that they leave unconstrained |
+| exceptions | PASS | 3 of 3 items passed |
 | levels | N/A | no macro is a hardened block with a gds and no netlist |
-| goals | PASS | 4 of 4 items |
+| goals | PASS | 4 of 4 items passed |
 | faults | N/A | no [[fault]] is listed for this run |
 | record | N/A | 19 figures were written to runs/signoff.csv, not compared |
+
+With run 023's pending rows, routing, lvs, parasitics, electrical and slack were started again by `signoff run --only`; this
+README does not yet give that run's result.
 
 ## Open, by cause
 
 Each miss below has its attempts in `signoff/pending`.
 
-- The RTL and flow changes on main since run 020 (Status, above) have no routed layout and no sign-off yet; run 022
-  reached the route stage. The sign-off figures below are run 020's, on the earlier RTL.
-- Open nets (routing, lvs, parasitics). Run 020's second route stopped on DRT-1231, and its restart gave the 66
-  nets that it took the wires off guides by the incremental global router, which left some without; the router
-  then ended at 0 violations with 51 signal nets without wires. Commit 2d9676b (not yet run) reports such nets as
-  violations, so that they are routed again and never streamed, and routes the layout globally again after a stop.
-- Setup. Sign-off reads -41.9 ps on 107 endpoints at SS (run 020), and the flow now reads the same. Every miss is
-  reached from an input port through 44.7 to 168.8 ps of hold cells that hold repair put between the port and its
-  port buffer for other loads of the input (u_fabric_rx.np_hdr[*] at FF), and setup repair may not remove a buffer
-  that a port drives. Commit e7d31c5 (not yet run to the stream) moves that delay to the data pins that need it.
-  The placement estimate also misses global route by about 400 ps (-57.3 ps placed with ideal clocks, -458.0 ps on
-  the global routes), from wide nets of high fanout, and the hold stage and the repair on the global routes still
-  read the constraints before their parasitics.
-- Hold at TT and FF. Apart from one open net (-10.5 ps at TT, -28.4 ps at FF), FF misses by at most 3.3 ps (func)
-  and 7.8 ps (shift) on fabric receive data inputs (run 020), which the last setup session and the routing moved
-  after the fast-corner sessions had repaired them with a margin of 0.005 ps (meant as 5 ps). Hold at SS passes in
-  both modes.
-- Slew. 9 pins at SS, 9 at TT and 14 at FF (run 020; 46, 34 and 39 in run 019), worst 345.5 ps at SS, on nets that
-  the repair sessions, which time changed nets on placement estimates, did not see over the limit.
-- The repair on the routed database stops on DRT-1231 at one scan enable pin whose neighbours did not change, in
-  runs 018 to 020; the cause of the missing access point was not found, and the restart with the nets around the
-  pin rerouted went past it. Its own route then ended with 59 violations in the clk_core pin channel, which the
-  second route cleared.
-- Clock tree. Insertion is 503.5 ps for clk_core and up to 512.9 ps for the divided clocks at SS (run 020) against 350 and 420
-  ps: about 140 ps lie ahead of the root buffer (pin, pin buffer, a repair buffer on the 160 um trunk, the root mux),
-  and the tree has four levels above the group drivers. clk_core's skew at SS (104.2 ps) is set by context bank 0,
-  which is clocked 57 ps ahead of its writers. Sign-off reads 7 clock pins over 60 ps at TT (108.3 ps): leaf nets
-  of clock gate copies with 2 to 6 registers 30 to 40 um apart, routed on M1 to M4 (the worst, 19.5 fF and 3.9 kOhm,
-  takes the gate's 39.5 ps to 108.3 ps), which the tree stage estimates on M5. The global-route estimate already
-  shows them (40 pins over 60 ps at TT on run 021's hold stage database, 166 on run 022's global routes, worst
-  143.4 ps on u_command_builder.sqe_clk, one gate with 12 registers over 23 x 24 um); the global router's clock
-  layer range moved no clock net in a trial (run 021).
-- Flow time. On the machines of runs 021 and 022 a whole run takes about 10 hours, more than a session. The route
-  stage's first passes cost the most: 48,843 violations after the first pass, 62% of them on M2 (17,703 end-of-line
-  keep-outs at cell pins), with no placement padding.
+- A clock pin without a net (gatesim, equiv, rtl, structure, crossings, constrained, scan shift simulation).
+  clock_tree_synthesis left the clock pin of one of run 023's 1,251 clk_div2 sinks, the gate copy
+  u_ordering_tracker.g_record[21].u_record_gate.u_icg_copy_10, without a net. Commit fe3f6af joins such a pin to
+  the nearest sink's net after the tree is built and stops the tree stage on any clock pin without a net; no layout
+  has it yet.
+- The rtl check cannot match fab_tx_hdr[25], fab_tx_hdr[27], context bank 0 wd_in[32:38] and SQE bank 0 wd_in[1],
+  whose RTL registers (alloc_flush_addr[8:2], trk_alloc_flush_addr[8:2], sqe_wr_data[1], fab_tx_hdr[25]) have no
+  partner in the final netlist. It passed on run 020's layout of the earlier RTL. Whether these points follow from
+  the unclocked registers or from this RTL's synthesis is not known.
+- Setup. Sign-off reads -59.5 ps on 38 endpoints at SS (run 023), and the flow reads the same. The worst path is an
+  input's (fab_rx_hdr[29] to u_fabric_rx.receive_data[27]), with 165 ps of hold cells ahead of its register, which
+  the fast-corner sessions put there for FF hold with a 5 ps margin; its register is clocked 52 ps ahead of the
+  register that the input budget counts from. The last setup session began at -129.3 ps after those sessions and
+  reached -8.2 ps on placement estimates, -55.6 ps once routed.
+- Clock tree. Insertion at SS is 499.1 ps for clk_core and 537.3 and 488.8 ps for the divided clocks (run 023)
+  against 350 and 420 ps; 157 ps lie ahead of the tree's first buffer (pin, pin buffer, two trunk buffers, the root
+  mux and the root buffer), and the tree has four levels above the group drivers. clk_div2's skew at SS is 85.8 ps.
+  Sign-off reads 161 clock pins over 60 ps at TT (78.1 ps): leaf nets of clock gates with up to 24 registers, routed
+  on M1 to M4, and on the global routes one gate whose registers lie on both sides of SQE bank 0. Commits 0e52a9b
+  and 449b58e split such groups at the macro and give groups of more than 20 registers an ICGx8DC (0 pins over at
+  TT on a trial's global routes); no layout has them yet. Two macros (SQE banks 1 and 2) are clocked less than 20
+  ps ahead of their writers' mean arrival.
+- The second route's slew and load repair (commit b3f2a9f) needs global routes, and the repair's own route leaves
+  none; commit 5fa989f leaves it out on such an input. Run 023 needed no slew repair there.
+- Flow time. On run 023's machine a whole run took 4 h 40 min to the stream and sign-off about 1 h 30 min more,
+  with the stages before routing on 12 threads (runs 021 and 022, on 4 threads and slower machines: about 10 hours).
 - Found by reading and not yet tested or changed: TLPs held in fabric_tx across a clk_div2 reset leave with requester
   ID 0; the tracker's cqe_event_ready stays high during a clk_div2 reset; the interface document's "fab_rx_ready low
   within 8 cycles" of a core reset is looser than the RTL, which is low from edge 7; a slot group's clock gate of a
