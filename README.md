@@ -250,6 +250,7 @@ Changes after the freeze:
 | `tests/cases/` | bad inputs on which the own checks were seen to fail |
 | `constraints/` | `func.sdc` with the scan lockup exception `func_scan.sdc`, and `shift.sdc` |
 | `flow/`, `scripts/` | ORFS configuration and hooks, scan replacement and stitching, own checks |
+| `flow/clock_balance.tcl` | clock balance after the tree, outside the flow and CI since run 012; commit ed2607e holds it with run 012's record |
 | `signoff/` | sign-off configuration; the limits file is the specification's and is kept unchanged |
 | `runs/` | table of runs and a record of each run that decided something |
 
