@@ -114,7 +114,9 @@ lvs, parasitics, slack, electrical, constrained; open: clocks``. The checks ran 
 
 routing, lvs, parasitics and electrical fail only on rows of ``signoff/pending`` for run 020's misses (open nets,
 slew, hold at TT and FF) that this layout no longer has; the tool asks for each to be removed. ``signoff/pending``
-now holds run 023's misses.
+now holds run 023's misses. With those rows, ``signoff run --only lvs,parasitics,electrical,slack,routing`` on the same
+layout (06:41 to 07:05) gave lvs, electrical, parasitics and routing PASS and slack OPEN (35 of 36 items, setup at SS
+under its pending row).
 
 The worst setup path at SS:
 

@@ -20,8 +20,8 @@ commit 5fa989f, from an empty build folder to the stream in 4 h 40 min, judged b
 modes at SS, TT and FF (`make signoff SIGNOFF_ARGS=--record`). It gave SIGNOFF FAIL: 16 checks pass (drc, ir, grid, power, sdc and
 exceptions among them). gatesim, equiv, rtl, structure, crossings and constrained fail on one clock pin left without
 a net (below). Slack fails on setup at SS (-59.5 ps on 38 endpoints), and clocks is open on clock slew at TT (78.1 ps
-at 161 pins). routing, lvs, parasitics and electrical fail only because rows of `signoff/pending` for misses that
-this layout no longer has were still listed when it ran; `signoff/pending` is now run 023's. Its record
+at 161 pins). routing, lvs, parasitics and electrical failed only because rows of `signoff/pending` for misses that
+this layout no longer has were still listed when it ran; with run 023's rows they pass (below). Its record
 is `runs/023_rtl_repairs_streamed.rst`, and every miss stands in `signoff/pending` with its figure and cause.
 Release 1.0 remains commit af44340 with run 018 (its record is `runs/018_repair_on_routed_database.rst`); the
 integration notes and the views they describe are run 018's, and runs 019 to 023 are not declared releases.
@@ -164,8 +164,9 @@ One whole `signoff run` from `make signoff SIGNOFF_ARGS=--record`, both modes at
 | faults | N/A | no [[fault]] is listed for this run |
 | record | N/A | 19 figures were written to runs/signoff.csv, not compared |
 
-With run 023's pending rows, routing, lvs, parasitics, electrical and slack were started again by `signoff run --only`; this
-README does not yet give that run's result.
+With run 023's pending rows, `signoff run --only lvs,parasitics,electrical,slack,routing` on the same layout gave lvs
+PASS (7 of 7), electrical PASS (13 of 13), parasitics PASS (3 of 3), routing PASS (6 of 6) and slack OPEN (35 of 36,
+setup at SS under its pending row).
 
 ## Open, by cause
 
