@@ -14,7 +14,7 @@ macros, the cell density in 5 um bins, the routed clock trunk wires and the east
 
 ## Status
 
-The design is **not signed off**. The latest run is run 023: the RTL of main (the issue repairs of commits 89f13c7
+The design is **not signed off**. The latest run is run 023: the RTL of main (the repairs of commits 89f13c7
 to b0f9617, unchanged in function since commit ad1926e) with the flow of commit d32e0e6 and the second route of
 commit 5fa989f, from an empty build folder to the stream in 4 h 40 min, judged by one whole sign-off run in both
 modes at SS, TT and FF (`make signoff SIGNOFF_ARGS=--record`). It gave SIGNOFF FAIL: 16 checks pass (drc, ir, grid, power, sdc and
