@@ -154,7 +154,9 @@ pre-tree hook and open after ``clock_tree_synthesis``, on this placement with ev
 Commit fe3f6af records every sink of the root nets before the tree is built. Afterwards, a sink without a net joins
 the net of the nearest sink of its root that the tree reached. The tree stage then stops if any clock pin of the
 layout has no net. On this placement, the repair joins the pin to ``clknet_leaf_33_clk_div2``. The check fails on
-this run's 4_1_cts.odb and passes on its 3_place.odb. No layout has these changes yet.
+this run's 4_1_cts.odb and passes on its 3_place.odb. The whole tree stage of commit db2e3f6 (with the gate changes
+below) then ran on this run's placement in 14 min 29 s: it joined 1 of its 1,516 root sinks again, the same pin, and
+found every clock pin with a net. No routed layout has these changes yet.
 
 The rtl check also finds points that it cannot match: ``fab_tx_hdr[25]``, ``u_fabric_tx.fab_tx_hdr[27]``, context
 bank 0 write data bits 32 to 38 and SQE bank 0 write data bit 1. The RTL registers ``alloc_flush_addr[8:2]``,
