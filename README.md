@@ -105,19 +105,19 @@ the table, and each run its record.
 | Routing | no violation | 0 router violations after six passes in the route stage (56 min) and after the second route of the repair, 0 nets without wires, 0 overflow at global route (28.50% of resources); sign-off drc passes, and routing and lvs find no open net (run 023; run 020 51 open nets) | met |
 | Placed cells | about 116,000, the specification's estimate by unit from run 014's synthesis (115,921 cells) | 111,208 cells after synthesis, counted by sign-off, and 119,424 standard cells in the final database counted by the floorplan check (run 023) | within the estimate; the first estimate, 50,000, gave the tracker's slot and record tables 1,500 flops, where they take 6,528 flops and 52,570 cells; below the limit of 150,000 synthesized |
 | Utilization at the start of placement | 52% | 51.23% (run 023's floorplan check on its final database; run 017 51.01%) | met |
-| Outline | 1.4:1, die at most 59,840 um2 | die 288.576 x 207.360 um (59,839 um2), core 285.120 x 203.040 um (floorplan of runs 014 to 018) | met |
+| Outline | 1.4:1, die at most 59,840 um2 | die 288.576 x 207.360 um (59,839 um2), core 285.120 x 203.040 um (floorplan of runs 014 to 023; die area 59,839.1 um2 in run 023's sign-off) | met |
 | SLVT share | at most 28% | 16.6% of the cells after routing (19,813 of 119,424 standard cells counted by the floorplan check, run 023; run 020 14.8%) | met |
 | Skew in each domain | 80 ps | routed, SS: clk_core 79.9 ps, clk_div2 85.8 ps, clk_div4 34.5 ps; FF 57.8, 63.5, 25.3 ps (run 023; run 020 SS 104.2, 76.6, 42.6 ps) | clk_div2 open at SS; met otherwise |
 | Insertion delay | 350 ps clk_core, 420 ps divided | routed: SS 499.1, 537.3, 488.8 ps; FF 330.9, 348.8, 311.7 ps (run 023; run 020 SS 503.5, 512.9, 493.6 ps) | open at SS, met at FF |
 | Crossing mismatch | 80 ps | routed, SS: clk_core to clk_div2 +67.0 / -14.7 ps, clk_div2 to clk_core +9.0 / -73.5 ps; FF passes (run 023) | met |
 | Macro clock offset | divided clocks 20 to 60 ps after the macros | routed, SS, against each macro's writers' mean arrival: 9 of 11 (SQE bank 1 2.0 ps, SQE bank 2 16.6 ps); against the earliest writer, 4 of 11 (`make clock_mismatch`) (run 023) | open |
 | Static IR drop | 1% of 0.7 V per rail, the block's share of 3% (the switch's grid has 2%) | 2.51 mV on VDD, 2.56 mV on VSS (0.36% and 0.37% of 0.7 V) in the flow's own analysis at SS (0.63 V, 62.1 mW), fed over every top strap (run 023's final report, `6_report.log`; run 018 2.22 and 2.48 mV) | met; the sign-off ir check, which bars the block at 3%, passes (see the sign-off table) |
-| M7 reservation | one track in three free | 1,503 reserved tracks free in the GDS (none of 5,579 merged M7 shapes on them) and in the abstract (run 018, `make views`) | met |
+| M7 reservation | one track in three free | 1,503 reserved tracks free in the GDS (none of 5,294 merged M7 shapes on them) and in the abstract (run 023, `make views` in its `make signoff`; run 018 the same with 5,579 shapes) | met |
 | Scan | 16 chains by location | 16 chains of 1,184 to 1,185 scan flops and 2 lockup latches; shift simulation on run 023's final database fails on chains 4 and 5, which hold the three registers without a clock (run 018's passed) | open |
 | Unknown outputs after reset | none | none of 22 outputs over 400 cycles (`make xcheck` in run 023's `make signoff`) | met |
-| completion_beat_interval | at most 2.0 clk_core cycles | 2.000 (run 018's sign-off, bench) | met |
-| sqe_build_interval | at most 2.0 clk_div2 cycles | 1.993 (run 018's sign-off, bench) | met |
-| completer_latency_cycles | at most 8 | 7 (run 018's sign-off, bench) | met |
+| completion_beat_interval | at most 2.0 clk_core cycles | 2.000 (run 023's sign-off, bench; run 018 the same) | met |
+| sqe_build_interval | at most 2.0 clk_div2 cycles | 1.993 (run 023's sign-off, bench; run 018 the same) | met |
+| completer_latency_cycles | at most 8 | 7 (run 023's sign-off, bench; run 018 the same) | met |
 | Testbench | every run passes | 12 runs pass on the RTL (run 023's sign-off: bench 16 of 16 items, the bench of commit f6dec86); on the routed netlist 10 runs fail from seed 2 and from all ones on the registers without a clock (gatesim 14 of 24, run 023) | met on the RTL, open on the routed netlist |
 | Coverage | 90% of lines and branches | coverage passes, 3 of 3 items (run 023's sign-off); 99.10% of lines, 97.85% of branches (`make ci_function` at commit f5e4b7e) | met |
 | Mutants | 26 of 30, 14 of 20 in control | mutants passes, 2 of 2 items (run 023's sign-off); 30 of 30, 19 of 20 (`make ci_function` at commit f5e4b7e) | met |
