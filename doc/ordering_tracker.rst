@@ -71,7 +71,7 @@ The context row of a slot is written at allocation and read for every CQE, flush
    * - [31:25]
      - blocks in the segment
    * - [93:32]
-     - flush address [63:2]
+     - flush address [63:2]; bits [8:2] are all ones, since the flush read is of the last dword of a block
    * - [127:94]
      - 0
 

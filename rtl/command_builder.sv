@@ -42,7 +42,7 @@ module command_builder
   output logic [15:0]  trk_alloc_offset,
   output logic [6:0]   trk_alloc_blocks,
   output logic [15:0]  trk_alloc_block_count,
-  output logic [63:2]  trk_alloc_flush_addr,
+  output logic [63:9]  trk_alloc_flush_addr,
   output logic         trk_alloc_last
 );
 
@@ -64,6 +64,7 @@ module command_builder
   logic [63:0]  prp2;
   logic [31:0]  namespace_id;
   logic [511:0] sqe_data;
+  logic [511:8] sqe_wr_fields;
 
   // pipeline state
   logic         sqe_pending;
@@ -162,11 +163,14 @@ module command_builder
 
   always_ff @(posedge sqe_clk) begin
     sqe_wr_row <= take_slot;
-    sqe_wr_data <= sqe_data;
+    sqe_wr_fields <= sqe_data[511:8];
     list_page <= seg_addr[63:12];
     list_block_next <= block_next;
     list_count <= page_count;
   end
+
+  // the opcode byte is a constant and is not registered
+  assign sqe_wr_data = {sqe_wr_fields, sqe_data[7:0]};
 
   clock_gate u_alloc_gate (
     .clk         (clk_div2),
@@ -184,7 +188,8 @@ module command_builder
     trk_alloc_offset <= seg_offset;
     trk_alloc_blocks <= seg_blocks;
     trk_alloc_block_count <= seg_block_count;
-    trk_alloc_flush_addr <= {seg_addr[63:9] + 55'(last_block), 7'h7f};
+    // the block of the flush read, which reads that block's last dword
+    trk_alloc_flush_addr <= seg_addr[63:9] + 55'(last_block);
     trk_alloc_last <= seg_last;
   end
 

@@ -109,6 +109,7 @@ module completer
   logic          move;
   logic          transfer_clock;
   logic [127:0]  completion_hdr;
+  logic [122:0]  cpl_hdr_fields;
 
   logic          ur_event;
   logic          ur_seen;
@@ -429,10 +430,13 @@ module completer
   );
 
   always_ff @(posedge transfer_clock) begin
-    cpl_hdr <= completion_hdr;
+    cpl_hdr_fields <= {completion_hdr[127:29], completion_hdr[23:0]};
     cpl_data <= {capture_data[3], capture_data[2], capture_data[1], capture_data[0]};
     cpl_dwen <= capture_row.unsupported ? 16'd0 : capture_row.dwen;
   end
+
+  // the type field is a constant and is not registered
+  assign cpl_hdr = {cpl_hdr_fields[122:24], TYPE_COMPLETION, cpl_hdr_fields[23:0]};
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin

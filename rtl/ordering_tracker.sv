@@ -21,7 +21,7 @@ module ordering_tracker (
   input  logic [15:0] trk_alloc_offset,
   input  logic [6:0] trk_alloc_blocks,
   input  logic [15:0] trk_alloc_block_count,
-  input  logic [63:2] trk_alloc_flush_addr,
+  input  logic [63:9] trk_alloc_flush_addr,
   input  logic trk_alloc_last,
   output logic [255:0] slot_free,
   output logic [255:0] slot_gen,
@@ -82,7 +82,7 @@ module ordering_tracker (
   logic [15:0] alloc_offset;
   logic [6:0]  alloc_blocks;
   logic [15:0] alloc_block_count;
-  logic [63:2] alloc_flush_addr;
+  logic [63:9] alloc_flush_addr;
   logic        alloc_last;
   logic        alloc_clk;
   logic        alloc_segment;
@@ -527,7 +527,9 @@ module ordering_tracker (
   end
 
   assign port_a_enable = alloc_segment;
-  assign context_write_data = {34'd0, alloc_flush_addr, alloc_blocks, alloc_offset, alloc_queue, alloc_tag};
+  // the flush read is of the last dword of the segment's last block, so the block's address is registered and its
+  // dword bits are a constant
+  assign context_write_data = {34'd0, alloc_flush_addr, 7'h7f, alloc_blocks, alloc_offset, alloc_queue, alloc_tag};
 
   assign macro_enable = even_next ? stage_enable : port_a_enable;
   assign macro_write = !even_next && port_a_enable;

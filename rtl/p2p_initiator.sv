@@ -167,7 +167,7 @@ module p2p_initiator #(
   logic [15:0]  trk_alloc_offset;
   logic [6:0]   trk_alloc_blocks;
   logic [15:0]  trk_alloc_block_count;
-  logic [63:2]  trk_alloc_flush_addr;
+  logic [63:9]  trk_alloc_flush_addr;
   logic         trk_alloc_last;
 
   // sqe and prp row writes
