@@ -325,7 +325,9 @@ Each reset can be asserted alone. The SRAM contents survive every reset.
        Accepted reads are completed and the held TLP is sent. Credits carry on, and STATUS.core_in_reset reads 1.
    * - ``rst_div2_n``
      - the translator, builder, tracker, queue manager and registers, with every queue and window disabled
-     - No AXI4-Lite transfer. ``ec_req_ready`` and ``fab_rx_ready`` are low, and the request FIFO is emptied.
+     - No ``axil_*ready`` is high; only the response of an access taken before the hold-off is presented. The
+       registers reset, the AXI4-Lite channel does not. ``ec_req_ready`` and ``fab_rx_ready`` are low, and the request
+       FIFO is emptied.
    * - ``rst_div4_n``
      - the controller queues
      - ``ec_req_ready`` is low, and notices are lost and counted in NTC_DROPPED. STATUS.div4_in_reset reads 1.

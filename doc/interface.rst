@@ -895,7 +895,8 @@ AXI4-Lite behaviour
 * A write to a read-only register or bit changes nothing and answers OKAY.
 * The B response of a CTRL write comes after the apply and overlap check. A refused enable still answers OKAY.
 * A read returns the state after every write whose B response came before the read's address was accepted.
-* No ``axil_*ready`` is high and no response is presented while clk_div2 is in reset.
+* No ``axil_*ready`` is high while clk_div2 is in reset; only the response of an access taken before the hold-off is
+  presented then (section Reset behaviour at the ports).
 
 Reset behaviour at the ports
 ============================
@@ -956,7 +957,8 @@ ready is high is accepted and handled normally.
    * - ``axil_*``
      - idle
      - unaffected, STATUS.core_in_reset reads 1
-     - idle, then every register at its reset value
+     - every ``axil_*ready`` low; only the response of an access taken before the hold-off is presented. The registers
+       take their reset values; the channel registers do not reset
      - unaffected, STATUS.div4_in_reset reads 1
    * - ``ec_req_ready``
      - low

@@ -284,7 +284,8 @@ The table gives the effect of each reset input asserted alone. A dash means that
      - Reset, every slot free, every record free.
      - Carries on during the drain. Holds its state and makes no SRAM access or fabric request during the reset.
        Slot ageing carries on.
-     - Reset. Later CQEs and completions of earlier commands are stale.
+     - Reset. Later CQEs of earlier commands are dropped as writes to a disabled queue, and their flush completions
+       are stale.
      - Notices produced meanwhile are dropped and counted, their records freed.
    * - queue_manager
      - Reset, every queue disabled.
@@ -294,7 +295,8 @@ The table gives the effect of each reset input asserted alone. A dash means that
    * - axil_regs
      - Reset.
      - STATUS bit 2 reads 1.
-     - Reset. No AXI4-Lite transfer accepted.
+     - The registers reset; the AXI4-Lite channel does not. No ``axil_*ready`` is high; only the response of an
+       access taken before the hold-off is presented.
      - STATUS bit 3 reads 1.
    * - controller_queues
      - Reset, both FIFOs empty.
@@ -309,7 +311,7 @@ The table gives the effect of each reset input asserted alone. A dash means that
    * - AXI4-Lite ports
      - No transfer.
      - ``-``
-     - No transfer.
+     - No ``axil_*ready`` high. Only the response of an access taken before the hold-off is presented.
      - ``-``
    * - controller ports
      - No transfer.
