@@ -274,8 +274,7 @@ analysis feeds every strap.
 The drop limit is 3% of the nominal 0.7 V, 21 mV on VDD and 21 mV on VSS, from the switch's supply to the block's cells.
 The drops of the switch's grid and of the block add, so the limit is shared between them: 2% (14 mV on each rail) for
 the switch's grid down to the block's M9 pins, and 1% (7 mV on each rail) for the block, measured from those pins. The
-sign-off ir check bars the block's drop at the whole 3% of the supply, so the block's 1% is met by its measured drop
-rather than by that check. Inside the block the 7 mV are allocated 3 mV to the M8 and M9 straps, 2 mV to the M5 and M6
+sign-off ir check bars the block's drop at its 1% share. Inside the block the 7 mV are allocated 3 mV to the M8 and M9 straps, 2 mV to the M5 and M6
 straps with their vias and 2 mV to the M1 and M2 rails.
 
 .. list-table::
