@@ -390,12 +390,10 @@ proc group_mean { pins } {
   return [list [get_name $clock] [expr { $total / $count }]]
 }
 
-set trim_delay [dict create]
-set trim_added [dict create]
-for { set round 0 } { $round < 2 } { incr round } {
+# each group's driver input, clock and mean register arrival
+proc clock_groups { block root_cells } {
   set groups {}
-  set means [dict create]
-  foreach driver [group_drivers $block $clock_root_cells] {
+  foreach driver [group_drivers $block $root_cells] {
     lassign $driver input pins
     set mean [group_mean $pins]
     if { $mean == "" } {
@@ -403,15 +401,100 @@ for { set round 0 } { $round < 2 } { incr round } {
     }
     lassign $mean clock time
     lappend groups [list $input $clock $time]
-    dict lappend means $clock $time
+  }
+  return $groups
+}
+
+# each clock's target, the CLOCK_TRIM_PERCENTILE of its groups' mean
+# arrivals, with the number of groups and their earliest and latest mean
+proc group_targets { groups } {
+  set means [dict create]
+  foreach group $groups {
+    dict lappend means [lindex $group 1] [lindex $group 2]
   }
   set targets [dict create]
   dict for {clock times} $means {
     set sorted [lsort -real $times]
     set index [expr { min([llength $sorted] - 1, int(floor([llength $sorted] * $::env(CLOCK_TRIM_PERCENTILE) / 100.0))) }]
-    dict set targets $clock [lindex $sorted $index]
+    dict set targets $clock [list [lindex $sorted $index] [llength $sorted] [lindex $sorted 0] [lindex $sorted end]]
+  }
+  return $targets
+}
+
+# late groups
+# trim buffers only delay a group, and the builder's coarse balance of gated
+# against free branches leaves a few drivers late: on the global routes at
+# SS of the tree stage on run 023's placement (groups split at macros,
+# ICGx5 and ICGx8DC), a gate copy of three registers
+# (u_command_builder.u_alloc_gate.u_icg_copy_1) arrived 53 ps after the
+# clk_div2 mean and set its skew to 110 ps, against 81 ps with the ICGx4
+# gates of run 023. A group more than late_margin ps after its clock's
+# target moves its driver's input to the tree net of the same origin whose
+# arrival, plus 0.3 ps/um from that net's driver, comes nearest the input's
+# arrival less the excess, where that halves the excess at least.
+set late_margin 10.0
+set late_candidates {}
+foreach candidate [tree_candidates $block $clock_root_cells] {
+  set arrival [net_arrival $block [lindex $candidate 0]]
+  if { $arrival != "" } {
+    lappend late_candidates [linsert $candidate end $arrival]
+  }
+}
+set groups [clock_groups $block $clock_root_cells]
+set targets [group_targets $groups]
+set moved 0
+foreach group $groups {
+  lassign $group input clock time
+  set excess [expr { $time - [lindex [dict get $targets $clock] 0] }]
+  if { $excess <= $late_margin } {
+    continue
+  }
+  set net [$input getNet]
+  set origin [tree_origin $net]
+  set pin [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]]
+  set now [clock_arrival $pin $clock]
+  if { $origin == "NULL" || $now == "" } {
+    continue
+  }
+  set wanted [expr { $now - $excess }]
+  lassign [$input getAvgXY] found x y
+  set best ""
+  foreach candidate $late_candidates {
+    lassign $candidate name candidate_origin driver_x driver_y arrival
+    if { $candidate_origin != [$origin getName] || $name == [$net getName] } {
+      continue
+    }
+    set distance [ord::dbu_to_microns [expr { abs($driver_x - $x) + abs($driver_y - $y) }]]
+    set error [expr { abs($arrival + 0.3 * $distance - $wanted) }]
+    if { $best == "" || $error < [lindex $best 1] } {
+      set best [list $name $error $arrival $distance]
+    }
+  }
+  if { $best == "" || [lindex $best 1] >= $excess / 2.0 } {
+    continue
+  }
+  lassign $best name error arrival distance
+  $input connect [$block findNet $name]
+  incr moved
+  utl::info FLW 888 [format "%s/%s of %s, %.1f ps after the target, from %s (%.1f ps) to %s (%.1f ps, %.0f um)" \
+    [[$input getInst] getName] [[$input getMTerm] getName] $clock $excess [$net getName] $now $name $arrival $distance]
+}
+utl::info FLW 889 "$moved late group drivers moved to earlier tree nets"
+if { $moved > 0 } {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+set trim_delay [dict create]
+set trim_added [dict create]
+for { set round 0 } { $round < 2 } { incr round } {
+  set groups [clock_groups $block $clock_root_cells]
+  set targets [dict create]
+  dict for {clock figures} [group_targets $groups] {
+    lassign $figures target count earliest latest
+    dict set targets $clock $target
     utl::info FLW 885 [format "trim round %d: %d groups of %s from %.1f to %.1f ps, target %.1f ps" $round \
-      [llength $sorted] $clock [lindex $sorted 0] [lindex $sorted end] [lindex $sorted $index]]
+      $count $clock $earliest $latest $target]
     if { ![dict exists $trim_delay $clock] } {
       dict set trim_delay $clock $::env(CLOCK_TRIM_DELAY)
     }
