@@ -333,8 +333,8 @@ sta::worst_slack_cmd max
 # whose registers arrive earlier than its clock's target gets a chain of
 # trim buffers ahead of its driver, the number of buffers nearest the gap.
 # The target is the CLOCK_TRIM_PERCENTILE of the groups' mean arrivals, so
-# that a few late groups do not hold the whole clock back. A second round
-# corrects with the buffers' measured delay.
+# that a few late groups do not hold the whole clock back. Later rounds
+# correct with the buffers' measured delay (below).
 proc group_drivers { block root_cells } {
   set drivers {}
   foreach inst [$block getInsts] {
@@ -485,9 +485,17 @@ if { $moved > 0 } {
   sta::worst_slack_cmd max
 }
 
+# A chain only adds delay, and a trim buffer's delay varies with the group's
+# load and wire: in run 024's tree stage the clk_div2 buffers of the first
+# round gave 10.3 ps each on average where 20 ps were assumed, so that the
+# second round, sized by the average, put 2,033 buffers where the first had
+# put 1,113 and made groups late. The first round therefore puts in half the
+# buffers that the assumed delay calls for, and each later round sizes a
+# group's chain by that group's own measured delay a buffer where it has one.
 set trim_delay [dict create]
+set group_delay [dict create]
 set trim_added [dict create]
-for { set round 0 } { $round < 2 } { incr round } {
+for { set round 0 } { $round < 3 } { incr round } {
   set groups [clock_groups $block $clock_root_cells]
   set targets [dict create]
   dict for {clock figures} [group_targets $groups] {
@@ -500,16 +508,23 @@ for { set round 0 } { $round < 2 } { incr round } {
     }
   }
   if { $round > 0 } {
-    # measured delay per buffer from the first round's groups
+    # measured delay per buffer from the last round's groups, for each group
+    # and for each clock
+    set now [dict create]
+    foreach group $groups {
+      dict set now [lindex $group 0] [lindex $group 2]
+    }
     dict for {clock added} $trim_added {
       set gained 0.0
       set buffers 0
       foreach entry $added {
         lassign $entry input count before
-        foreach group $groups {
-          if { [lindex $group 0] == $input } {
-            set gained [expr { $gained + [lindex $group 2] - $before }]
-            incr buffers $count
+        if { [dict exists $now $input] } {
+          set gain [expr { [dict get $now $input] - $before }]
+          set gained [expr { $gained + $gain }]
+          incr buffers $count
+          if { $gain > 0.0 } {
+            dict set group_delay $input [expr { $gain / $count }]
           }
         }
       }
@@ -524,7 +539,11 @@ for { set round 0 } { $round < 2 } { incr round } {
   foreach group $groups {
     lassign $group input clock time
     set gap [expr { [dict get $targets $clock] - $time }]
-    set count [expr { int(floor($gap / [dict get $trim_delay $clock] + 0.5)) }]
+    set delay [expr { [dict exists $group_delay $input] ? [dict get $group_delay $input] : [dict get $trim_delay $clock] }]
+    set count [expr { int(floor($gap / $delay + 0.5)) }]
+    if { $round == 0 && $count > 1 } {
+      set count [expr { ($count + 1) / 2 }]
+    }
     if { $count <= 0 } {
       continue
     }

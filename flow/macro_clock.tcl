@@ -123,11 +123,17 @@ proc macro_launch_mean { inst_name } {
   return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 }
 
+# A chain only adds delay, so the first round puts in half the buffers that
+# the assumed 20 ps a buffer calls for, and the later rounds the rest with
+# each macro's own measured delay a buffer. With the whole count in the first
+# round, run 024's SQE banks took 27 to 34 ps a buffer and overshot their
+# 40 ps advance to -2.1 to 13.8 ps, which no later round could take back.
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
-set trim_delay 20.0
+set assumed_delay 20.0
 set trim_index 0
 set trimmed [dict create]
-for { set round 0 } { $round < 2 } { incr round } {
+set measured [dict create]
+for { set round 0 } { $round < 3 } { incr round } {
   set inserted 0
   foreach inst [$block getInsts] {
     if { ![[$inst getMaster] isBlock] } {
@@ -145,10 +151,14 @@ for { set round 0 } { $round < 2 } { incr round } {
     if { $round > 0 && [dict exists $trimmed $name] } {
       lassign [dict get $trimmed $name] count before
       if { $count > 0 && $arrival > $before } {
-        set trim_delay [expr { ($arrival - $before) / $count }]
+        dict set measured $name [expr { ($arrival - $before) / $count }]
       }
     }
+    set trim_delay [expr { [dict exists $measured $name] ? [dict get $measured $name] : $assumed_delay }]
     set count [expr { int(floor(($offset - $::env(MACRO_CLOCK_ADVANCE)) / $trim_delay + 0.5)) }]
+    if { $round == 0 && $count > 1 } {
+      set count [expr { ($count + 1) / 2 }]
+    }
     utl::info FLW 959 [format "round %d: %s at %.1f ps, its writers at %.1f ps, offset %.1f ps, %d trim buffers" \
       $round $name $arrival $launch $offset [expr { max(0, $count) }]]
     if { $count <= 0 } {
