@@ -491,7 +491,10 @@ if { $moved > 0 } {
 # second round, sized by the average, put 2,033 buffers where the first had
 # put 1,113 and made groups late. The first round therefore puts in half the
 # buffers that the assumed delay calls for, and each later round sizes a
-# group's chain by that group's own measured delay a buffer where it has one.
+# group's chain by that group's own measured delay a buffer where it is more
+# than the clock's average. Taken alone, the groups' own figures sent the
+# second round to 3,298 buffers and the third to 14,699 (clk_div2 groups up
+# to 792.7 ps), since some groups read almost no gain.
 set trim_delay [dict create]
 set group_delay [dict create]
 set trim_added [dict create]
@@ -539,7 +542,12 @@ for { set round 0 } { $round < 3 } { incr round } {
   foreach group $groups {
     lassign $group input clock time
     set gap [expr { [dict get $targets $clock] - $time }]
-    set delay [expr { [dict exists $group_delay $input] ? [dict get $group_delay $input] : [dict get $trim_delay $clock] }]
+    # a group's own figure may read a few ps where other chains moved its
+    # input's net, so it only ever raises the clock's average
+    set delay [dict get $trim_delay $clock]
+    if { [dict exists $group_delay $input] } {
+      set delay [expr { max($delay, [dict get $group_delay $input]) }]
+    }
     set count [expr { int(floor($gap / $delay + 0.5)) }]
     if { $round == 0 && $count > 1 } {
       set count [expr { ($count + 1) / 2 }]
