@@ -128,6 +128,8 @@ proc macro_launch_mean { inst_name } {
 # each macro's own measured delay a buffer. With the whole count in the first
 # round, run 024's SQE banks took 27 to 34 ps a buffer and overshot their
 # 40 ps advance to -2.1 to 13.8 ps, which no later round could take back.
+# A macro within 15 ps of its advance is left as it is: one buffer for 10.2
+# ps took context bank 0 of run 024 from 50.2 to -15.3 ps.
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 set assumed_delay 20.0
 set trim_index 0
@@ -156,6 +158,9 @@ for { set round 0 } { $round < 3 } { incr round } {
     }
     set trim_delay [expr { [dict exists $measured $name] ? [dict get $measured $name] : $assumed_delay }]
     set count [expr { int(floor(($offset - $::env(MACRO_CLOCK_ADVANCE)) / $trim_delay + 0.5)) }]
+    if { $offset - $::env(MACRO_CLOCK_ADVANCE) <= 15.0 } {
+      set count 0
+    }
     if { $round == 0 && $count > 1 } {
       set count [expr { ($count + 1) / 2 }]
     }

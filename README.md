@@ -238,6 +238,7 @@ Changes after the freeze:
 | 1594828 | the queue manager offers no doorbell while the core is in reset | bench run test=resets: a CQ head doorbell taken by fabric_tx at the core reset's first edge was sent twice |
 | b0f9617 | the AXI4-Lite channel registers take power-on reset alone, and the ec_req_ready register also samples clk_core synchronizers of rst_div2_n and por_n | bench run test=registers: accesses taken at clk_div2's edges 2 and 3 of a clk_div2 reset got no response; test=reset_ports: ec_req_ready high at clk_div2's edge 5, where the clk_div2 registers reset |
 | 1f530a3 | ec_req_ready takes clk_div2's hold-off through its ready register instead of a gate at the port | the gate of 0df8e3e, driven from clk_div2 between two clk_div4 edges, missed the port's output budget by about 165 ps on the synthesized netlist at SS; the interface document states the one-edge exception |
+| 3481113 | the constant bits of the flush address (the block's last dword), the SQE opcode and the completion type are driven as constants beside their registers instead of registered | sign-off rtl check of run 023: registers loaded only with ones and without a reset (alloc_flush_addr[8:2], trk_alloc_flush_addr[8:2], sqe_wr_data[1], cpl_hdr[25] and [27]) are constants to synthesis, had no partner in the final netlist, and left context bank 0 wd_in[32:38], SQE bank 0 wd_in[1] and fab_tx_hdr[25] and [27] unproven |
 
 ## Layout of the repository
 
@@ -271,7 +272,7 @@ of this repository.
 | `make picture_final` | the picture of the final database above (needs Debian's `python3-matplotlib`) |
 | `make xcheck` | four-state Icarus simulation of the RTL: no control output unknown after reset |
 | `make slot_gate_proof` | SymbiYosys proof that no slot group of the ordering tracker loads a new value while its clock gate enable is low, from every state and input, in place of the testbench's slot-table check, which read the tracker's internal signals, as a testbench may not (`make slot_gate_proof_bad` runs it on a tracker without one enable term, which must fail) |
-| `make cts`, `make route`, `make finish` | clock tree, macro clock wires, then setup and hold repair one corner and mode a session; global route, slew, load, hold and setup repair on the global routes one corner and mode a session, detailed routing until clean, the repair on the routed database one corner and mode a session with its routing in a child session, and a second detailed route around any violations that it leaves; fill with the final report and the GDS |
+| `make cts`, `make route`, `make finish` | clock tree, macro clock wires, then setup and hold repair one corner and mode a session; global route, slew, load, hold and setup repair on the global routes one corner and mode a session, detailed routing until clean, the repair on the routed database one corner and mode a session with its routing in a child session, and a second detailed route around any violations that it leaves; setup repair at SS by threshold voltage swaps on the second route's extracted routes, each swapped cell on a path under the hold margin at FF or SS in either mode given its original back; fill with the final report and the GDS |
 | `make abstract`, `make views` | abstract LEF; hand-off views in `build/flow/views` from the final database as it stands: GDS, abstract LEF, Liberty at SS and FF with the ports that get no arc listed, netlist, SPEF, SDC of both modes, scan chain list, and the M7 reservation check on them |
 | `make clock_report` | skew, insertion, crossing mismatch and macro offsets at SS and FF (`CLOCK_REPORT_STEM` picks the stage) |
 | `make clock_mismatch` | clk_core against clk_div2 and clk_div4 at every crossing register and macro clock pin at SS and FF, worst first (`CLOCK_MISMATCH_STEM` picks the stage) |
