@@ -131,32 +131,42 @@ $(RESULTS)/5_4_9_eco_clean.odb: $(RESULTS)/5_4_8_eco_slow_func.odb $(STAMPS)/eco
 	  ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L ECO_CLEAN_REPAIR_CORNERS="slow fast" \
 	  ECO_CLEAN_INPUT=5_4_8_eco_slow_func ECO_OUTPUT=5_4_9_eco_clean
 
-# setup repair at SS by threshold voltage swaps on the extracted routes of
-# the second route, which move no pin and need no routing (see the stage's
-# script), then the hold of every swapped cell's paths at each corner and
-# mode, where a swapped cell on a path under the hold margin gets its
-# original back; twice, the second round not swapping the cells given back
+# threshold voltage swaps on the extracted routes of the second route, which
+# move no pin and need no routing (see the stage's script): at SS, the clock
+# cells of register groups that arrive more than ECO_VT_SKEW_GOAL ps before
+# their clock's latest register one threshold voltage slower, then every
+# cell on a setup path under the margin one faster; then at each corner and
+# mode, each swapped cell on a path under the hold margin, and each swapped
+# clock cell of a register under the hold margin, gets its original back, as
+# does at TT each swapped clock cell of a register whose clock slew is over
+# ECO_VT_CLOCK_SLEW ps (the specification's 60 ps). Twice, the second round
+# not swapping the cells given back.
 VT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl SHIFT_SDC_FILE=$(CURDIR)/constraints/shift.sdc NUM_CORES=$(ROUTE_CORES) \
   ECO_VT_SPEF=5_4_9_eco_clean ECO_VT_SWAPS=eco_vt_swaps.txt ECO_VT_FROZEN=eco_vt_frozen.txt ECO_VT_ROUNDS=8 \
-  ECO_VT_SETUP_MARGIN=2
-$(RESULTS)/5_4_17_vt_slow_shift.odb: $(RESULTS)/5_4_9_eco_clean.odb $(STAMPS)/eco_vt
+  ECO_VT_SETUP_MARGIN=2 ECO_VT_SKEW_GOAL=70 ECO_VT_CLOCK_SLEW=60
+VT_LAST = 5_4_19_vt_typ_func
+$(RESULTS)/$(VT_LAST).odb: $(RESULTS)/5_4_9_eco_clean.odb $(STAMPS)/eco_vt
 	rm -f $(RESULTS)/eco_vt_swaps.txt $(RESULTS)/eco_vt_frozen.txt
-	$(VT) RUN_LOG_NAME_STEM=5_4_10_vt_slow_func CORNERS=slow ECO_MODE=func ECO_VT_STEPS="setup hold" ECO_HOLD_MARGIN=0 \
-	  ECO_INPUT=5_4_9_eco_clean ECO_OUTPUT=5_4_10_vt_slow_func
+	$(VT) RUN_LOG_NAME_STEM=5_4_10_vt_slow_func CORNERS=slow ECO_MODE=func ECO_VT_STEPS="clock setup hold" \
+	  ECO_HOLD_MARGIN=0 ECO_INPUT=5_4_9_eco_clean ECO_OUTPUT=5_4_10_vt_slow_func
 	$(VT) RUN_LOG_NAME_STEM=5_4_11_vt_fast_func CORNERS=fast ECO_MODE=func ECO_VT_STEPS=hold ECO_HOLD_MARGIN=5 \
 	  ECO_INPUT=5_4_10_vt_slow_func ECO_OUTPUT=5_4_11_vt_fast_func
 	$(VT) RUN_LOG_NAME_STEM=5_4_12_vt_fast_shift CORNERS=fast ECO_MODE=shift ECO_VT_STEPS=hold ECO_HOLD_MARGIN=5 \
 	  ECO_INPUT=5_4_11_vt_fast_func ECO_OUTPUT=5_4_12_vt_fast_shift
 	$(VT) RUN_LOG_NAME_STEM=5_4_13_vt_slow_shift CORNERS=slow ECO_MODE=shift ECO_VT_STEPS=hold ECO_HOLD_MARGIN=0 \
 	  ECO_INPUT=5_4_12_vt_fast_shift ECO_OUTPUT=5_4_13_vt_slow_shift
-	$(VT) RUN_LOG_NAME_STEM=5_4_14_vt_slow_func CORNERS=slow ECO_MODE=func ECO_VT_STEPS="setup hold" ECO_HOLD_MARGIN=0 \
-	  ECO_INPUT=5_4_13_vt_slow_shift ECO_OUTPUT=5_4_14_vt_slow_func
-	$(VT) RUN_LOG_NAME_STEM=5_4_15_vt_fast_func CORNERS=fast ECO_MODE=func ECO_VT_STEPS=hold ECO_HOLD_MARGIN=5 \
-	  ECO_INPUT=5_4_14_vt_slow_func ECO_OUTPUT=5_4_15_vt_fast_func
-	$(VT) RUN_LOG_NAME_STEM=5_4_16_vt_fast_shift CORNERS=fast ECO_MODE=shift ECO_VT_STEPS=hold ECO_HOLD_MARGIN=5 \
-	  ECO_INPUT=5_4_15_vt_fast_func ECO_OUTPUT=5_4_16_vt_fast_shift
-	$(VT) RUN_LOG_NAME_STEM=5_4_17_vt_slow_shift CORNERS=slow ECO_MODE=shift ECO_VT_STEPS=hold ECO_HOLD_MARGIN=0 \
-	  ECO_INPUT=5_4_16_vt_fast_shift ECO_OUTPUT=5_4_17_vt_slow_shift
+	$(VT) RUN_LOG_NAME_STEM=5_4_14_vt_typ_func CORNERS=typ ECO_MODE=func ECO_VT_STEPS="slew hold" ECO_HOLD_MARGIN=0 \
+	  ECO_INPUT=5_4_13_vt_slow_shift ECO_OUTPUT=5_4_14_vt_typ_func
+	$(VT) RUN_LOG_NAME_STEM=5_4_15_vt_slow_func CORNERS=slow ECO_MODE=func ECO_VT_STEPS="clock setup hold" \
+	  ECO_HOLD_MARGIN=0 ECO_INPUT=5_4_14_vt_typ_func ECO_OUTPUT=5_4_15_vt_slow_func
+	$(VT) RUN_LOG_NAME_STEM=5_4_16_vt_fast_func CORNERS=fast ECO_MODE=func ECO_VT_STEPS=hold ECO_HOLD_MARGIN=5 \
+	  ECO_INPUT=5_4_15_vt_slow_func ECO_OUTPUT=5_4_16_vt_fast_func
+	$(VT) RUN_LOG_NAME_STEM=5_4_17_vt_fast_shift CORNERS=fast ECO_MODE=shift ECO_VT_STEPS=hold ECO_HOLD_MARGIN=5 \
+	  ECO_INPUT=5_4_16_vt_fast_func ECO_OUTPUT=5_4_17_vt_fast_shift
+	$(VT) RUN_LOG_NAME_STEM=5_4_18_vt_slow_shift CORNERS=slow ECO_MODE=shift ECO_VT_STEPS=hold ECO_HOLD_MARGIN=0 \
+	  ECO_INPUT=5_4_17_vt_fast_shift ECO_OUTPUT=5_4_18_vt_slow_shift
+	$(VT) RUN_LOG_NAME_STEM=$(VT_LAST) CORNERS=typ ECO_MODE=func ECO_VT_STEPS="slew hold" ECO_HOLD_MARGIN=0 \
+	  ECO_INPUT=5_4_18_vt_slow_shift ECO_OUTPUT=$(VT_LAST)
 
 # the repaired database is streamed only when its router ended clean, which
 # an empty violation report of the second route shows; otherwise the route
@@ -164,7 +174,7 @@ $(RESULTS)/5_4_17_vt_slow_shift.odb: $(RESULTS)/5_4_9_eco_clean.odb $(STAMPS)/ec
 # left no net with wires, and its second call routed the whole layout again
 # and stalled at 1,295 violations, 762 of them shorts.
 ECO_DRC = $(WORK_HOME)/reports/asap7/p2p_initiator/base/5_4_9_eco_clean_drc.rpt
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_17_vt_slow_shift.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/$(VT_LAST).odb
 	@if [ -f $(ECO_DRC) ] && [ ! -s $(ECO_DRC) ]; then \
 	  cp $< $@; \
 	else \

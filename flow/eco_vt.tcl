@@ -26,6 +26,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_timing.tcl
 source $::env(FLOW_DIR)/liberty.tcl
+# the typical corner's lists, as sign-off reads them
+if { $::env(CORNERS) == "typ" } {
+  set ::env(TYP_LIB_FILES) "$::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)"
+}
 read_session_liberty
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -113,6 +117,146 @@ proc path_cells { path_end } {
   return [lsort -unique $cells]
 }
 
+# the same function one threshold voltage slower, or ""
+proc slower_master { name } {
+  if { [regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem vt] } {
+    set master [[ord::get_db] findMaster $stem[expr { $vt == "SL" ? "L" : "R" }]]
+    if { $master != "NULL" } {
+      return $master
+    }
+  }
+  return ""
+}
+
+# a register group's own clock cells: its driver, a clock gate or a group
+# buffer of the tree stage, and the trim buffers that feed only it
+proc group_cells { driver } {
+  set name [$driver getName]
+  set master [[$driver getMaster] getName]
+  if { [string match ICG* $master] } {
+    set input [$driver findITerm CLK]
+  } elseif { [string match clock_group_buffer_* $name] } {
+    set input [$driver findITerm A]
+  } else {
+    return {}
+  }
+  set cells [list $driver]
+  set net [$input getNet]
+  while { $net != "NULL" && [$net getFirstOutput] != "NULL"
+          && [string match clock_trim_buffer_* [[[$net getFirstOutput] getInst] getName]] } {
+    set trim [[$net getFirstOutput] getInst]
+    lappend cells $trim
+    set net [[$trim findITerm A] getNet]
+  }
+  return $cells
+}
+
+# the driver of a register's clock net
+proc clock_driver { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL"
+         && [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_register_clock] } {
+      set driver [[$iterm getNet] getFirstOutput]
+      return [expr { $driver == "NULL" ? "NULL" : [$driver getInst] }]
+    }
+  }
+  return "NULL"
+}
+
+# late rise arrival of its clock at a register clock pin, in ps
+proc register_arrival { pin } {
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]
+         && [lsearch -exact {clk_core clk_div2 clk_div4} $clock] >= 0 } {
+      set time [expr { ([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12 }]
+      if { $found == "" || $time > [lindex $found 1] } {
+        set found [list $clock $time]
+      }
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# each register group's driver, clock, earliest and latest arrival
+proc clock_groups { block } {
+  set pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] == "NULL"
+         || [[$iterm getNet] getFirstOutput] == "NULL" } {
+      continue
+    }
+    dict lappend pins [[[[$iterm getNet] getFirstOutput] getInst] getName] $pin
+  }
+  set groups {}
+  dict for { driver list } $pins {
+    set clock ""
+    set earliest ""
+    set latest ""
+    foreach pin $list {
+      set arrival [register_arrival $pin]
+      if { $arrival == "" } {
+        continue
+      }
+      lassign $arrival clock time
+      if { $earliest == "" || $time < $earliest } {
+        set earliest $time
+      }
+      if { $latest == "" || $time > $latest } {
+        set latest $time
+      }
+    }
+    if { $earliest != "" } {
+      lappend groups [list [$block findInst $driver] $clock $earliest $latest]
+    }
+  }
+  return $groups
+}
+
+proc clock_spread { groups } {
+  set spread [dict create]
+  foreach group $groups {
+    lassign $group driver clock earliest latest
+    if { ![dict exists $spread $clock] } {
+      dict set spread $clock [list $earliest $latest]
+    }
+    lassign [dict get $spread $clock] low high
+    dict set spread $clock [list [expr { min($low, $earliest) }] [expr { max($high, $latest) }]]
+  }
+  return $spread
+}
+
+proc report_spread { groups label } {
+  dict for { clock figures } [clock_spread $groups] {
+    lassign $figures low high
+    utl::info FLW 708 [format "%s: %s registers from %.1f to %.1f ps, skew %.1f ps" $label $clock $low $high \
+      [expr { $high - $low }]]
+  }
+}
+
+# gives back every swapped cell of the clock group that clocks a register
+proc give_back_clock { inst } {
+  set count 0
+  set driver [clock_driver $inst]
+  if { $driver == "NULL" } {
+    return 0
+  }
+  foreach cell [group_cells $driver] {
+    set name [$cell getName]
+    if { [dict exists $::swaps $name] } {
+      swap $cell [[ord::get_db] findMaster [dict get $::swaps $name]]
+      dict unset ::swaps $name
+      dict set ::frozen $name 1
+      incr count
+    }
+  }
+  return $count
+}
+
 proc swap { inst master } {
   replace_cell [get_cells [$inst getName]] [get_lib_cells [$master getName]]
 }
@@ -131,6 +275,57 @@ vt_summary "before threshold voltage swaps"
 set rounds $::env(ECO_VT_ROUNDS)
 foreach step $::env(ECO_VT_STEPS) {
   switch $step {
+    clock {
+      set goal $::env(ECO_VT_SKEW_GOAL)
+      set groups [clock_groups $block]
+      report_spread $groups "before"
+      set swapped 0
+      for { set round 1 } { $round <= $rounds } { incr round } {
+        set spread [clock_spread $groups]
+        set count 0
+        foreach group $groups {
+          lassign $group driver clock earliest latest
+          if { $earliest >= [lindex [dict get $spread $clock] 1] - $goal } {
+            continue
+          }
+          foreach cell [group_cells $driver] {
+            set name [$cell getName]
+            set master [slower_master [[$cell getMaster] getName]]
+            if { $master == "" || [dict exists $frozen $name] } {
+              continue
+            }
+            if { ![dict exists $swaps $name] } {
+              dict set swaps $name [[$cell getMaster] getName]
+            }
+            swap $cell $master
+            incr count
+            break
+          }
+        }
+        utl::info FLW 709 "round $round: $count clock cells of early register groups one threshold voltage slower"
+        incr swapped $count
+        if { $count == 0 } {
+          break
+        }
+        sta::worst_slack_cmd max
+        set groups [clock_groups $block]
+        report_spread $groups "round $round"
+      }
+    }
+    slew {
+      set limit $::env(ECO_VT_CLOCK_SLEW)
+      set restored 0
+      set over 0
+      foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if { $slew == "" || $slew <= $limit } {
+          continue
+        }
+        incr over
+        incr restored [give_back_clock [[sta::sta_to_db_pin $pin] getInst]]
+      }
+      utl::info FLW 710 "$over register clock pins over $limit ps, $restored swapped clock cells given their original back"
+    }
     setup {
       set margin $::env(ECO_VT_SETUP_MARGIN)
       set swapped 0
@@ -182,6 +377,14 @@ foreach step $::env(ECO_VT_STEPS) {
               dict unset swaps $name
               dict set frozen $name 1
               incr count
+            }
+          }
+          # a capture register that a slower clock cell delays
+          set pin [$end pin]
+          if { ![$pin is_top_level_port] } {
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            if { ![[$inst getMaster] isBlock] } {
+              incr count [give_back_clock $inst]
             }
           }
         }
