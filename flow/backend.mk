@@ -139,12 +139,11 @@ $(RESULTS)/5_4_9_eco_clean.odb: $(RESULTS)/5_4_8_eco_slow_func.odb $(STAMPS)/eco
 # mode, each swapped cell on a path under the hold margin, and each swapped
 # clock cell of a register under the hold margin, gets its original back, as
 # does at TT each swapped clock cell of a register whose clock slew is over
-# ECO_VT_CLOCK_SLEW ps (the specification's 60 ps). Twice, the second round
-# not swapping the cells given back.
+# ECO_VT_CLOCK_SLEW ps (the specification's 60 ps).
 VT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl SHIFT_SDC_FILE=$(CURDIR)/constraints/shift.sdc NUM_CORES=$(ROUTE_CORES) \
   ECO_VT_SPEF=5_4_9_eco_clean ECO_VT_SWAPS=eco_vt_swaps.txt ECO_VT_FROZEN=eco_vt_frozen.txt ECO_VT_ROUNDS=8 \
   ECO_VT_SETUP_MARGIN=2 ECO_VT_SKEW_GOAL=70 ECO_VT_CLOCK_SLEW=60
-VT_LAST = 5_4_19_vt_typ_func
+VT_LAST = 5_4_14_vt_typ_func
 $(RESULTS)/$(VT_LAST).odb: $(RESULTS)/5_4_9_eco_clean.odb $(STAMPS)/eco_vt
 	rm -f $(RESULTS)/eco_vt_swaps.txt $(RESULTS)/eco_vt_frozen.txt
 	$(VT) RUN_LOG_NAME_STEM=5_4_10_vt_slow_func CORNERS=slow ECO_MODE=func ECO_VT_STEPS="clock setup hold" \
@@ -155,18 +154,8 @@ $(RESULTS)/$(VT_LAST).odb: $(RESULTS)/5_4_9_eco_clean.odb $(STAMPS)/eco_vt
 	  ECO_INPUT=5_4_11_vt_fast_func ECO_OUTPUT=5_4_12_vt_fast_shift
 	$(VT) RUN_LOG_NAME_STEM=5_4_13_vt_slow_shift CORNERS=slow ECO_MODE=shift ECO_VT_STEPS=hold ECO_HOLD_MARGIN=0 \
 	  ECO_INPUT=5_4_12_vt_fast_shift ECO_OUTPUT=5_4_13_vt_slow_shift
-	$(VT) RUN_LOG_NAME_STEM=5_4_14_vt_typ_func CORNERS=typ ECO_MODE=func ECO_VT_STEPS="slew hold" ECO_HOLD_MARGIN=0 \
-	  ECO_INPUT=5_4_13_vt_slow_shift ECO_OUTPUT=5_4_14_vt_typ_func
-	$(VT) RUN_LOG_NAME_STEM=5_4_15_vt_slow_func CORNERS=slow ECO_MODE=func ECO_VT_STEPS="clock setup hold" \
-	  ECO_HOLD_MARGIN=0 ECO_INPUT=5_4_14_vt_typ_func ECO_OUTPUT=5_4_15_vt_slow_func
-	$(VT) RUN_LOG_NAME_STEM=5_4_16_vt_fast_func CORNERS=fast ECO_MODE=func ECO_VT_STEPS=hold ECO_HOLD_MARGIN=5 \
-	  ECO_INPUT=5_4_15_vt_slow_func ECO_OUTPUT=5_4_16_vt_fast_func
-	$(VT) RUN_LOG_NAME_STEM=5_4_17_vt_fast_shift CORNERS=fast ECO_MODE=shift ECO_VT_STEPS=hold ECO_HOLD_MARGIN=5 \
-	  ECO_INPUT=5_4_16_vt_fast_func ECO_OUTPUT=5_4_17_vt_fast_shift
-	$(VT) RUN_LOG_NAME_STEM=5_4_18_vt_slow_shift CORNERS=slow ECO_MODE=shift ECO_VT_STEPS=hold ECO_HOLD_MARGIN=0 \
-	  ECO_INPUT=5_4_17_vt_fast_shift ECO_OUTPUT=5_4_18_vt_slow_shift
 	$(VT) RUN_LOG_NAME_STEM=$(VT_LAST) CORNERS=typ ECO_MODE=func ECO_VT_STEPS="slew hold" ECO_HOLD_MARGIN=0 \
-	  ECO_INPUT=5_4_18_vt_slow_shift ECO_OUTPUT=$(VT_LAST)
+	  ECO_INPUT=5_4_13_vt_slow_shift ECO_OUTPUT=$(VT_LAST)
 
 # the repaired database is streamed only when its router ended clean, which
 # an empty violation report of the second route shows; otherwise the route
