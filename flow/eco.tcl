@@ -327,6 +327,24 @@ foreach id [dict keys $touched] {
     incr rerouted
   }
 }
+# a net that repair made and that no pin change above marked has neither
+# wires nor guides, and the incremental router leaves it so: run 024's first
+# setup session left 7 such nets, and the next session found no global
+# routes in its input (FLW-0989). Each is marked for the router as above.
+set unguided 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "SIGNAL" || [$net getWire] != "NULL" || [llength [$net getGuides]] > 0
+       || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+    continue
+  }
+  set term [lindex [$net getITerms] 0]
+  if { $term != "" } {
+    $term disconnect
+    $term connect $net
+    incr unguided
+  }
+}
+utl::info FLW 711 "$unguided nets without wires or guides marked for the incremental global router"
 global_route -end_incremental -congestion_report_file \
   $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
 set unrouted 0
