@@ -330,8 +330,10 @@ foreach id [dict keys $touched] {
 # a net that repair made and that no pin change above marked has neither
 # wires nor guides, and the incremental router leaves it so: run 024's first
 # setup session left 7 such nets, and the next session found no global
-# routes in its input (FLW-0989). Each is marked for the router as above.
+# routes in its input (FLW-0989). Each is marked for the router as above,
+# with the port buffers free to be marked (ODB-0370 otherwise).
 set unguided 0
+unset_dont_touch [get_cells $port_buffers]
 foreach net [$block getNets] {
   if { [$net getSigType] != "SIGNAL" || [$net getWire] != "NULL" || [llength [$net getGuides]] > 0
        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
@@ -344,6 +346,7 @@ foreach net [$block getNets] {
     incr unguided
   }
 }
+set_dont_touch [get_cells $port_buffers]
 utl::info FLW 711 "$unguided nets without wires or guides marked for the incremental global router"
 global_route -end_incremental -congestion_report_file \
   $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
