@@ -327,29 +327,27 @@ foreach id [dict keys $touched] {
     incr rerouted
   }
 }
-# a net that repair made and that no pin change above marked has neither
-# wires nor guides, and the incremental router leaves it so: run 024's first
-# setup session left 7 such nets, and the next session found no global
-# routes in its input (FLW-0989). Each is marked for the router as above,
-# with the port buffers free to be marked (ODB-0370 otherwise).
+global_route -end_incremental -congestion_report_file \
+  $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
+# the incremental router can leave a net that repair made with neither wires
+# nor guides: run 024's first setup session left 7 (rebuffer and clone nets
+# of its setup repair), marking them as above did not route them, and the
+# next session found no global routes in its input (FLW-0989). The global
+# router routes no net that has wires, so routing globally once more gives
+# every net without wires its guides and leaves the others as they are.
 set unguided 0
-unset_dont_touch [get_cells $port_buffers]
 foreach net [$block getNets] {
-  if { [$net getSigType] != "SIGNAL" || [$net getWire] != "NULL" || [llength [$net getGuides]] > 0
-       || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
-    continue
-  }
-  set term [lindex [$net getITerms] 0]
-  if { $term != "" } {
-    $term disconnect
-    $term connect $net
+  if { [$net getSigType] == "SIGNAL" && [$net getWire] == "NULL" && [llength [$net getGuides]] == 0
+       && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 } {
     incr unguided
   }
 }
-set_dont_touch [get_cells $port_buffers]
-utl::info FLW 711 "$unguided nets without wires or guides marked for the incremental global router"
-global_route -end_incremental -congestion_report_file \
-  $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
+if { $unguided > 0 } {
+  utl::warn FLW 711 "$unguided nets without wires or global routes after the incremental global router;\
+ every net without wires is routed globally again"
+  source $::env(FLOW_DIR)/route_layers.tcl
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT)_again.rpt
+}
 set unrouted 0
 foreach net [$block getNets] {
   if { [$net getSigType] == "SIGNAL" && [$net getWire] == "NULL" && [llength [$net getITerms]] > 0 } {
