@@ -259,3 +259,15 @@ Runs
      - 111,208 cells after synthesis, 119,424 standard cells routed (16.6% SLVT)
      - the RTL repairs streamed; hold, slew and open nets closed; one clock gate copy left unclocked by the tree
        builder fails six checks
+   * - 024
+     - 3481113 (RTL), ac67afd (flow)
+     - second route of the repair on the routed database (session ended before the stream)
+     - placement clk_core -46.5; global routes -267.3 before repair, -10.0 after it; -134.4 after the repair's route
+       (679 endpoints)
+     - placement -5,103.5; after the repair's route -55,619
+     - +4.7 ps at SS after the repair's route (flow)
+     - none (27.96% of resources)
+     - 0 after six passes (route stage); 41 after the repair's route, second route not finished
+     - 110,454 cells after synthesis, utilization 51.09% at the start of placement
+     - first layout of the tree stage mends and the constant registers' RTL; every clock pin with a net; setup repair
+       on the routed database strings buffers in series on the transmit select

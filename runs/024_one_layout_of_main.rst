@@ -1,0 +1,154 @@
+Run 024: one layout of main with every clock pin on its tree, the constant registers gone and setup repaired by threshold voltage swaps
+=========================================================================================================================================
+
+The RTL of commit 3481113 with the flow of commit ac67afd, from an empty build folder on 15 cores (47 GB): synthesis
+and placement by ``make`` of the placed database from 08:58 to 09:22, the tree stage three times (below), then
+``make signoff SIGNOFF_ARGS=--record`` from the hold stage at 10:34. The repair on the routed database stopped twice in
+its sixth session and ran again from its fifth by hand (below); the flow to the hand-off views (``make`` of the
+abstract) then went on from the second route. The second route stopped on DRT-1231 at 15:30 and started again (its
+own attempt 2). At the commit of this record the run had not reached the stream, and no sign-off has run on it.
+
+What changed from run 023
+-------------------------
+
+RTL (commit 3481113). Sign-off's rtl check on run 023 listed these RTL registers as having no partner in the final
+netlist: ``u_ordering_tracker.alloc_flush_addr[8:2]``, ``trk_alloc_flush_addr[8:2]``, ``sqe_wr_data[1]``,
+``fab_tx_hdr[25]``, ``cpl_hdr[25]`` and ``cpl_hdr[27]`` (its ``points.txt``, "only in the RTL"). Each but
+``fab_tx_hdr[25]`` is loaded only with a one and has no reset: the flush address's dword bits (the block's last
+dword, ``7'h7f``), bit 1 of the SQE opcode (Read, ``02h``) and bits 25 and 27 of the completion type (``01010b``).
+Synthesis makes such a register a constant, and the check's RTL side keeps it, so the points that it feeds could not
+be proved: context bank 0 ``wd_in[32:38]``, SQE bank 0 ``wd_in[1]``, and ``fab_tx_hdr[25]`` and ``[27]``, which are
+``cpl_hdr``'s bits taken when a completion is sent (synthesis merges the two). The flush address now crosses from the
+command builder to the ordering tracker as its block address [63:9], and the tracker writes the dword bits into the
+context as a constant; the SQE opcode byte and the completion type field are driven as constants beside their
+registers. No function changes: the bench passed 16 of 16 items, coverage and mutants passed on the new RTL
+(``make ci_function``), and ``make xcheck`` and ``make slot_gate_proof`` passed.
+
+Tree stage. Commit fe3f6af (the dropped sink joined again, and a stop on any clock pin without a net) and commits
+0e52a9b and 449b58e (groups split at macros, ICGx5 gates and ICGx8DC over 20 registers) reach a layout for the first
+time. Three changes were made during this run, each from what its first tree stage showed:
+
+- Late group drivers (commit c433e57). On the global routes at SS of the tree stage of main on run 023's placement,
+  one three-register gate copy (``u_command_builder.u_alloc_gate.u_icg_copy_1``) arrived 53 ps after the clk_div2
+  mean and set its skew to 110 ps, against 81 ps with run 023's ICGx4 gates. A group more than 10 ps after its
+  clock's trim target now moves its driver's clock input to an earlier tree net of the same origin. In this run's
+  first tree stage it moved 38 drivers, and a tree stage of the same placement without the move (a worktree of
+  commit 299a249, 6 threads) read, at SS on placement estimates (``scripts/clock_report.tcl``):
+
+  .. code-block:: text
+
+     tree stage                         clk_core skew / latest    clk_div2 skew / latest    divided mean
+     without the move (299a249)          111.5 / 490.1 ps          100.1 / 521.9 ps          464.4 ps
+     with the move (c433e57)              90.9 / 469.5 ps           93.6 / 513.9 ps          461.4 ps
+
+- Trim chains sized by measured delay (commits fc9a982 and 2f48875). The first tree stage's clk_div2 trim buffers
+  gave 10.3 ps each on average where 20 ps were assumed, so the second trim round put 2,033 buffers where the first
+  had put 1,113 and made groups late. The first round now puts in half the assumed count and a third round follows.
+  Sizing each group's chain by its own measured delay alone sent the second round to 3,298 buffers and the third to
+  14,699 (clk_div2 groups up to 792.7 ps), since some groups read almost no gain from their first chain; the stage
+  was stopped there, and a group's own figure now only raises its clock's average. The tree stage that this run
+  kept put 982, 2,146 and 1,787 trim buffers in its three rounds and read:
+
+  .. code-block:: text
+
+     tree stage                         clk_core skew / latest    clk_div2 skew / latest    divided mean
+     kept (the three changes)            117.3 / 491.0 ps          76.3 / 528.2 ps           486.5 ps
+
+  clk_core's figures at this point include the macros, which the hold stage clocks.
+- Macro trim (commits fc9a982 and 0abac4b). In the first hold stage the SQE banks' trim buffers gave 27 to 34 ps each
+  against 20 assumed, and the banks overshot their 40 ps advance to -2.1 to 13.8 ps. The macro trim now puts in half
+  its count in its first round and sizes later rounds by the macro's own measured delay a buffer, in three rounds;
+  and a macro within 15 ps of its advance gets no buffer, after one buffer for 10.2 ps took context bank 0 from
+  50.2 to -15.3 ps. In the kept hold stage 10 of the 11 macros ended 32.5 to 49.4 ps ahead of their writers' mean
+  arrival; context bank 0 moved from 50.2 to 6.9 ps without a buffer of its own.
+
+Threshold voltage swaps on the routed database (commits 299a249, f7bc4c1 and 609f558). The kit's cells of one
+function have the same LEF geometry in every threshold voltage (only the implant layer differs), so a swap needs no
+routing. Five sessions after the second route (5_4_10 to 5_4_14): at SS in func mode, one own clock cell (the gate or
+group buffer, then its trim buffers) of each register group whose earliest register arrives more than 70 ps before
+its clock's latest goes one threshold voltage slower, round by round; then each combinational cell on a setup path
+under 2 ps goes one faster; then at FF and SS in both modes, each swapped cell on a path under the hold margin (5 ps
+at FF, 0 at SS), and each swapped clock cell of a capture register under it, gets its original back; at TT, so does
+each swapped clock cell of a register whose clock slew is over 60 ps, and hold is checked there. Tried on run 023's
+second-route database (5_4_9_eco_clean.odb with its SPEF), in the flow's timing, which equalled sign-off's there:
+
+.. code-block:: text
+
+   data swaps alone (three rounds, 93 cells)      setup at SS -59.5 ps (38 ep) -> -2.4 ps (2 ep); hold at FF
+                                                  func +4.1, shift +4.6, SS shift +13.7 ps, TT func +9.7 ps,
+                                                  all as before the swaps
+   the same with a 30 ps hold margin at FF        43 of the 93 cells given back (the give-back seen to act)
+   clock step first (92 clock cells)              clk_div2 skew at SS 85.8 -> 70.0 ps, clk_core 79.9 -> 69.7 ps;
+                                                  setup then -2.5 ps after 122 data swaps; the FF func session
+                                                  gave 13 cells back (hold +1.4 -> +3.7 ps), which returned
+                                                  clk_core to 79.9 ps; 161 clock pins over 60 ps at TT before and
+                                                  after (1 clock cell given back), as sign-off read on run 023
+
+Repair on the routed database: two stops (commits 9c0270e, 42d5384 and ac67afd). The first setup session at SS (5_4_5,
+which may remove buffers) removed 61 hold cells from the stems of 26 inputs and changed 757 nets before the
+incremental global router started, and left 7 nets that its setup repair made (rebuffer and clone nets) with neither
+wires nor guides. ``grt::have_routes`` then read 0 on its database (1 on run 023's), and the next session stopped with
+FLW-0989. Marking those nets for the incremental router did not route them (and first stopped on ODB-0370, since the
+port buffers are dont_touch then). The session now routes globally once more when such a net is left (FLW-0711); the
+global router routes no net that has wires. Sessions 5_4_1 to 5_4_4 had read their inputs' global routes and were not run
+again: their script's change acts only after an incremental route that leaves such a net, which none of them did.
+Sessions 5_4_5 to 5_4_8 ran again by hand with the stage's own command lines, in order, after the stage's stamp was
+brought up to date; ``make`` of the abstract then went on from the second route.
+
+From synthesis to the stream
+----------------------------
+
+.. code-block:: text
+
+   stage                              end     figures (SS unless named)
+   synthesis and floorplan            09:07   110,454 cells, 27,885.6 um2 (synthesis statistics); utilization 51.09%
+   placement                          09:22   16 chains of 1,184 to 1,185 flops (18,945 scan flops); clk_core -46.5 ps,
+                                              TNS -5,103.5 ps at placement with ideal clocks (run 023: -15.9 ps)
+   tree stage (kept, third)           10:30   every clock pin has a net (0 of 1,663 root sinks joined again)
+   hold stage                         10:50   last session: setup -31.2 ps, hold -37.3 ps (14 endpoints)
+   global route                       11:04   no overflow, 27.96% of resources, 1,244,690 um
+   repair on the global routes        11:15   before -267.3 ps (TNS -80,056 ps); after -10.0 ps (TNS -52 ps), hold
+                                              -28.9 ps (15 endpoints), 34 slew misses
+   route stage                        12:41   50,667, 9,708, 7,967, 340, 10, 0 violations after its six passes
+   repair on the routed database      14:56   below
+   second route                       -       927 nets routed again around the 41 violations that the repair's
+                                              route left; first attempt stopped on DRT-1231 at
+                                              u_completer.cpl_hdr_fields[53]$_DFF_P_/SI, 57 nets around it
+                                              routed again in attempt 2, still routing at this record's commit
+
+The repair on the routed database, in session order (flow timing; changed nets on placement estimates until the
+last session routes them):
+
+.. code-block:: text
+
+   5_4_1 SS func design   setup -20.8 ps (25 ep), hold -23.1 ps (15 ep), 15 slew misses -> 0 (88 cells)
+   5_4_2 FF func hold     hold -27.1 ps (318 ep) -> 0.0 (312 cells)
+   5_4_3 FF shift hold    hold -26.1 ps (191 ep) -> 0.0 (167 cells)
+   5_4_4 SS shift hold    hold -31.2 ps (3 ep) -> +0.4 ps
+   5_4_5 SS func setup    61 hold cells off the stems of 26 inputs; setup -48.7 ps (103 ep) before, -85.0 ps
+                          (TNS -33,610 ps, 647 ep) after its setup and hold repair, hold +4.1 ps
+   5_4_6 FF func hold     hold -26.1 ps (96 ep) -> +5.0 ps with the 5 ps endpoint margin (1,886 endpoint cells,
+                          113 pins left to hold repair for their setup at SS)
+   5_4_7 FF shift hold    hold -17.8 ps (26 ep) -> +5.0 ps (53 endpoint cells, 37 pins left to hold repair)
+   5_4_8 SS func setup    setup -49.6 ps (126 ep) before; its setup repair took it to -114.7 ps on estimates
+                          within 296 moves and ended at -97.1 ps (605 ep), -119.8 ps (672 ep) after its slew
+                          repair; routed (20 passes, 41 violations left): -134.4 ps (TNS -55,619 ps, 679 ep),
+                          hold +4.7 ps
+
+The setup repair of 5_4_5 and 5_4_8 left setup worse than it found it. The worst routed path after 5_4_8 runs from
+the input ``fab_tx_cr_type[1]`` through a 105 ps hold cell (HB4xp67, R) and the transmit select's logic into a
+series of eleven rebuffer and placement buffers (15.9 to 44.0 ps each, 233.6 ps in all), whose last stage, a
+BUFx16f with 24 loads, fans the select out to ``u_fabric_tx.fab_tx_data[*]``; its register is clocked at 397.3 ps
+against the port budget's 472.5 ps. Hundreds of ``fab_tx_data`` registers sit behind that chain. Run 023's 5_4_8
+took its setup from -129.3 to +1.1 ps on estimates in the same repair. Why the repair strings buffers in series on
+this net is not known.
+
+Not checked by this run
+-----------------------
+
+- Nothing of run 024 has been streamed or signed off: structure, crossings, constrained, equiv, rtl, gatesim, the
+  scan shift simulation, setup and clock figures after routing, and the threshold voltage swaps' stage on this
+  layout are open.
+- Why the setup repair of sessions 5_4_5 and 5_4_8 strings buffers in series on the transmit select's net is not
+  known.
+- Macro offsets and clock insertion after routing are not measured.

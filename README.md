@@ -14,75 +14,42 @@ macros, the cell density in 5 um bins, the routed clock trunk wires and the east
 
 ## Status
 
-The design is **not signed off**. The latest run is run 023: the RTL of main (the repairs of commits 89f13c7
-to b0f9617, unchanged in function since commit ad1926e) with the flow of commit d32e0e6 and the second route of
-commit 5fa989f, from an empty build folder to the stream in 4 h 40 min, judged by one whole sign-off run in both
-modes at SS, TT and FF (`make signoff SIGNOFF_ARGS=--record`). It gave SIGNOFF FAIL: 16 checks pass (drc, ir, grid, power, sdc and
-exceptions among them). gatesim, equiv, rtl, structure, crossings and constrained fail on one clock pin left without
-a net (below). Slack fails on setup at SS (-59.5 ps on 38 endpoints), and clocks is open on clock slew at TT (78.1 ps
-at 161 pins). routing, lvs, parasitics and electrical failed only because rows of `signoff/pending` for misses that
-this layout no longer has were still listed when it ran; with run 023's rows they pass (below). Its record
-is `runs/023_rtl_repairs_streamed.rst`, and every miss stands in `signoff/pending` with its figure and cause.
-Release 1.0 remains commit af44340 with run 018 (its record is `runs/018_repair_on_routed_database.rst`); the
-integration notes and the views they describe are run 018's, and runs 019 to 023 are not declared releases.
+The design is **not signed off**. The latest layout judged by sign-off is run 023: the RTL of commit ad1926e with the
+flow of commit d32e0e6 and the second route of commit 5fa989f, one whole sign-off run in both modes at SS, TT and FF
+(`make signoff SIGNOFF_ARGS=--record`), which gave SIGNOFF FAIL with 16 checks passing. Its record is
+`runs/023_rtl_repairs_streamed.rst`, the tables below are its figures unless they name another run, and every miss
+stands in `signoff/pending` with its figure and cause. Release 1.0 remains commit af44340 with run 018 (its record is
+`runs/018_repair_on_routed_database.rst`); the integration notes and the views they describe are run 018's, and runs
+019 to 024 are not declared releases.
 
-Run 023's layout is not fit for release. The tree builder left one clock gate copy's clock pin without a net, so
-three registers of record 21's block count (bits 12, 13 and 15) have no clock. structure, crossings, constrained,
-equiv and gatesim fail on that cause alone, and the project's scan shift simulation fails on chains 4 and 5, which
-hold those registers. Commit fe3f6af repairs such a pin after the tree is built and stops the tree stage on any clock
-pin without a net; no layout has it yet. The rtl check also fails at these registers, and at points that it cannot
-match (`fab_tx_hdr[25]`, context bank 0 and SQE bank 0 write data bits) whose RTL registers have no partner in the
-final netlist; that cause is not known.
+Run 023's layout is not fit for release, and main has the mend of each of its causes:
 
-Closed or improved in run 023:
+- The tree builder left one clock gate copy's clock pin without a net, so three registers of record 21's block count
+  had no clock; structure, crossings, constrained, equiv, gatesim and the scan shift simulation failed on them. The
+  tree stage now joins a dropped sink to its root's tree again and stops on any clock pin without a net (commit
+  fe3f6af).
+- The rtl check found no partner in the final netlist for RTL registers that held only constant ones (the flush
+  address's dword bits, the SQE opcode bit and the completion type bits), which synthesis makes constants, and so
+  could not prove the context bank 0 and SQE bank 0 write data bits and `fab_tx_hdr[25]` and `[27]` that they feed.
+  Those bits are now constants beside their registers (commit 3481113).
+- Clock slew at TT (161 pins over 60 ps) came from clock gate groups of up to 24 registers on weak gates, some
+  spanning a macro. Groups are now split at macros with ICGx5 gates and ICGx8DC above 20 registers (commits 0e52a9b
+  and 449b58e); late group drivers move to earlier tree nets and trim chains are sized by measured delay (commits
+  c433e57, fc9a982, 2f48875); the macro trim leaves a macro within 15 ps of its advance alone (commit 0abac4b).
+- Setup at SS (-59.5 ps) was left by the fast-corner hold sessions' cells ahead of its registers. Setup is now
+  repaired last by threshold voltage swaps on the second route's extracted routes, which move no pin, with the
+  early register groups' clock cells one threshold voltage slower where hold and clock slew allow (commits 299a249,
+  f7bc4c1, 609f558): on run 023's second-route database this took setup at SS from -59.5 to -2.5 ps and clk_div2's
+  skew from 85.8 to 70.0 ps, with hold met at SS, TT and FF.
 
-- Hold at SS, TT and FF in both modes, slew and load at every corner, parasitics, lvs and drc pass (run 020: hold
-  -10.5 ps at TT and -28.4 ps at FF, slew 9 / 9 / 14 pins, 51 open nets). The slew and load repairs after placement
-  now apply their 20% margins, and the fast-corner hold sessions take their 5 ps margin in ps.
-- Setup at SS is -59.5 ps on 38 endpoints (run 020: -41.9 ps on 107, TNS -1,471 ps; now -754 ps). The worst path is
-  an input's, behind 165 ps of hold cells that the fast-corner sessions put ahead of its register.
-- clk_core's skew at SS is 79.9 ps (run 020: 104.2 ps); clk_div2's is 85.8 ps (76.6 ps).
-- The RTL repairs reach a layout: every function check on the RTL passes at the commit that sign-off ran (bench 16 of
-  16 items, coverage, mutants).
+Run 024 lays out main with all of these from an empty build folder. At this commit it has reached the second route
+of the repair on the routed database; it has no stream and no sign-off. Its figures so far: utilization 51.09% at
+the start of placement; every clock pin with a net after the tree stage (no sink dropped); no overflow at global
+route (27.96% of resources); 0 violations after the route stage's six passes; setup at SS -134.4 ps on 679
+endpoints after the repair's own route, behind eleven buffers in series that the repair put on the transmit select's
+net (see Open, by cause). Its record is `runs/024_one_layout_of_main.rst`.
 
-The tree stage on main also splits a clock gate's group of registers at a macro and sizes the gates by group
-(commits 0e52a9b and 449b58e): on run 023's placement, through the tree stage and global routing only, 0 of 18,958
-clock pins were over 60 ps at TT on the global routes, against 141, for 19 ps more mean insertion of the divided
-clocks. No layout has it yet.
-
-Closed or improved in run 020:
-
-- The flow reads the setup that sign-off reads. The constraints count the port budgets from the register nearest
-  the mean clock arrival, which they choose when they are read; the repair sessions read them before the
-  extraction and chose another register than sign-off (run 019's final database: -42.1 ps in the flow, -56.9 ps in
-  sign-off; with the extraction read first, -56.9 ps in both). Run 020's stream reads -41.9 ps in both.
-- Setup at SS -56.9 to -41.9 ps (174 to 107 endpoints); slew 46 / 34 / 39 pins to 9 / 9 / 14.
-
-Closed in run 019:
-
-- The repair on the routed database reaches the stream. Its router runs in a child session, and a stop on DRT-1231
-  starts it again with the wires of the cells around the named pin taken off; a second route around the violations
-  that it leaves (59 in one spot of the clk_core pin channel) ended at 0.
-- Hold at SS and TT in both modes (run 018: -7.6 to -14.3 ps there).
-
-Closed or improved in run 018 (routing, drc, lvs, rtl, equiv and gatesim pass again in run 019):
-
-- Routing, DRC and LVS. Detailed routing ran to 0 violations in one call (eight passes, 45 minutes on fourteen
-  threads), and sign-off's drc (every rule of the deck) and lvs pass on the streamed layout.
-- RTL against the routed netlist (rtl), the routed netlist against the synthesized one (equiv), and the bench on both
-  netlists (gatesim, 24 of 24 items) pass.
-- Capacitance and the output budget at scan_out[9], which failed on run 017's layout, pass.
-- Slew misses fell from 506 to 177 pins at SS. 430 of run 017's were the scan enable pins of clock gate copies,
-  which the repair had left alone under the modes' case analysis; the slew and load repair now lifts it.
-- Hold misses fell to -7.6 to -20.4 ps (8 to 144 endpoints) from run 017's -15.5 to -27.3 ps (11 to 369 endpoints).
-  The flow's repair sessions now time shift mode through the clock gates as sign-off does: with the kit's
-  conditional clock gate arcs, every register behind a gate had been untimed in the flow's shift sessions.
-- Clocks. At SS after routing the divided domains meet their 80 ps skew (77.2 and 42.6 ps), the crossing mismatch
-  is within 80 ps at SS and FF (worst -75.6 ps), 9 of the 11 macros are clocked 20 to 60 ps ahead of their writers'
-  mean arrival, and at FF every skew and insertion target is met (`make clock_report`).
-- The reset rules that the documents left open are settled: a core reset's edges after a drain (the held completion
-  is withdrawn at clk_core edge 517), and every ready by edge 17 of a release. The bench checks both exactly, and
-  `make bench_cases` shows each check failing on RTL edits of one edge.
+`runs/runs.rst` lists what each earlier run closed or moved.
 
 ## Targets
 
@@ -91,7 +58,8 @@ Each figure names its run. The runs' commits (RTL, and the flow where it differs
 aa6b145, 017 RTL 1f530a3 with placement flow 9061347 and tree flow 78c40c7, 018 RTL 1f530a3 with flow af44340, 019 RTL
 1f530a3 with flow 07e48af, 020 RTL 1f530a3 with flow 76469f9 on run 019's route stage database, 021 RTL 1f530a3 with
 flow c2bd528 (stopped in the repair on the routed database, no sign-off), 022 RTL ad1926e with flow a25d6f0 (stopped
-in the route stage, no sign-off), 023 RTL ad1926e (as on main) with flow d32e0e6 and the second route of 5fa989f; the
+in the route stage, no sign-off), 023 RTL ad1926e with flow d32e0e6 and the second route of 5fa989f, 024 RTL 3481113 (as on main) with flow ac67afd
+(not streamed in its session, no sign-off); the
 bench, coverage and mutant percentages are of commit f5e4b7e. `runs/runs.rst` has
 the table, and each run its record.
 
@@ -111,7 +79,7 @@ the table, and each run its record.
 | Insertion delay | 350 ps clk_core, 420 ps divided | routed: SS 499.1, 537.3, 488.8 ps; FF 330.9, 348.8, 311.7 ps (run 023; run 020 SS 503.5, 512.9, 493.6 ps) | open at SS, met at FF |
 | Crossing mismatch | 80 ps | routed, SS: clk_core to clk_div2 +67.0 / -14.7 ps, clk_div2 to clk_core +9.0 / -73.5 ps; FF passes (run 023) | met |
 | Macro clock offset | divided clocks 20 to 60 ps after the macros | routed, SS, against each macro's writers' mean arrival: 9 of 11 (SQE bank 1 2.0 ps, SQE bank 2 16.6 ps); against the earliest writer, 4 of 11 (`make clock_mismatch`) (run 023) | open |
-| Static IR drop | 1% of 0.7 V per rail, the block's share of 3% (the switch's grid has 2%) | 2.51 mV on VDD, 2.56 mV on VSS (0.36% and 0.37% of 0.7 V) in the flow's own analysis at SS (0.63 V, 62.1 mW), fed over every top strap (run 023's final report, `6_report.log`; run 018 2.22 and 2.48 mV) | met; the sign-off ir check, which bars the block at 3%, passes (see the sign-off table) |
+| Static IR drop | 1% of 0.7 V per rail, the block's share of 3% (the switch's grid has 2%) | 2.51 mV on VDD, 2.56 mV on VSS (0.36% and 0.37% of 0.7 V) in the flow's own analysis at SS (0.63 V, 62.1 mW), fed over every top strap (run 023's final report, `6_report.log`; run 018 2.22 and 2.48 mV) | met; the sign-off ir check passed on run 023, when the limits barred the block at 3%; they now bar it at its 1% share, and run 023's figures lie under it |
 | M7 reservation | one track in three free | 1,503 reserved tracks free in the GDS (none of 5,294 merged M7 shapes on them) and in the abstract (run 023, `make views` in its `make signoff`; run 018 the same with 5,579 shapes) | met |
 | Scan | 16 chains by location | 16 chains of 1,184 to 1,185 scan flops and 2 lockup latches; shift simulation on run 023's final database fails on chains 4 and 5, which hold the three registers without a clock (run 018's passed) | open |
 | Unknown outputs after reset | none | none of 22 outputs over 400 cycles (`make xcheck` in run 023's `make signoff`) | met |
@@ -172,32 +140,29 @@ setup at SS under its pending row).
 
 Each miss below has its attempts in `signoff/pending`.
 
-- A clock pin without a net (gatesim, equiv, rtl, structure, crossings, constrained, scan shift simulation).
-  clock_tree_synthesis left the clock pin of one of run 023's 1,251 clk_div2 sinks, the gate copy
-  u_ordering_tracker.g_record[21].u_record_gate.u_icg_copy_10, without a net. Commit fe3f6af joins such a pin to
-  the nearest sink's net after the tree is built and stops the tree stage on any clock pin without a net; no layout
-  has it yet.
-- The rtl check cannot match fab_tx_hdr[25], fab_tx_hdr[27], context bank 0 wd_in[32:38] and SQE bank 0 wd_in[1],
-  whose RTL registers (alloc_flush_addr[8:2], trk_alloc_flush_addr[8:2], sqe_wr_data[1], fab_tx_hdr[25]) have no
-  partner in the final netlist. It passed on run 020's layout of the earlier RTL. Whether these points follow from
-  the unclocked registers or from this RTL's synthesis is not known.
-- Setup. Sign-off reads -59.5 ps on 38 endpoints at SS (run 023), and the flow reads the same. The worst path is an
-  input's (fab_rx_hdr[29] to u_fabric_rx.receive_data[27]), with 165 ps of hold cells ahead of its register, which
-  the fast-corner sessions put there for FF hold with a 5 ps margin; its register is clocked 52 ps ahead of the
-  register that the input budget counts from. The last setup session began at -129.3 ps after those sessions and
-  reached -8.2 ps on placement estimates, -55.6 ps once routed.
-- Clock tree. Insertion at SS is 499.1 ps for clk_core and 537.3 and 488.8 ps for the divided clocks (run 023)
-  against 350 and 420 ps; 157 ps lie ahead of the tree's first buffer (pin, pin buffer, two trunk buffers, the root
-  mux and the root buffer), and the tree has four levels above the group drivers. clk_div2's skew at SS is 85.8 ps.
-  Sign-off reads 161 clock pins over 60 ps at TT (78.1 ps): leaf nets of clock gates with up to 24 registers, routed
-  on M1 to M4, and on the global routes one gate whose registers lie on both sides of SQE bank 0. Commits 0e52a9b
-  and 449b58e split such groups at the macro and give groups of more than 20 registers an ICGx8DC (0 pins over at
-  TT on a trial's global routes); no layout has them yet. Two macros (SQE banks 1 and 2) are clocked less than 20
-  ps ahead of their writers' mean arrival.
+- Sign-off of run 024. Run 024 has no stream and no sign-off yet, so structure, crossings, constrained, equiv, rtl,
+  gatesim and the scan shift simulation are not yet shown to pass on a layout with the mends above.
+- Setup at SS. Run 023's sign-off read -59.5 ps on 38 endpoints. In run 024 the repair on the routed database made
+  setup worse than it found it: its last setup session took -49.6 ps (126 endpoints) to -134.4 ps routed (679
+  endpoints, TNS -55.6 ns). The worst path runs from the input `fab_tx_cr_type[1]` through a 105 ps hold cell and
+  the transmit select's logic into eleven buffers in series (233.6 ps) that repair put on the select's net,
+  which fans out to the `fab_tx_data` registers. Why the repair strings buffers in series there is not known. The
+  threshold voltage swaps, which took run 023's second-route database from -59.5 to -2.5 ps, had not run on it at
+  this commit.
+- Clock tree. Insertion at SS stays above the specification's 350 and 420 ps: 157 ps lie ahead of the tree's first
+  buffer (pin, pin buffer, two trunk buffers, the root mux and the root buffer), and the tree has four levels above
+  the group drivers. Run 023's routed figures at SS: skew 79.9, 85.8 and 34.5 ps, insertion 499.1, 537.3 and 488.8
+  ps, 9 of 11 macros 20 to 60 ps after their writers' mean arrival, 161 clock pins over 60 ps at TT. Run 024:
+  at the tree stage, on placement estimates, clk_div2 from 451.9 to 528.2 ps
+  (76.3 ps); on the global routes after the hold stage (a trial script, `estimate_parasitics -global_routing`)
+  clk_div2 from 485.4 to 571.8 ps (86.4 ps), clk_core 68.6 ps and clk_div4 68.3 ps of skew; the hold stage put 10 of
+  11 macros 32.5 to 49.4 ps ahead of their writers' mean arrival and context bank 0 at 6.9 ps.
 - The second route's slew and load repair (commit b3f2a9f) needs global routes, and the repair's own route leaves
-  none; commit 5fa989f leaves it out on such an input. Run 023 needed no slew repair there.
-- Flow time. On run 023's machine a whole run took 4 h 40 min to the stream and sign-off about 1 h 30 min more,
-  with the stages before routing on 12 threads (runs 021 and 022, on 4 threads and slower machines: about 10 hours).
+  none; commit 5fa989f leaves it out on such an input (run 024 too).
+- Flow time. Run 024 had not reached the stream after about 6 h 40 min: three tree stages, the repair on the
+  routed database run again from its fifth session, and its second route started again on DRT-1231 (a pin without
+  an access point). Without them a run from an empty build folder takes about 5 h 30 min on this machine and
+  sign-off about an hour more, so a layout and its whole sign-off hardly fit one session together.
 - Found by reading and not yet tested or changed: TLPs held in fabric_tx across a clk_div2 reset leave with requester
   ID 0; the tracker's cqe_event_ready stays high during a clk_div2 reset; the interface document's "fab_rx_ready low
   within 8 cycles" of a core reset is looser than the RTL, which is low from edge 7; a slot group's clock gate of a
