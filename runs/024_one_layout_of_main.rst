@@ -6,7 +6,8 @@ and placement by ``make`` of the placed database from 08:58 to 09:22, the tree s
 ``make signoff SIGNOFF_ARGS=--record`` from the hold stage at 10:34. The repair on the routed database stopped twice in
 its sixth session and ran again from its fifth by hand (below); the flow to the hand-off views (``make`` of the
 abstract) then went on from the second route. The second route stopped on DRT-1231 at 15:30 and started again (its
-own attempt 2). At the commit of this record the run had not reached the stream, and no sign-off has run on it.
+own attempt 2). At the commit of this record the run was in the threshold voltage swaps' second session: it has no stream, and no
+sign-off has run on it.
 
 What changed from run 023
 -------------------------
@@ -111,10 +112,26 @@ From synthesis to the stream
                                               -28.9 ps (15 endpoints), 34 slew misses
    route stage                        12:41   50,667, 9,708, 7,967, 340, 10, 0 violations after its six passes
    repair on the routed database      14:56   below
-   second route                       -       927 nets routed again around the 41 violations that the repair's
-                                              route left; first attempt stopped on DRT-1231 at
-                                              u_completer.cpl_hdr_fields[53]$_DFF_P_/SI, 57 nets around it
-                                              routed again in attempt 2, still routing at this record's commit
+   second route                       16:08   927 nets routed again around the 41 violations that the repair's
+                                              route left; the first attempt stopped on DRT-1231 at
+                                              u_completer.cpl_hdr_fields[53]$_DFF_P_/SI, and attempt 2, with 57
+                                              nets around it routed again, ended clean after eight passes (7,264,
+                                              356, 193, 14, 3, 1, 1, 0); setup -119.4 ps (TNS -47,844 ps, 678 ep),
+                                              hold +5.0 ps, 0 slew and 0 load misses
+   threshold voltage swaps, 5_4_10    16:16   below; the four sessions after it were running at this record's
+                                              commit
+
+The first session of the threshold voltage swaps (SS, func mode) on the second route's extracted routes:
+
+.. code-block:: text
+
+   register arrival at SS              before                        after the clock step (16 clock cells)
+   clk_div2                            454.1 to 536.3 ps (82.2 ps)   467.6 to 536.3 ps (68.6 ps)
+   clk_core (registers)                437.0 to 507.7 ps (70.7 ps)   440.2 to 507.7 ps (67.5 ps)
+   clk_div4                            449.1 to 516.1 ps (67.1 ps)   unchanged
+
+   setup at SS: -119.4 ps (678 ep) -> -74.1 ps (TNS -16,840 ps, 582 ep) with 704 swaps of 429 cells in four rounds;
+   590 paths under 2 ps were left with no cell that could go faster; hold at SS +5.0 ps, nothing given back
 
 The repair on the routed database, in session order (flow timing; changed nets on placement estimates until the
 last session routes them):
@@ -147,8 +164,7 @@ Not checked by this run
 -----------------------
 
 - Nothing of run 024 has been streamed or signed off: structure, crossings, constrained, equiv, rtl, gatesim, the
-  scan shift simulation, setup and clock figures after routing, and the threshold voltage swaps' stage on this
-  layout are open.
+  scan shift simulation, hold at FF and TT and clock slew at TT after the swaps, and the clock report are open.
 - Why the setup repair of sessions 5_4_5 and 5_4_8 strings buffers in series on the transmit select's net is not
   known.
-- Macro offsets and clock insertion after routing are not measured.
+- Macro offsets after routing are not measured.

@@ -42,12 +42,14 @@ Run 023's layout is not fit for release, and main has the mend of each of its ca
   f7bc4c1, 609f558): on run 023's second-route database this took setup at SS from -59.5 to -2.5 ps and clk_div2's
   skew from 85.8 to 70.0 ps, with hold met at SS, TT and FF.
 
-Run 024 lays out main with all of these from an empty build folder. At this commit it has reached the second route
-of the repair on the routed database; it has no stream and no sign-off. Its figures so far: utilization 51.09% at
+Run 024 lays out main with all of these from an empty build folder. At this commit it has reached the threshold
+voltage swaps after the second route; it has no stream and no sign-off. Its figures so far: utilization 51.09% at
 the start of placement; every clock pin with a net after the tree stage (no sink dropped); no overflow at global
-route (27.96% of resources); 0 violations after the route stage's six passes; setup at SS -134.4 ps on 679
-endpoints after the repair's own route, behind eleven buffers in series that the repair put on the transmit select's
-net (see Open, by cause). Its record is `runs/024_one_layout_of_main.rst`.
+route (27.96% of resources); 0 violations after the route stage's six passes and after the second route; on the
+second route's extracted routes at SS, setup -119.4 ps on 678 endpoints, behind eleven buffers in series that the
+repair on the routed database put on the transmit select's net (see Open, by cause), and -74.1 ps on 582 after the
+first swap session; clk_div2's registers from 454.1 to 536.3 ps (82.2 ps), and 467.6 to 536.3 ps (68.6 ps) after its
+clock step. Its record is `runs/024_one_layout_of_main.rst`.
 
 `runs/runs.rst` lists what each earlier run closed or moved.
 
@@ -146,9 +148,10 @@ Each miss below has its attempts in `signoff/pending`.
   setup worse than it found it: its last setup session took -49.6 ps (126 endpoints) to -134.4 ps routed (679
   endpoints, TNS -55.6 ns). The worst path runs from the input `fab_tx_cr_type[1]` through a 105 ps hold cell and
   the transmit select's logic into eleven buffers in series (233.6 ps) that repair put on the select's net,
-  which fans out to the `fab_tx_data` registers. Why the repair strings buffers in series there is not known. The
-  threshold voltage swaps, which took run 023's second-route database from -59.5 to -2.5 ps, had not run on it at
-  this commit.
+  which fans out to the `fab_tx_data` registers. Why the repair strings buffers in series there is not known. After the
+  second route it read -119.4 ps (678 endpoints), and the first threshold voltage swap session took it to -74.1 ps
+  (582 endpoints, TNS -16.8 ns), where 590 paths had no cell left that could go faster; on run 023's second-route
+  database the same stage reached -2.5 ps.
 - Clock tree. Insertion at SS stays above the specification's 350 and 420 ps: 157 ps lie ahead of the tree's first
   buffer (pin, pin buffer, two trunk buffers, the root mux and the root buffer), and the tree has four levels above
   the group drivers. Run 023's routed figures at SS: skew 79.9, 85.8 and 34.5 ps, insertion 499.1, 537.3 and 488.8
@@ -156,10 +159,12 @@ Each miss below has its attempts in `signoff/pending`.
   at the tree stage, on placement estimates, clk_div2 from 451.9 to 528.2 ps
   (76.3 ps); on the global routes after the hold stage (a trial script, `estimate_parasitics -global_routing`)
   clk_div2 from 485.4 to 571.8 ps (86.4 ps), clk_core 68.6 ps and clk_div4 68.3 ps of skew; the hold stage put 10 of
-  11 macros 32.5 to 49.4 ps ahead of their writers' mean arrival and context bank 0 at 6.9 ps.
+  11 macros 32.5 to 49.4 ps ahead of their writers' mean arrival and context bank 0 at 6.9 ps; after the second
+  route, clk_div2's registers read 454.1 to 536.3 ps at SS (82.2 ps of skew, 536.3 ps of insertion against run
+  020's 512.9 ps), and 68.6 ps of skew after the swaps' clock step, before the hold sessions' give-backs.
 - The second route's slew and load repair (commit b3f2a9f) needs global routes, and the repair's own route leaves
   none; commit 5fa989f leaves it out on such an input (run 024 too).
-- Flow time. Run 024 had not reached the stream after about 6 h 40 min: three tree stages, the repair on the
+- Flow time. Run 024 had not reached the stream after about 7 h 20 min: three tree stages, the repair on the
   routed database run again from its fifth session, and its second route started again on DRT-1231 (a pin without
   an access point). Without them a run from an empty build folder takes about 5 h 30 min on this machine and
   sign-off about an hour more, so a layout and its whole sign-off hardly fit one session together.
