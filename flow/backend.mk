@@ -23,6 +23,7 @@ finish_inputs = flow/config.mk flow/config_backend.mk flow/final_pre.tcl flow/fi
 hold_inputs = flow/config.mk flow/config_backend.mk flow/macro_clock.tcl flow/hold.tcl flow/repair_design.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
 eco_vt_inputs = flow/config.mk flow/config_backend.mk flow/backend.mk flow/eco_vt.tcl flow/eco_timing.tcl flow/liberty.tcl \
                 constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
+eco_late_inputs = $(eco_clean_inputs) flow/eco_vt.tcl
 abstract_inputs = flow/abstract.tcl
 
 # stages
@@ -157,15 +158,58 @@ $(RESULTS)/$(VT_LAST).odb: $(RESULTS)/5_4_9_eco_clean.odb $(STAMPS)/eco_vt
 	$(VT) RUN_LOG_NAME_STEM=$(VT_LAST) CORNERS=typ ECO_MODE=func ECO_VT_STEPS="slew hold" ECO_HOLD_MARGIN=0 \
 	  ECO_INPUT=5_4_13_vt_slow_shift ECO_OUTPUT=$(VT_LAST)
 
+# a last repair on the routed database, after the threshold voltage swaps
+# (run 024's fifth and eighth repair sessions left every setup miss at SS
+# behind the hold cells on the stem of fab_tx_cr_type[1], -74.1 ps after the
+# swaps, and the fast-corner swap session gave back the slower clock cells of
+# the earliest clk_div2 groups for hold, 82.2 ps of skew at SS): the swap
+# stage's clock step again at SS, on its own list of swaps, whose hold at each
+# corner the repair sessions then mend with hold cells rather than by giving
+# the swaps back; then the repair sessions in the order of the repair stage,
+# the first taking off every input's stem the hold cells that end on a hold
+# buffer that fans out (the step stems, see hold_stem.tcl), and the second
+# route as in the stage eco_clean. The swap stage's database keeps no global
+# routes, so these sessions route their changed nets with plain global_route
+# (ECO_GLOBAL_ROUTE, see the repair's script).
+$(RESULTS)/5_4_21_late_clean.odb: $(RESULTS)/$(VT_LAST).odb $(STAMPS)/eco_late
+	rm -f $(RESULTS)/eco_late_swaps.txt $(RESULTS)/eco_late_frozen.txt
+	$(VT) RUN_LOG_NAME_STEM=5_4_15_late_clock CORNERS=slow ECO_MODE=func ECO_VT_STEPS=clock ECO_HOLD_MARGIN=0 \
+	  ECO_VT_SWAPS=eco_late_swaps.txt ECO_VT_FROZEN=eco_late_frozen.txt ECO_INPUT=$(VT_LAST) ECO_OUTPUT=5_4_15_late_clock
+	$(ECO) ECO_GLOBAL_ROUTE=plain RUN_LOG_NAME_STEM=5_4_16_late_slow_func_setup CORNERS=slow ECO_MODE=func ECO_STEPS="stems hold setup" \
+	  ECO_SETUP_REMOVE_BUFFERS=1 ECO_HOLD_MARGIN=0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=0 ECO_INPUT=5_4_15_late_clock \
+	  ECO_OUTPUT=5_4_16_late_slow_func_setup
+	$(ECO) ECO_GLOBAL_ROUTE=plain RUN_LOG_NAME_STEM=5_4_17_late_fast_func CORNERS=fast ECO_MODE=func ECO_STEPS=hold \
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=5 ECO_HOLD_AT_ENDPOINTS=1 ECO_ROUTE=0 \
+	  ECO_INPUT=5_4_16_late_slow_func_setup ECO_OUTPUT=5_4_17_late_fast_func
+	$(ECO) ECO_GLOBAL_ROUTE=plain RUN_LOG_NAME_STEM=5_4_18_late_fast_shift CORNERS=fast ECO_MODE=shift ECO_STEPS=hold \
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=5 ECO_HOLD_AT_ENDPOINTS=1 ECO_ROUTE=0 \
+	  ECO_INPUT=5_4_17_late_fast_func ECO_OUTPUT=5_4_18_late_fast_shift
+	$(ECO) ECO_GLOBAL_ROUTE=plain RUN_LOG_NAME_STEM=5_4_19_late_slow_shift CORNERS=slow ECO_MODE=shift ECO_STEPS=hold \
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=0 \
+	  ECO_INPUT=5_4_18_late_fast_shift ECO_OUTPUT=5_4_19_late_slow_shift
+	$(ECO) ECO_GLOBAL_ROUTE=plain RUN_LOG_NAME_STEM=5_4_20_late_slow_func CORNERS=slow ECO_MODE=func ECO_STEPS="hold setup" \
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=1 \
+	  ECO_INPUT=5_4_19_late_slow_shift ECO_OUTPUT=5_4_20_late_slow_func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=5_4_21_late_clean CORNERS=slow ECO_MODE=func \
+	  SHIFT_SDC_FILE=$(CURDIR)/constraints/shift.sdc NUM_CORES=$(ROUTE_CORES) \
+	  ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L ECO_CLEAN_REPAIR_CORNERS="slow fast" \
+	  ECO_CLEAN_INPUT=5_4_20_late_slow_func ECO_OUTPUT=5_4_21_late_clean
+
 # the repaired database is streamed only when its router ended clean, which
-# an empty violation report of the second route shows; otherwise the route
-# stage's own database is. Run 018's last session stopped on DRT-1231, which
-# left no net with wires, and its second call routed the whole layout again
-# and stalled at 1,295 violations, 762 of them shorts.
+# an empty violation report of its last second route shows: the last repair's,
+# else the first repair's with its swaps, else the route stage's own database.
+# Run 018's last session stopped on DRT-1231, which left no net with wires,
+# and its second call routed the whole layout again and stalled at 1,295
+# violations, 762 of them shorts.
 ECO_DRC = $(WORK_HOME)/reports/asap7/p2p_initiator/base/5_4_9_eco_clean_drc.rpt
-$(RESULTS)/5_route.odb: $(RESULTS)/$(VT_LAST).odb
-	@if [ -f $(ECO_DRC) ] && [ ! -s $(ECO_DRC) ]; then \
+LATE_DRC = $(WORK_HOME)/reports/asap7/p2p_initiator/base/5_4_21_late_clean_drc.rpt
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_21_late_clean.odb
+	@if [ -f $(LATE_DRC) ] && [ ! -s $(LATE_DRC) ]; then \
 	  cp $< $@; \
+	elif [ -f $(ECO_DRC) ] && [ ! -s $(ECO_DRC) ]; then \
+	  echo "route: the last repair on the routed database left violations in $(LATE_DRC)," \
+	    "so the first repair's database $(VT_LAST).odb is streamed"; \
+	  cp $(RESULTS)/$(VT_LAST).odb $@; \
 	else \
 	  echo "route: the repair on the routed database left violations in $(ECO_DRC)," \
 	    "so the route stage's database 5_4_0_route.odb is streamed"; \

@@ -21,7 +21,18 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-if { ![grt::have_routes] } {
+# ECO_GLOBAL_ROUTE: incremental (the default) routes the changed nets on the
+# input's global routes; plain routes every net without wires with
+# global_route, which leaves the nets with wires as they are, for an input
+# whose detailed route ended and so keeps no global routes (the routing
+# session clears the guides of the nets with wires, see below), such as the
+# swap stage's database that the last repair starts from
+set eco_global_route [expr { [info exists ::env(ECO_GLOBAL_ROUTE)] ? $::env(ECO_GLOBAL_ROUTE) : "incremental" }]
+if { $eco_global_route ni {incremental plain} } {
+  utl::error FLW 987 "unknown ECO_GLOBAL_ROUTE '$eco_global_route'"
+}
+set incremental [expr { $eco_global_route == "incremental" }]
+if { $incremental && ![grt::have_routes] } {
   utl::error FLW 989 "$::env(ECO_INPUT).odb holds no global routes"
 }
 
@@ -126,14 +137,24 @@ set pins_before [net_pins $block]
 # repair before the incremental global router starts, and then marks every
 # net that it changed for that router: a pin disconnected and connected again
 # does so.
+# The step stems (see hold_stem.tcl) removes cells too, and runs here ahead of
+# that setup repair.
 set setup_slack_file $::env(RESULTS_DIR)/eco_setup_slack_ss.txt
 set early_setup [expr { [lsearch -exact $::env(ECO_STEPS) setup] >= 0 && $::env(ECO_SETUP_REMOVE_BUFFERS) }]
-if { $early_setup } {
+set early_stems [expr { [lsearch -exact $::env(ECO_STEPS) stems] >= 0 }]
+set early [expr { $early_setup || $early_stems }]
+if { $early } {
   set_dont_touch [get_cells $port_buffers]
   set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-  set port_buffers [remove_stem_hold_cells $block $port_buffers]
-  set_dont_touch [get_cells $port_buffers]
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(ECO_SETUP_REPAIR_MOVES)
+  if { $early_stems } {
+    set port_buffers [remove_stem_hold_cells $block $port_buffers fanout_stem_hold_cells]
+    set_dont_touch [get_cells $port_buffers]
+  }
+  if { $early_setup } {
+    set port_buffers [remove_stem_hold_cells $block $port_buffers]
+    set_dont_touch [get_cells $port_buffers]
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(ECO_SETUP_REPAIR_MOVES)
+  }
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
   unset_dont_touch [get_cells $port_buffers]
   set early_nets [dict create]
@@ -154,8 +175,10 @@ if { $early_setup } {
     }
   }
 }
-global_route -start_incremental
-if { $early_setup } {
+if { $incremental } {
+  global_route -start_incremental
+}
+if { $early && $incremental } {
   set marked 0
   foreach id [dict keys $early_nets] {
     set net [odb::dbNet_getNet $block $id]
@@ -169,7 +192,8 @@ if { $early_setup } {
       incr marked
     }
   }
-  utl::info FLW 973 "setup repair with buffer removal changed $marked nets, marked for the incremental global router"
+  utl::info FLW 973 "removal steps and setup repair with buffer removal changed $marked nets, marked for the\
+ incremental global router"
 }
 
 # the scan inputs are connected after the placer buffers the ports, so some
@@ -269,6 +293,9 @@ foreach step $::env(ECO_STEPS) {
       unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
       eco_repair_hold $port_buffers
     }
+    stems {
+      # run ahead of the incremental global router, above
+    }
     default {
       utl::error FLW 995 "unknown repair step '$step'"
     }
@@ -327,8 +354,13 @@ foreach id [dict keys $touched] {
     incr rerouted
   }
 }
-global_route -end_incremental -congestion_report_file \
-  $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
+if { $incremental } {
+  global_route -end_incremental -congestion_report_file \
+    $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
+} else {
+  source $::env(FLOW_DIR)/route_layers.tcl
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
+}
 # the incremental router can leave a net that repair made with neither wires
 # nor guides: run 024's first setup session left 7 (rebuffer and clone nets
 # of its setup repair), marking them as above did not route them, and the
@@ -476,11 +508,17 @@ if { $::env(ECO_ROUTE) } {
     if { $pins == {} } {
       utl::error FLW 978 "detailed route stopped without DRT-1231, see [file tail $route_log]: $message"
     }
-    global_route -start_incremental
+    if { $incremental } {
+      global_route -start_incremental
+    }
     foreach { - pin } $pins {
       eco_clear_around_pin $block $pin
     }
-    global_route -end_incremental
+    if { $incremental } {
+      global_route -end_incremental
+    } else {
+      global_route
+    }
   }
   if { $routed } {
     # the child session wrote the routed database, its parasitics and its

@@ -55,9 +55,46 @@ proc stem_hold_cells { port } {
   return {}
 }
 
+# the same where hold repair put its cells after the port buffer too, so that
+# the stem ends on a hold cell that fans out: the hold cells ahead of the last,
+# and the last, a buffer, which then serves as the port buffer. Run 024's
+# routed database so had an HB4xp67 (62 ps at SS) and a BUFx5 on the stem of
+# fab_tx_cr_type[1], which the walk above leaves, since the stem reaches no
+# buffer that is not a hold cell, and all 582 endpoints whose setup missed
+# at SS were reached through them.
+proc fanout_stem_hold_cells { port } {
+  set net [$port getNet]
+  set cells {}
+  while { $net != "NULL" } {
+    set loads {}
+    foreach term [$net getITerms] {
+      if { [$term isInputSignal] } {
+        lappend loads $term
+      }
+    }
+    if { [llength $loads] != 1 } {
+      set last [lindex $cells end]
+      if { [llength $cells] < 2 || ![string match BUF* [[$last getMaster] getName]] } {
+        return {}
+      }
+      return [list [lrange $cells 0 end-1] $last]
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if { (![string match BUF* $master] && ![string match HB* $master]) || ![string match hold* [$inst getName]] } {
+      return {}
+    }
+    lappend cells $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return {}
+}
+
 # returns the port buffer list with the removed cells replaced by the port
-# buffers that then stand next to their ports
-proc remove_stem_hold_cells { block port_buffers } {
+# buffers that then stand next to their ports; walk names the procedure that
+# finds a port's stem (stem_hold_cells, or fanout_stem_hold_cells for the
+# step stems of the repair)
+proc remove_stem_hold_cells { block port_buffers { walk stem_hold_cells } } {
   set names {}
   set ports 0
   set kept [dict create]
@@ -68,7 +105,7 @@ proc remove_stem_hold_cells { block port_buffers } {
     if { [$port getIoType] != "INPUT" } {
       continue
     }
-    lassign [stem_hold_cells $port] cells buffer
+    lassign [$walk $port] cells buffer
     if { $cells == {} } {
       continue
     }
