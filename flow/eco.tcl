@@ -70,6 +70,11 @@ if { ![file exists $input_spef] || [file mtime $input_spef] < [file mtime $input
 # net keeps the parasitics extracted from its detailed route. The global
 # routes of run 013's routed database miss a pin on 254 nets (EST-0026), on
 # which repair_design stops with RSZ-0074 when it buffers by global route.
+# The fillers go first: removed after the estimate, they leave it with nets
+# to update, and the first removal of a buffer then stops with EST-0104
+# (inconsistent parasitics state; the step stems on the swap stage's
+# database, which has its fillers).
+remove_fillers
 estimate_parasitics -placement
 read_spef $input_spef
 eco_read_constraints $mode
@@ -123,7 +128,6 @@ proc net_pins { block } {
   return $pins
 }
 
-remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
