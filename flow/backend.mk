@@ -15,10 +15,10 @@ grt_repair_inputs = flow/config.mk flow/config_backend.mk flow/grt_repair.tcl fl
                     $(SCAN_SDC_FILE)
 route_inputs = flow/config.mk flow/config_backend.mk flow/detail_route_pre.tcl flow/route_post.tcl $(SCAN_SDC_FILE)
 eco_clean_inputs = flow/config.mk flow/config_backend.mk flow/backend.mk flow/eco_clean.tcl flow/eco_clear.tcl \
-                   flow/eco_timing.tcl flow/eco_route.tcl flow/eco.tcl flow/repair_design.tcl flow/slew_split.tcl \
+                   flow/eco_new_guides.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco.tcl flow/repair_design.tcl flow/slew_split.tcl \
                    flow/hold_stem.tcl flow/liberty.tcl flow/route_layers.tcl constraints/shift.sdc $(SDC_FILE) \
                    $(SCAN_SDC_FILE)
-eco_inputs = flow/config.mk flow/config_backend.mk flow/backend.mk flow/eco.tcl flow/route_layers.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/repair_design.tcl flow/slew_split.tcl flow/hold_stem.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
+eco_inputs = flow/config.mk flow/config_backend.mk flow/backend.mk flow/eco.tcl flow/eco_new_guides.tcl flow/route_layers.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/repair_design.tcl flow/slew_split.tcl flow/hold_stem.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
 finish_inputs = flow/config.mk flow/config_backend.mk flow/final_pre.tcl flow/final_post.tcl $(SCAN_SDC_FILE)
 hold_inputs = flow/config.mk flow/config_backend.mk flow/macro_clock.tcl flow/hold.tcl flow/repair_design.tcl flow/liberty.tcl constraints/shift.sdc $(SDC_FILE) $(SCAN_SDC_FILE)
 eco_vt_inputs = flow/config.mk flow/config_backend.mk flow/backend.mk flow/eco_vt.tcl flow/eco_timing.tcl flow/liberty.tcl \
@@ -169,25 +169,25 @@ $(RESULTS)/$(VT_LAST).odb: $(RESULTS)/5_4_9_eco_clean.odb $(STAMPS)/eco_vt
 # the first taking off every input's stem the hold cells that end on a hold
 # buffer that fans out (the step stems, see hold_stem.tcl), and the second
 # route as in the stage eco_clean. The swap stage's database keeps no global
-# routes, so these sessions route their changed nets with plain global_route
-# (ECO_GLOBAL_ROUTE, see the repair's script).
+# routes, so the first repair session routes every net globally in a child
+# session first (ECO_NEW_GLOBAL_ROUTES, see the repair's script).
 $(RESULTS)/5_4_21_late_clean.odb: $(RESULTS)/$(VT_LAST).odb $(STAMPS)/eco_late
 	rm -f $(RESULTS)/eco_late_swaps.txt $(RESULTS)/eco_late_frozen.txt
 	$(VT) RUN_LOG_NAME_STEM=5_4_15_late_clock CORNERS=slow ECO_MODE=func ECO_VT_STEPS=clock ECO_HOLD_MARGIN=0 \
 	  ECO_VT_SWAPS=eco_late_swaps.txt ECO_VT_FROZEN=eco_late_frozen.txt ECO_INPUT=$(VT_LAST) ECO_OUTPUT=5_4_15_late_clock
-	$(ECO) ECO_GLOBAL_ROUTE=plain RUN_LOG_NAME_STEM=5_4_16_late_slow_func_setup CORNERS=slow ECO_MODE=func ECO_STEPS="stems hold setup" \
+	$(ECO) ECO_NEW_GLOBAL_ROUTES=1 RUN_LOG_NAME_STEM=5_4_16_late_slow_func_setup CORNERS=slow ECO_MODE=func ECO_STEPS="stems hold setup" \
 	  ECO_SETUP_REMOVE_BUFFERS=1 ECO_HOLD_MARGIN=0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=0 ECO_INPUT=5_4_15_late_clock \
 	  ECO_OUTPUT=5_4_16_late_slow_func_setup
-	$(ECO) ECO_GLOBAL_ROUTE=plain RUN_LOG_NAME_STEM=5_4_17_late_fast_func CORNERS=fast ECO_MODE=func ECO_STEPS=hold \
+	$(ECO) RUN_LOG_NAME_STEM=5_4_17_late_fast_func CORNERS=fast ECO_MODE=func ECO_STEPS=hold \
 	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=5 ECO_HOLD_AT_ENDPOINTS=1 ECO_ROUTE=0 \
 	  ECO_INPUT=5_4_16_late_slow_func_setup ECO_OUTPUT=5_4_17_late_fast_func
-	$(ECO) ECO_GLOBAL_ROUTE=plain RUN_LOG_NAME_STEM=5_4_18_late_fast_shift CORNERS=fast ECO_MODE=shift ECO_STEPS=hold \
+	$(ECO) RUN_LOG_NAME_STEM=5_4_18_late_fast_shift CORNERS=fast ECO_MODE=shift ECO_STEPS=hold \
 	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=5 ECO_HOLD_AT_ENDPOINTS=1 ECO_ROUTE=0 \
 	  ECO_INPUT=5_4_17_late_fast_func ECO_OUTPUT=5_4_18_late_fast_shift
-	$(ECO) ECO_GLOBAL_ROUTE=plain RUN_LOG_NAME_STEM=5_4_19_late_slow_shift CORNERS=slow ECO_MODE=shift ECO_STEPS=hold \
+	$(ECO) RUN_LOG_NAME_STEM=5_4_19_late_slow_shift CORNERS=slow ECO_MODE=shift ECO_STEPS=hold \
 	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=0 \
 	  ECO_INPUT=5_4_18_late_fast_shift ECO_OUTPUT=5_4_19_late_slow_shift
-	$(ECO) ECO_GLOBAL_ROUTE=plain RUN_LOG_NAME_STEM=5_4_20_late_slow_func CORNERS=slow ECO_MODE=func ECO_STEPS="hold setup" \
+	$(ECO) RUN_LOG_NAME_STEM=5_4_20_late_slow_func CORNERS=slow ECO_MODE=func ECO_STEPS="hold setup" \
 	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=1 \
 	  ECO_INPUT=5_4_19_late_slow_shift ECO_OUTPUT=5_4_20_late_slow_func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=5_4_21_late_clean CORNERS=slow ECO_MODE=func \

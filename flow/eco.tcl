@@ -21,18 +21,29 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# ECO_GLOBAL_ROUTE: incremental (the default) routes the changed nets on the
-# input's global routes; plain routes every net without wires with
-# global_route, which leaves the nets with wires as they are, for an input
-# whose detailed route ended and so keeps no global routes (the routing
-# session clears the guides of the nets with wires, see below), such as the
-# swap stage's database that the last repair starts from
-set eco_global_route [expr { [info exists ::env(ECO_GLOBAL_ROUTE)] ? $::env(ECO_GLOBAL_ROUTE) : "incremental" }]
-if { $eco_global_route ni {incremental plain} } {
-  utl::error FLW 987 "unknown ECO_GLOBAL_ROUTE '$eco_global_route'"
+# global routes
+# The incremental global router needs the input's global routes. A database
+# whose detailed route ended keeps none (the routing session clears the
+# guides of the nets with wires, see below), such as the swap stage's database
+# that the last repair starts from; there, with ECO_NEW_GLOBAL_ROUTES = 1, a
+# child session routes every signal net globally on a copy without wires and
+# writes the guides, which this session reads; every net keeps its wires
+# here. Without global routes the incremental router stops, and a repair move
+# that reconnects a pin crashes in the global router (signal 11 in a pin swap
+# of the setup repair, seen on that database).
+if { ![grt::have_routes] && [info exists ::env(ECO_NEW_GLOBAL_ROUTES)] && $::env(ECO_NEW_GLOBAL_ROUTES) } {
+  set guides $::env(OBJECTS_DIR)/$::env(ECO_INPUT)_new.guide
+  set ::env(ECO_NEW_GUIDES_DB) $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
+  set ::env(ECO_NEW_GUIDES_FILE) $guides.new
+  set ::env(ECO_NEW_GUIDES_REPORT) $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT)_new.rpt
+  utl::info FLW 986 "$::env(ECO_INPUT).odb holds no global routes: every net routed globally in a child session"
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_DIR)/eco_new_guides.tcl \
+    >@ stdout 2>@ stderr
+  file rename -force $guides.new $guides
+  source $::env(FLOW_DIR)/route_layers.tcl
+  read_guides $guides
 }
-set incremental [expr { $eco_global_route == "incremental" }]
-if { $incremental && ![grt::have_routes] } {
+if { ![grt::have_routes] } {
   utl::error FLW 989 "$::env(ECO_INPUT).odb holds no global routes"
 }
 
@@ -179,10 +190,8 @@ if { $early } {
     }
   }
 }
-if { $incremental } {
-  global_route -start_incremental
-}
-if { $early && $incremental } {
+global_route -start_incremental
+if { $early } {
   set marked 0
   foreach id [dict keys $early_nets] {
     set net [odb::dbNet_getNet $block $id]
@@ -358,13 +367,8 @@ foreach id [dict keys $touched] {
     incr rerouted
   }
 }
-if { $incremental } {
-  global_route -end_incremental -congestion_report_file \
-    $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
-} else {
-  source $::env(FLOW_DIR)/route_layers.tcl
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
-}
+global_route -end_incremental -congestion_report_file \
+  $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
 # the incremental router can leave a net that repair made with neither wires
 # nor guides: run 024's first setup session left 7 (rebuffer and clone nets
 # of its setup repair), marking them as above did not route them, and the
@@ -512,17 +516,11 @@ if { $::env(ECO_ROUTE) } {
     if { $pins == {} } {
       utl::error FLW 978 "detailed route stopped without DRT-1231, see [file tail $route_log]: $message"
     }
-    if { $incremental } {
-      global_route -start_incremental
-    }
+    global_route -start_incremental
     foreach { - pin } $pins {
       eco_clear_around_pin $block $pin
     }
-    if { $incremental } {
-      global_route -end_incremental
-    } else {
-      global_route
-    }
+    global_route -end_incremental
   }
   if { $routed } {
     # the child session wrote the routed database, its parasitics and its
