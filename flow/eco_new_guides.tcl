@@ -4,7 +4,6 @@
 # and the guides are written to ECO_NEW_GUIDES_FILE. The database on disk is
 # left as it is.
 read_db $::env(ECO_NEW_GUIDES_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/route_layers.tcl
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
