@@ -167,7 +167,10 @@ $(RESULTS)/$(VT_LAST).odb: $(RESULTS)/5_4_9_eco_clean.odb $(STAMPS)/eco_vt
 # corner the repair sessions then mend with hold cells rather than by giving
 # the swaps back; then the repair sessions in the order of the repair stage,
 # the first taking off every input's stem the hold cells that end on a hold
-# buffer that fans out (the step stems, see hold_stem.tcl), and the second
+# buffer that fans out (the step stems, see hold_stem.tcl) and repairing setup
+# after the incremental global router starts (its setup repair with buffer
+# removal ahead of that router stopped with RSZ-0074 on a net whose global
+# route no longer reached its pins), and the second
 # route as in the stage eco_clean. The swap stage's database keeps no global
 # routes, so the first repair session routes every net globally in a child
 # session first (ECO_NEW_GLOBAL_ROUTES, see the repair's script).
@@ -176,7 +179,7 @@ $(RESULTS)/5_4_21_late_clean.odb: $(RESULTS)/$(VT_LAST).odb $(STAMPS)/eco_late
 	$(VT) RUN_LOG_NAME_STEM=5_4_15_late_clock CORNERS=slow ECO_MODE=func ECO_VT_STEPS=clock ECO_HOLD_MARGIN=0 \
 	  ECO_VT_SWAPS=eco_late_swaps.txt ECO_VT_FROZEN=eco_late_frozen.txt ECO_INPUT=$(VT_LAST) ECO_OUTPUT=5_4_15_late_clock
 	$(ECO) ECO_NEW_GLOBAL_ROUTES=1 RUN_LOG_NAME_STEM=5_4_16_late_slow_func_setup CORNERS=slow ECO_MODE=func ECO_STEPS="stems hold setup" \
-	  ECO_SETUP_REMOVE_BUFFERS=1 ECO_HOLD_MARGIN=0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=0 ECO_INPUT=5_4_15_late_clock \
+	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=0 ECO_INPUT=5_4_15_late_clock \
 	  ECO_OUTPUT=5_4_16_late_slow_func_setup
 	$(ECO) RUN_LOG_NAME_STEM=5_4_17_late_fast_func CORNERS=fast ECO_MODE=func ECO_STEPS=hold \
 	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=5 ECO_HOLD_AT_ENDPOINTS=1 ECO_ROUTE=0 \

@@ -315,7 +315,7 @@ foreach step $::env(ECO_STEPS) {
   }
 }
 eco_summary "after repair, changed nets estimated"
-if { $early_setup } {
+if { $early } {
   write_setup_slack $setup_slack_file $::env(ECO_STEM_SETUP_WINDOW)
 }
 
