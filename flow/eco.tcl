@@ -152,8 +152,9 @@ set pins_before [net_pins $block]
 # repair before the incremental global router starts, and then marks every
 # net that it changed for that router: a pin disconnected and connected again
 # does so.
-# The step stems (see hold_stem.tcl) removes cells too, and runs here ahead of
-# that setup repair.
+# The step stems takes hold cells off the stems of inputs whose setup misses,
+# with both walks of hold_stem.tcl, and so runs here too; in a session without
+# that setup repair, the setup step repairs after the router has started.
 set setup_slack_file $::env(RESULTS_DIR)/eco_setup_slack_ss.txt
 set early_setup [expr { [lsearch -exact $::env(ECO_STEPS) setup] >= 0 && $::env(ECO_SETUP_REMOVE_BUFFERS) }]
 set early_stems [expr { [lsearch -exact $::env(ECO_STEPS) stems] >= 0 }]
@@ -164,6 +165,10 @@ if { $early } {
   if { $early_stems } {
     set port_buffers [remove_stem_hold_cells $block $port_buffers fanout_stem_hold_cells]
     set_dont_touch [get_cells $port_buffers]
+    if { !$early_setup } {
+      set port_buffers [remove_stem_hold_cells $block $port_buffers]
+      set_dont_touch [get_cells $port_buffers]
+    }
   }
   if { $early_setup } {
     set port_buffers [remove_stem_hold_cells $block $port_buffers]
