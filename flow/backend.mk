@@ -167,36 +167,53 @@ $(RESULTS)/$(VT_LAST).odb: $(RESULTS)/5_4_9_eco_clean.odb $(STAMPS)/eco_vt
 # corner the repair sessions then mend with hold cells rather than by giving
 # the swaps back; then the repair sessions in the order of the repair stage,
 # the first taking off every input's stem the hold cells that end on a hold
-# buffer that fans out (the step stems, see hold_stem.tcl) and repairing setup
-# after the incremental global router starts (its setup repair with buffer
-# removal ahead of that router stopped with RSZ-0074 on a net whose global
-# route no longer reached its pins), and the second
-# route as in the stage eco_clean. The swap stage's database keeps no global
+# buffer that fans out (the step stems, see hold_stem.tcl), and hold repair
+# alone in each session, the last routing the changes; then the second route
+# as in the stage eco_clean, and setup repaired by threshold voltage swaps on
+# its extracted routes, with the swap stage's hold give-backs. No session
+# repairs setup by buffering: on the new global routes the setup repair
+# stopped with RSZ-0074 (a route reaching 3 of net _058773_'s 4 pins, which
+# the repair had not changed). The swap stage's database keeps no global
 # routes, so the first repair session routes every net globally in a child
 # session first (ECO_NEW_GLOBAL_ROUTES, see the repair's script).
-$(RESULTS)/5_4_21_late_clean.odb: $(RESULTS)/$(VT_LAST).odb $(STAMPS)/eco_late
+$(RESULTS)/5_4_26_late_vt_typ_func.odb: $(RESULTS)/$(VT_LAST).odb $(STAMPS)/eco_late
 	rm -f $(RESULTS)/eco_late_swaps.txt $(RESULTS)/eco_late_frozen.txt
 	$(VT) RUN_LOG_NAME_STEM=5_4_15_late_clock CORNERS=slow ECO_MODE=func ECO_VT_STEPS=clock ECO_HOLD_MARGIN=0 \
 	  ECO_VT_SWAPS=eco_late_swaps.txt ECO_VT_FROZEN=eco_late_frozen.txt ECO_INPUT=$(VT_LAST) ECO_OUTPUT=5_4_15_late_clock
-	$(ECO) ECO_NEW_GLOBAL_ROUTES=1 RUN_LOG_NAME_STEM=5_4_16_late_slow_func_setup CORNERS=slow ECO_MODE=func ECO_STEPS="stems hold setup" \
+	$(ECO) ECO_NEW_GLOBAL_ROUTES=1 RUN_LOG_NAME_STEM=5_4_16_late_slow_func_stems CORNERS=slow ECO_MODE=func ECO_STEPS="stems hold" \
 	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=0 ECO_INPUT=5_4_15_late_clock \
-	  ECO_OUTPUT=5_4_16_late_slow_func_setup
+	  ECO_OUTPUT=5_4_16_late_slow_func_stems
 	$(ECO) RUN_LOG_NAME_STEM=5_4_17_late_fast_func CORNERS=fast ECO_MODE=func ECO_STEPS=hold \
 	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=5 ECO_HOLD_AT_ENDPOINTS=1 ECO_ROUTE=0 \
-	  ECO_INPUT=5_4_16_late_slow_func_setup ECO_OUTPUT=5_4_17_late_fast_func
+	  ECO_INPUT=5_4_16_late_slow_func_stems ECO_OUTPUT=5_4_17_late_fast_func
 	$(ECO) RUN_LOG_NAME_STEM=5_4_18_late_fast_shift CORNERS=fast ECO_MODE=shift ECO_STEPS=hold \
 	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=5 ECO_HOLD_AT_ENDPOINTS=1 ECO_ROUTE=0 \
 	  ECO_INPUT=5_4_17_late_fast_func ECO_OUTPUT=5_4_18_late_fast_shift
 	$(ECO) RUN_LOG_NAME_STEM=5_4_19_late_slow_shift CORNERS=slow ECO_MODE=shift ECO_STEPS=hold \
 	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=0 \
 	  ECO_INPUT=5_4_18_late_fast_shift ECO_OUTPUT=5_4_19_late_slow_shift
-	$(ECO) RUN_LOG_NAME_STEM=5_4_20_late_slow_func CORNERS=slow ECO_MODE=func ECO_STEPS="hold setup" \
+	$(ECO) RUN_LOG_NAME_STEM=5_4_20_late_slow_func CORNERS=slow ECO_MODE=func ECO_STEPS=hold \
 	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=1 \
 	  ECO_INPUT=5_4_19_late_slow_shift ECO_OUTPUT=5_4_20_late_slow_func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=5_4_21_late_clean CORNERS=slow ECO_MODE=func \
 	  SHIFT_SDC_FILE=$(CURDIR)/constraints/shift.sdc NUM_CORES=$(ROUTE_CORES) \
 	  ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L ECO_CLEAN_REPAIR_CORNERS="slow fast" \
 	  ECO_CLEAN_INPUT=5_4_20_late_slow_func ECO_OUTPUT=5_4_21_late_clean
+	$(VT) RUN_LOG_NAME_STEM=5_4_22_late_vt_slow_func CORNERS=slow ECO_MODE=func ECO_VT_STEPS="setup hold" \
+	  ECO_HOLD_MARGIN=0 ECO_VT_SPEF=5_4_21_late_clean ECO_VT_SWAPS=eco_late_swaps.txt ECO_VT_FROZEN=eco_late_frozen.txt \
+	  ECO_INPUT=5_4_21_late_clean ECO_OUTPUT=5_4_22_late_vt_slow_func
+	$(VT) RUN_LOG_NAME_STEM=5_4_23_late_vt_fast_func CORNERS=fast ECO_MODE=func ECO_VT_STEPS=hold ECO_HOLD_MARGIN=5 \
+	  ECO_VT_SPEF=5_4_21_late_clean ECO_VT_SWAPS=eco_late_swaps.txt ECO_VT_FROZEN=eco_late_frozen.txt \
+	  ECO_INPUT=5_4_22_late_vt_slow_func ECO_OUTPUT=5_4_23_late_vt_fast_func
+	$(VT) RUN_LOG_NAME_STEM=5_4_24_late_vt_fast_shift CORNERS=fast ECO_MODE=shift ECO_VT_STEPS=hold ECO_HOLD_MARGIN=5 \
+	  ECO_VT_SPEF=5_4_21_late_clean ECO_VT_SWAPS=eco_late_swaps.txt ECO_VT_FROZEN=eco_late_frozen.txt \
+	  ECO_INPUT=5_4_23_late_vt_fast_func ECO_OUTPUT=5_4_24_late_vt_fast_shift
+	$(VT) RUN_LOG_NAME_STEM=5_4_25_late_vt_slow_shift CORNERS=slow ECO_MODE=shift ECO_VT_STEPS=hold ECO_HOLD_MARGIN=0 \
+	  ECO_VT_SPEF=5_4_21_late_clean ECO_VT_SWAPS=eco_late_swaps.txt ECO_VT_FROZEN=eco_late_frozen.txt \
+	  ECO_INPUT=5_4_24_late_vt_fast_shift ECO_OUTPUT=5_4_25_late_vt_slow_shift
+	$(VT) RUN_LOG_NAME_STEM=5_4_26_late_vt_typ_func CORNERS=typ ECO_MODE=func ECO_VT_STEPS="slew hold" ECO_HOLD_MARGIN=0 \
+	  ECO_VT_SPEF=5_4_21_late_clean ECO_VT_SWAPS=eco_late_swaps.txt ECO_VT_FROZEN=eco_late_frozen.txt \
+	  ECO_INPUT=5_4_25_late_vt_slow_shift ECO_OUTPUT=5_4_26_late_vt_typ_func
 
 # the repaired database is streamed only when its router ended clean, which
 # an empty violation report of its last second route shows: the last repair's,
@@ -206,7 +223,7 @@ $(RESULTS)/5_4_21_late_clean.odb: $(RESULTS)/$(VT_LAST).odb $(STAMPS)/eco_late
 # violations, 762 of them shorts.
 ECO_DRC = $(WORK_HOME)/reports/asap7/p2p_initiator/base/5_4_9_eco_clean_drc.rpt
 LATE_DRC = $(WORK_HOME)/reports/asap7/p2p_initiator/base/5_4_21_late_clean_drc.rpt
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_21_late_clean.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_26_late_vt_typ_func.odb
 	@if [ -f $(LATE_DRC) ] && [ ! -s $(LATE_DRC) ]; then \
 	  cp $< $@; \
 	elif [ -f $(ECO_DRC) ] && [ ! -s $(ECO_DRC) ]; then \
