@@ -175,7 +175,8 @@ $(RESULTS)/$(VT_LAST).odb: $(RESULTS)/5_4_9_eco_clean.odb $(STAMPS)/eco_vt
 # stopped with RSZ-0074 (a route reaching 3 of net _058773_'s 4 pins, which
 # the repair had not changed). The swap stage's database keeps no global
 # routes, so the first repair session routes every net globally in a child
-# session first (ECO_NEW_GLOBAL_ROUTES, see the repair's script).
+# session first, and each session hands every net's global route to the next
+# in a guide file (ECO_NEW_GLOBAL_ROUTES, see the repair's script).
 $(RESULTS)/5_4_26_late_vt_typ_func.odb: $(RESULTS)/$(VT_LAST).odb $(STAMPS)/eco_late
 	rm -f $(RESULTS)/eco_late_swaps.txt $(RESULTS)/eco_late_frozen.txt
 	$(VT) RUN_LOG_NAME_STEM=5_4_15_late_clock CORNERS=slow ECO_MODE=func ECO_VT_STEPS=clock ECO_HOLD_MARGIN=0 \
@@ -183,16 +184,16 @@ $(RESULTS)/5_4_26_late_vt_typ_func.odb: $(RESULTS)/$(VT_LAST).odb $(STAMPS)/eco_
 	$(ECO) ECO_NEW_GLOBAL_ROUTES=1 RUN_LOG_NAME_STEM=5_4_16_late_slow_func_stems CORNERS=slow ECO_MODE=func ECO_STEPS="stems hold" \
 	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=0 ECO_INPUT=5_4_15_late_clock \
 	  ECO_OUTPUT=5_4_16_late_slow_func_stems
-	$(ECO) RUN_LOG_NAME_STEM=5_4_17_late_fast_func CORNERS=fast ECO_MODE=func ECO_STEPS=hold \
+	$(ECO) ECO_NEW_GLOBAL_ROUTES=1 RUN_LOG_NAME_STEM=5_4_17_late_fast_func CORNERS=fast ECO_MODE=func ECO_STEPS=hold \
 	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=5 ECO_HOLD_AT_ENDPOINTS=1 ECO_ROUTE=0 \
 	  ECO_INPUT=5_4_16_late_slow_func_stems ECO_OUTPUT=5_4_17_late_fast_func
-	$(ECO) RUN_LOG_NAME_STEM=5_4_18_late_fast_shift CORNERS=fast ECO_MODE=shift ECO_STEPS=hold \
+	$(ECO) ECO_NEW_GLOBAL_ROUTES=1 RUN_LOG_NAME_STEM=5_4_18_late_fast_shift CORNERS=fast ECO_MODE=shift ECO_STEPS=hold \
 	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=5 ECO_HOLD_AT_ENDPOINTS=1 ECO_ROUTE=0 \
 	  ECO_INPUT=5_4_17_late_fast_func ECO_OUTPUT=5_4_18_late_fast_shift
-	$(ECO) RUN_LOG_NAME_STEM=5_4_19_late_slow_shift CORNERS=slow ECO_MODE=shift ECO_STEPS=hold \
+	$(ECO) ECO_NEW_GLOBAL_ROUTES=1 RUN_LOG_NAME_STEM=5_4_19_late_slow_shift CORNERS=slow ECO_MODE=shift ECO_STEPS=hold \
 	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=0 \
 	  ECO_INPUT=5_4_18_late_fast_shift ECO_OUTPUT=5_4_19_late_slow_shift
-	$(ECO) RUN_LOG_NAME_STEM=5_4_20_late_slow_func CORNERS=slow ECO_MODE=func ECO_STEPS=hold \
+	$(ECO) ECO_NEW_GLOBAL_ROUTES=1 RUN_LOG_NAME_STEM=5_4_20_late_slow_func CORNERS=slow ECO_MODE=func ECO_STEPS=hold \
 	  ECO_SETUP_REMOVE_BUFFERS=0 ECO_HOLD_MARGIN=0 ECO_HOLD_AT_ENDPOINTS=0 ECO_ROUTE=1 \
 	  ECO_INPUT=5_4_19_late_slow_shift ECO_OUTPUT=5_4_20_late_slow_func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=5_4_21_late_clean CORNERS=slow ECO_MODE=func \

@@ -31,7 +31,15 @@ set block [ord::get_db_block]
 # here. Without global routes the incremental router stops, and a repair move
 # that reconnects a pin crashes in the global router (signal 11 in a pin swap
 # of the setup repair, seen on that database).
-if { ![grt::have_routes] && [info exists ::env(ECO_NEW_GLOBAL_ROUTES)] && $::env(ECO_NEW_GLOBAL_ROUTES) } {
+# The incremental router writes only the guides of the nets that it routed
+# into the database, so each such session also writes every net's global
+# route to a guide file beside its database, which the next session reads.
+set new_routes [expr { [info exists ::env(ECO_NEW_GLOBAL_ROUTES)] && $::env(ECO_NEW_GLOBAL_ROUTES) }]
+if { ![grt::have_routes] && $new_routes && [file exists $::env(RESULTS_DIR)/$::env(ECO_INPUT).guide] } {
+  source $::env(FLOW_DIR)/route_layers.tcl
+  read_guides $::env(RESULTS_DIR)/$::env(ECO_INPUT).guide
+  utl::info FLW 984 "global routes read from $::env(ECO_INPUT).guide"
+} elseif { ![grt::have_routes] && $new_routes } {
   set guides $::env(OBJECTS_DIR)/$::env(ECO_INPUT)_new.guide
   set ::env(ECO_NEW_GUIDES_DB) $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
   set ::env(ECO_NEW_GUIDES_FILE) $guides.new
@@ -392,6 +400,9 @@ if { $unguided > 0 } {
  every net without wires is routed globally again"
   source $::env(FLOW_DIR)/route_layers.tcl
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT)_again.rpt
+}
+if { $new_routes } {
+  write_guides $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).guide
 }
 set unrouted 0
 foreach net [$block getNets] {
