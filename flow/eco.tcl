@@ -353,6 +353,50 @@ detailed_placement -incremental
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# orientation
+# a cell must take its row's orientation, or its supply pins lie on the other
+# rails: run 024's final database held a BUFx12f of the repair's slew split
+# and an HB4xp67 of the last repair's hold repair in R0 on MX rows, which the
+# legalizer had left where repair put them, and the final report's supply
+# check stopped on them (PSM-0069). Each such cell is turned about its own
+# box, and its nets are routed again with the changed ones.
+set row_orients [dict create]
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set turned 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master isFiller] || [$inst getPlacementStatus] == "NONE" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  if { ![dict exists $row_orients $y] } {
+    continue
+  }
+  set want [dict get [dict create \
+    R0,R0 R0 R0,MY MY R0,MX R0 R0,R180 MY MX,MX MX MX,R180 R180 MX,R0 MX MX,MY R180] \
+    [dict get $row_orients $y],[$inst getOrient]]
+  if { $want != [$inst getOrient] } {
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $want
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    set box [$inst getBBox]
+    if { [$box xMin] != $x || [$box yMin] != $y } {
+      utl::error FLW 982 "[$inst getName] moved when turned to its row's orientation"
+    }
+    if { [lsearch -exact $changed $inst] < 0 } {
+      lappend changed $inst
+    }
+    incr turned
+  }
+}
+utl::info FLW 983 "$turned cells turned to their row's orientation"
 check_placement -verbose
 utl::info FLW 996 "[llength $changed] cells new or resized, [expr { [llength [$block getInsts]] - [dict size $masters] }] cells added"
 

@@ -1,13 +1,22 @@
 Run 024: one layout of main with every clock pin on its tree, the constant registers gone and setup repaired by threshold voltage swaps
 =========================================================================================================================================
 
-The RTL of commit 3481113 with the flow of commit ac67afd, from an empty build folder on 15 cores (47 GB): synthesis
-and placement by ``make`` of the placed database from 08:58 to 09:22, the tree stage three times (below), then
-``make signoff SIGNOFF_ARGS=--record`` from the hold stage at 10:34. The repair on the routed database stopped twice in
-its sixth session and ran again from its fifth by hand (below); the flow to the hand-off views (``make`` of the
-abstract) then went on from the second route. The second route stopped on DRT-1231 at 15:30 and started again (its
-own attempt 2). At the commit of this record the run was in the threshold voltage swaps' second session: it has no stream, and no
-sign-off has run on it.
+The RTL of commit 3481113 with the flow of commit ac67afd up to the swap stage and the last repair of commit 44a0930
+(stage eco_late, below), from an empty build folder on 15 cores (47 GB), on 25 December: synthesis and placement by
+``make`` of the placed database from 08:58 to 09:22, the tree stage three times (below), then ``make signoff
+SIGNOFF_ARGS=--record`` from the hold stage at 10:34. The repair on the routed database stopped twice in its sixth
+session and ran again from its fifth by hand (below); the flow to the hand-off views (``make`` of the abstract) then
+went on from the second route. The second route stopped on DRT-1231 at 15:30 and started again (its own attempt 2).
+The swap stage ended at 16:17 and the finishing stage wrote the final database, without a stream, before that
+session ended. The last repair ran from 17:32 to 20:22 by ``make`` of the routed database, seven times from its
+start (its six stops are below), and ``make signoff SIGNOFF_ARGS=--record`` then streamed it and signed it off.
+
+The stamps of the stages before the last repair were brought up to date by hand after each change to ``flow/eco.tcl``,
+``flow/hold_stem.tcl`` and ``flow/backend.mk`` in commits b16f357 to 44a0930, with their dates kept, so that
+``make`` did not run them again: every change there acts only in a session that names the step ``stems`` or sets
+``ECO_NEW_GLOBAL_ROUTES``, which no earlier session does, or on fillers that those sessions' inputs do not have (the
+route stage's database has them, and its session 5_4_1 removed them after the estimate instead of before it, which
+moves no timing), and the recipes of those stages are unchanged.
 
 What changed from run 023
 -------------------------
@@ -96,6 +105,77 @@ again: their script's change acts only after an incremental route that leaves su
 Sessions 5_4_5 to 5_4_8 ran again by hand with the stage's own command lines, in order, after the stage's stamp was
 brought up to date; ``make`` of the abstract then went on from the second route.
 
+Last repair after the swaps (stage eco_late, commits b16f357 to 44a0930)
+-------------------------------------------------------------------------
+
+The swap stage ended on 25 December at 16:17 with setup at SS at -74.1 ps on 582 endpoints and clk_div2's registers
+from 454.1 to 536.3 ps (82.2 ps): its fast-corner session had given back the slower clock cells of the four earliest
+clk_div2 groups (``u_window_translator.g_window[0]``, ``[2]`` and ``[6]``'s gate copy 4 and
+``u_fabric_rx.u_ring_write_gate.u_icg_copy_4``) for hold under its 5 ps margin. Every one of the 582 endpoints was a
+``u_fabric_tx.fab_tx_data`` register reached from the input ``fab_tx_cr_type[1]``, through an HB4xp67 hold cell
+(62.0 ps at SS) and a BUFx5 hold cell (28.2 ps) on the input's stem, the select logic (110 ps) and eleven rebuffer and
+placement buffers in series (220 ps).
+
+Cause. The first setup session at SS takes hold cells off the stems of inputs whose setup misses, walking from the port
+through hold cells to the first buffer that is not one; on ``fab_tx_cr_type[1]`` the last hold cell, the BUFx5, fans
+out to three loads, so the walk found no such buffer and left the stem as it was. The hold that those cells served is
+that of ``u_fabric_tx.grant_ph``, ``grant_nph`` and ``grant_pd`` at FF (9.1 to 13.8 ps with the cells; the HB4xp67
+gives 26.1 ps of it). A trial on the final database (SS, the swap stage's parasitics) that took every buffer off the
+failing paths except port buffers and hold cells, buffered the nets again for slew and load and repaired setup ended
+at -76.9 ps on 355 endpoints: the slew repair strung nine BUFx16f in series along the select's 512 loads instead.
+
+Mend. ``fanout_stem_hold_cells`` (``flow/hold_stem.tcl``) walks the same stem and, where it ends on a hold buffer that
+fans out, keeps that buffer as the port buffer and takes the hold cells ahead of it; the step ``stems`` of the repair
+script runs both walks on every input whose setup misses at SS. A new stage after the swap stage, ``eco_late``:
+
+- the swap stage's clock step again at SS (5_4_15), on a swap list of its own, so that no earlier give-back stops it;
+- the repair sessions in the repair stage's order (5_4_16 SS func ``stems hold``, 5_4_17 FF func hold, 5_4_18 FF
+  shift hold with the endpoint hold cells, 5_4_19 SS shift hold, 5_4_20 SS func hold with the route), which mend the
+  hold of the slower clock cells with hold cells instead of giving the swaps back;
+- the second route's stage script (5_4_21), and the swap stage's five sessions on its extracted routes (5_4_22 to
+  5_4_26): setup swaps at SS, and the give-backs for hold at FF and SS in both modes and for clock slew and hold at TT.
+
+The stage's own stops on the way, each mended in the commit named:
+
+- EST-0104 (inconsistent parasitics state) at the first buffer removal (commit f1f702f): the repair script removed the
+  fillers after it had estimated the parasitics, and the swap stage's database, unlike every earlier input of the
+  repair sessions but the route stage's, has its fillers. A trial session passed with the fillers taken off first.
+- Signal 11 in the global router, from a pin swap of the setup repair (commit 1d43da8). Commit b16f357 routed the
+  changed nets with plain ``global_route``, since a database whose detailed route ended keeps guides only for the
+  nets that the second route routed (983 of 118,896 signal nets here) and ``grt::have_routes`` reads 0 on it; the
+  repair's moves then reconnect pins of nets that the global router does not hold. With
+  ``ECO_NEW_GLOBAL_ROUTES=1`` a child session (``flow/eco_new_guides.tcl``) routes every signal net globally on a
+  copy without wires and writes the guides, which the session reads; the wires stay. That child first stopped on
+  ORD-0013, since it read no Liberty and set the parasitics (commit 05bfede).
+- FLW-0989 in the second session (commit 44a0930): the incremental router stores only the guides of the nets that
+  it routed, so each session now writes every net's global route to a guide file that the next one reads.
+- RSZ-0074 (a global route reaching 3 of the 4 pins of net ``_058773_``, which no repair had changed) in the setup
+  repair of the first session, both ahead of the incremental router and after it (commits 5f658aa, 21b5ff9). No
+  session of the stage repairs setup by buffering; its setup is repaired by the swaps after the second route.
+
+The last repair's sessions (flow timing; changed nets on placement estimates until 5_4_20 routes them):
+
+.. code-block:: text
+
+   5_4_15 SS func clock      clk_div2 454.1 to 536.3 ps (82.2) -> 467.6 to 536.3 ps (68.6) with 7 clock cell swaps
+                             one threshold voltage slower in two rounds; clk_core 437.5 to 507.7 ps (70.3) ->
+                             440.2 to 507.7 ps (67.5); clk_div4 449.1 to 516.1 ps (67.1), unchanged
+   5_4_16 SS func stems hold 3 hold cells off the stems of 2 inputs by the new walk and 2 off 2 more by the old one;
+                             setup -74.1 ps (582 ep) -> -13.1 ps (TNS -110 ps, 18 ep); hold -33.8 ps (3 ep, the
+                             grant registers) -> +1.0 ps with 2 hold buffers; setup -12.9 ps (17 ep) after it
+   5_4_17 FF func hold       hold -8.2 ps (3 ep) -> +5.0 ps with 27 endpoint hold cells, none left to hold repair
+   5_4_18 FF shift hold      hold +1.6 ps -> +5.0 ps with 4 endpoint hold cells
+   5_4_19 SS shift hold      hold +5.0 ps, nothing to repair
+   5_4_20 SS func hold       setup -9.4 ps (13 ep) on estimates, hold +5.0 ps; 203 nets routed (19:51 to 20:15,
+                             four passes: 40, 4, 4, 0 violations); routed: setup -14.5 ps (TNS -132 ps, 18 ep),
+                             hold +5.0 ps, 0 slew and 0 load misses
+   5_4_21 second route       the route ended clean and was taken as it is; its slew and load repair was left out,
+                             since the routed database keeps no global routes (FLW-0952)
+   5_4_22 to 5_4_26 swaps    2 cells one threshold voltage faster, setup -14.5 ps unchanged (26 paths under 2 ps
+                             with no faster cell); nothing given back: hold +5.0 ps at FF in both modes and at SS
+                             in shift mode, +7.1 ps at TT; 5 register clock pins over 60 ps at TT, none behind a
+                             swapped clock cell
+
 From synthesis to the stream
 ----------------------------
 
@@ -118,8 +198,13 @@ From synthesis to the stream
                                               nets around it routed again, ended clean after eight passes (7,264,
                                               356, 193, 14, 3, 1, 1, 0); setup -119.4 ps (TNS -47,844 ps, 678 ep),
                                               hold +5.0 ps, 0 slew and 0 load misses
-   threshold voltage swaps, 5_4_10    16:16   below; the four sessions after it were running at this record's
-                                              commit
+   threshold voltage swaps            16:17   5_4_10 below; after 5_4_14: setup -74.1 ps (582 ep), hold +4.6 ps at FF
+                                              (8 cells given back in 5_4_11, the four earliest clk_div2 groups'
+                                              slower clock cells among them), +7.1 ps at TT; clk_div2 82.2 ps of
+                                              skew (own clock report on the finishing stage's database)
+   last repair (stage eco_late)       20:22   above: setup -14.5 ps (18 ep), hold +5.0 ps at FF and SS, +7.1 ps
+                                              at TT, clk_div2 68.6 ps of skew at the start of its sessions
+   stream and sign-off                STREAM  SIGNOFF
 
 The first session of the threshold voltage swaps (SS, func mode) on the second route's extracted routes:
 
@@ -157,8 +242,9 @@ the input ``fab_tx_cr_type[1]`` through a 105 ps hold cell (HB4xp67, R) and the 
 series of eleven rebuffer and placement buffers (15.9 to 44.0 ps each, 233.6 ps in all), whose last stage, a
 BUFx16f with 24 loads, fans the select out to ``u_fabric_tx.fab_tx_data[*]``; its register is clocked at 397.3 ps
 against the port budget's 472.5 ps. Hundreds of ``fab_tx_data`` registers sit behind that chain. Run 023's 5_4_8
-took its setup from -129.3 to +1.1 ps on estimates in the same repair. Why the repair strings buffers in series on
-this net is not known.
+took its setup from -129.3 to +1.1 ps on estimates in the same repair. The hold cells on the input's stem, which
+the first setup session's walk could not take off, decided the miss (see the last repair above); the buffers in
+series stay in the final database, and why the setup repair strings them on this net is not known.
 
 Not checked by this run
 -----------------------
