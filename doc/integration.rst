@@ -119,8 +119,8 @@ pin at least 1 um inside it. The candidates are the five 10 um channels of the r
      - PRP bank 3 and the CQE ring
      - 260.128 to 270.128
 
-In run 018 the pin lies in channel 1, under the clock sinks' centroid in x (153.6 um), with its buffer at x
-154.224 um. The switch's clock tree must reach the pin from the
+In run 024 the pin lies in channel 1 at x 150.816 to 150.840 um, the channel nearest the clock sinks' centroid at
+global placement (x 144.071 um), with its buffer at x 150.228 um. The switch's clock tree must reach the pin from the
 south, since macros stand on both sides of it for 84 um.
 
 Inside the block a BUFx16f on the first row above the pin drives the trunk through the channel to the root cells at
@@ -155,33 +155,34 @@ source latency of its own. The switch's latency up to the pin is added to all th
    * - Divided clock after clk_core at the macros
      - 20 to 60 ps
 
-Run 018's final database, extracted, reads the following latencies from the pin (``make clock_report``). The
+Run 024's final database, extracted, reads the following latencies from the pin (``make clock_report``). The
 insertion targets at SS are not met.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Clock, run 018
+   * - Clock, run 024
      - Earliest to latest at SS (ps)
      - Mean at SS (ps)
      - Earliest to latest at FF (ps)
    * - clk_core, registers and macros
-     - 399.3 to 504.0
-     - 459.8
-     - 265.5 to 337.9
+     - 436.3 to 507.7
+     - 471.9
+     - 285.5 to 336.6
    * - clk_div2
-     - 435.3 to 512.5
-     - 464.7
-     - 272.2 to 323.5
+     - 467.6 to 536.3
+     - 497.7
+     - 290.5 to 339.2
    * - clk_div4
-     - 450.6 to 493.2
-     - 460.0
-     - 283.0 to 312.1
+     - 449.1 to 516.1
+     - 483.0
+     - 281.2 to 327.7
 
-The crossing mismatch is within 80 ps at SS and FF (worst -75.6 ps at SS, at context bank 0). The figures are also
-given by ``make clock_mismatch`` at every crossing and by the clock tree arcs of the Liberty model (section Liberty
-model).
+The crossing mismatch is within 80 ps at FF (worst -41.1 ps). At SS two writers of the PRP banks are clocked more
+than 80 ps after their macro, ``u_command_builder.prp_wr_data[114]`` 83.1 ps after PRP bank 0 and ``[432]`` 81.7 ps
+after PRP bank 3; every other crossing is within 73.5 ps. The figures are also given by ``make clock_mismatch`` at
+every crossing and by the clock tree arcs of the Liberty model (section Liberty model).
 
 Port budgets
 ============
@@ -189,8 +190,8 @@ Port budgets
 Each port delay is written against the mean clock arrival of the registers of the port's own clock, with the
 ``-reference_pin`` of the register nearest that mean. An external budget therefore starts when the clock edge reaches
 the block's registers, that is the edge at the ``clk_core`` pin plus the block's mean insertion delay of that clock,
-and not at the pin. The switch's launching and capturing registers must be timed against that point. In run 018's final
-database clk_core's mean arrival at its registers and macros is 459.8 ps at SS and 302.0 ps at FF.
+and not at the pin. The switch's launching and capturing registers must be timed against that point. In run 024's final
+database clk_core's mean arrival at its registers and macros is 471.9 ps at SS and 309.7 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -283,10 +284,10 @@ straps with their vias and 2 mV to the M1 and M2 rails.
 
    * - Figure
      - Value
-   * - Static drop, flow's own analysis at SS (run 018)
-     - 2.22 mV on VDD, 2.48 mV on VSS (0.32% and 0.35% of 0.7 V, against the block's 1%)
-   * - Sign-off ir check (run 018)
-     - PASS, 2 of 2 items
+   * - Static drop, flow's own analysis at SS (run 024)
+     - 2.26 mV on VDD, 2.25 mV on VSS (0.32% of 0.7 V each, against the block's 1%), 64.0 mW at 0.63 V
+   * - Sign-off ir check (run 024)
+     - PASS, 2 of 2 items, with the block's 1% bar
    * - Power at TT (specification estimate)
      - about 31 mW of SRAMs and 40 to 60 mW of logic and clock, 101 to 130 mA at 0.7 V
 
@@ -388,13 +389,14 @@ Test
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - One input and one output for each chain. Each output is driven by a buffer from the chain's last stage.
 
-Every flop is a scan flop, 18,927 in all, stitched by location into 16 chains of 1,182 or 1,183 flops. The chains
+Every flop is a scan flop, 18,945 in all, stitched by location into 16 chains of 1,184 or 1,185 cells with the
+lockup latches (run 024). The chains
 take the clk_core tree's flops first, then clk_div2's and clk_div4's, so only the chains that hold a tree boundary
 change tree, and a lockup latch (``DLLx1_ASAP7_75t_L``, clocked from the previous flop's clock) stands at each of the
 two boundaries (runs 011 and 014). The ASAP7 scan flop shifts through its inverted output, so the data is inverted at
 every flop and not at the latches. The order of every chain, with the tree and inversion of each stage, is the scan
-chain list delivered with the views. Shifting through every chain of run 011's routed database was simulated over
-1,279 cycles and passed.
+chain list delivered with the views. Shifting through every chain of run 024's final database was simulated over
+1,281 cycles and passed (``make scan_sim``).
 
 Shift mode is timed at 100 MHz with ``scan_mode`` and ``scan_en`` high and 4,000 ps of external delay on every port.
 The capture cycle, with ``scan_mode`` high and ``scan_en`` low, is not a mode of the delivered constraints and is not
@@ -405,7 +407,7 @@ Hand-off views
 
 ``make views`` writes the views from the final routed database into ``build/flow/views``, outside the repository. It
 never runs the flow and stops with the name of the first input that is missing. ``make signoff`` runs it, and the
-views of run 018's final database were made so.
+views of run 024's final database were made so.
 
 .. list-table::
    :header-rows: 1
@@ -484,14 +486,14 @@ power rests on that view and is an estimate until views of the macros at SS and 
      - 41 ps before delay cells, with a 50 ps hold + 10%
      - specification, budget
    * - Divided clock after clk_core at the macros
-     - 13.0 to 57.0 ps at SS, against each macro's writers' mean arrival
-     - run 018, clock report
+     - 32.5 to 55.1 ps at SS, against each macro's writers' mean arrival
+     - run 024, clock report
    * - SRAM power
      - 30.6 mW (9 x 3.0 mW + 2 x 1.8 mW)
      - specification, estimate
    * - Static drop, with the macros' typical power
-     - 2.22 mV on VDD, 2.48 mV on VSS
-     - run 018, flow's analysis
+     - 2.26 mV on VDD, 2.25 mV on VSS
+     - run 024, flow's analysis
 
 Setup and hold slack on every path into or out of a macro, in every run, rests on the same view. The Liberty model's
 port arcs run between ports and the registers beside them and hold no macro delay.

@@ -9,14 +9,17 @@ session and ran again from its fifth by hand (below); the flow to the hand-off v
 went on from the second route. The second route stopped on DRT-1231 at 15:30 and started again (its own attempt 2).
 The swap stage ended at 16:17 and the finishing stage wrote the final database, without a stream, before that
 session ended. The last repair ran from 17:32 to 20:22 by ``make`` of the routed database, seven times from its
-start (its six stops are below), and ``make signoff SIGNOFF_ARGS=--record`` then streamed it and signed it off.
+start (its six stops are below); the finishing stage then stopped on PSM-0069, and the last repair ran once
+more from its start from 20:35 to 21:29 (below), and ``make signoff SIGNOFF_ARGS=--record`` then streamed it and signed it off.
 
 The stamps of the stages before the last repair were brought up to date by hand after each change to ``flow/eco.tcl``,
-``flow/hold_stem.tcl`` and ``flow/backend.mk`` in commits b16f357 to 44a0930, with their dates kept, so that
-``make`` did not run them again: every change there acts only in a session that names the step ``stems`` or sets
-``ECO_NEW_GLOBAL_ROUTES``, which no earlier session does, or on fillers that those sessions' inputs do not have (the
-route stage's database has them, and its session 5_4_1 removed them after the estimate instead of before it, which
-moves no timing), and the recipes of those stages are unchanged.
+``flow/hold_stem.tcl`` and ``flow/backend.mk`` in commits b16f357 to e0b9b67, with their dates kept, so that
+``make`` did not run them again; their databases are those of the flow of commit ac67afd. The changes up to 44a0930
+act only in a session that names the step ``stems`` or sets ``ECO_NEW_GLOBAL_ROUTES``, which no earlier session
+does, or on fillers that those sessions' inputs do not have (the route stage's database has them, and its session
+5_4_1 removed them after the estimate instead of before it, which moves no timing), and the recipes of those stages
+are unchanged. The orientation mend of commit e0b9b67 does act there: run from an empty build folder, the repair
+stage would turn ``slew_split27112`` itself, which in this run the last repair turns.
 
 What changed from run 023
 -------------------------
@@ -149,6 +152,12 @@ The stage's own stops on the way, each mended in the commit named:
   ORD-0013, since it read no Liberty and set the parasitics (commit 05bfede).
 - FLW-0989 in the second session (commit 44a0930): the incremental router stores only the guides of the nets that
   it routed, so each session now writes every net's global route to a guide file that the next one reads.
+- PSM-0069 in the finishing stage's report (VDD connectivity, commit e0b9b67): ``slew_split27112`` (BUFx12f, from
+  the repair stage's slew split, already so in the swap stage's database) and ``hold29937`` (HB4xp67, from the last
+  repair's first hold repair) stood in R0 on MX rows, where the legalizer had left them, so their supply pins lay on
+  the other rails. Every repair session now turns such cells to their row's orientation about their own boxes and
+  routes their nets again with the changed ones; a trial on the last repair's database turned exactly those two.
+  The repair stage's databases were made before this mend, which would have turned ``slew_split27112`` there.
 - RSZ-0074 (a global route reaching 3 of the 4 pins of net ``_058773_``, which no repair had changed) in the setup
   repair of the first session, both ahead of the incremental router and after it (commits 5f658aa, 21b5ff9). No
   session of the stage repairs setup by buffering; its setup is repaired by the swaps after the second route.
@@ -161,14 +170,16 @@ The last repair's sessions (flow timing; changed nets on placement estimates unt
                              one threshold voltage slower in two rounds; clk_core 437.5 to 507.7 ps (70.3) ->
                              440.2 to 507.7 ps (67.5); clk_div4 449.1 to 516.1 ps (67.1), unchanged
    5_4_16 SS func stems hold 3 hold cells off the stems of 2 inputs by the new walk and 2 off 2 more by the old one;
+                             2 cells turned to their rows' orientation (``slew_split27112``, ``hold29937``);
                              setup -74.1 ps (582 ep) -> -13.1 ps (TNS -110 ps, 18 ep); hold -33.8 ps (3 ep, the
                              grant registers) -> +1.0 ps with 2 hold buffers; setup -12.9 ps (17 ep) after it
    5_4_17 FF func hold       hold -8.2 ps (3 ep) -> +5.0 ps with 27 endpoint hold cells, none left to hold repair
    5_4_18 FF shift hold      hold +1.6 ps -> +5.0 ps with 4 endpoint hold cells
    5_4_19 SS shift hold      hold +5.0 ps, nothing to repair
-   5_4_20 SS func hold       setup -9.4 ps (13 ep) on estimates, hold +5.0 ps; 203 nets routed (19:51 to 20:15,
-                             four passes: 40, 4, 4, 0 violations); routed: setup -14.5 ps (TNS -132 ps, 18 ep),
-                             hold +5.0 ps, 0 slew and 0 load misses
+   5_4_20 SS func hold       setup -9.4 ps (13 ep) on estimates, hold +5.0 ps; 203 nets routed (20:53 to 21:20,
+                             four passes: 99, 4, 4, 0 violations; 40, 4, 4, 0 in the run before the orientation
+                             mend); routed: setup -14.5 ps (TNS -132 ps, 18 ep), hold +5.0 ps, 0 slew and 0 load
+                             misses
    5_4_21 second route       the route ended clean and was taken as it is; its slew and load repair was left out,
                              since the routed database keeps no global routes (FLW-0952)
    5_4_22 to 5_4_26 swaps    2 cells one threshold voltage faster, setup -14.5 ps unchanged (26 paths under 2 ps
@@ -202,9 +213,11 @@ From synthesis to the stream
                                               (8 cells given back in 5_4_11, the four earliest clk_div2 groups'
                                               slower clock cells among them), +7.1 ps at TT; clk_div2 82.2 ps of
                                               skew (own clock report on the finishing stage's database)
-   last repair (stage eco_late)       20:22   above: setup -14.5 ps (18 ep), hold +5.0 ps at FF and SS, +7.1 ps
+   last repair (stage eco_late)       21:29   above: setup -14.5 ps (18 ep), hold +5.0 ps at FF and SS, +7.1 ps
                                               at TT, clk_div2 68.6 ps of skew at the start of its sessions
-   stream and sign-off                STREAM  SIGNOFF
+   finishing, stream and abstract     21:40   final report: static drop 2.26 mV on VDD, 2.25 mV on VSS at SS
+                                              (64.0 mW); 6_final.gds
+   sign-off                           22:30   SIGNOFF OPEN, 26 checks pass (below)
 
 The first session of the threshold voltage swaps (SS, func mode) on the second route's extracted routes:
 
@@ -246,11 +259,52 @@ took its setup from -129.3 to +1.1 ps on estimates in the same repair. The hold 
 the first setup session's walk could not take off, decided the miss (see the last repair above); the buffers in
 series stay in the final database, and why the setup repair strings them on this net is not known.
 
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` with the pending rows of commit fb2a03d (setup at SS and clock slew at TT from
+the flow's timing): SIGNOFF OPEN, 26 checks pass, open: slack and clocks; frozen, antenna, rebuilt, levels, faults and
+record not applicable. 19 figures went to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   structure 7/7, crossings 4/4, constrained 19/19, equiv 6/6, rtl 7/7, gatesim 24/24     PASS
+   lock, design, bench 16/16, coverage, mutants, size (99,748 cells), placement, macros,
+   grid, power, drc, lvs, corners, parasitics, electrical, routing (0 of 125,692 nets
+   open), ir (1% bar), sdc, exceptions, goals                                           PASS
+   slack     OPEN  setup/func/SS -14.5 ps, fab_tx_cr_type[1] to fab_tx_data[448], 18 of
+                   40,398 endpoints, 0.132 ns in all; hold worst +5.0 ps (SS, FF),
+                   +7.1 ps (TT); output hold +37.1 ps at FF at the least
+   clocks    OPEN  slew at TT in both modes 67.632 ps at 5 of 18,947 pins
+                   (u_axil_regs.g_queue[0].cqdb_high_value[25]); port skew passes
+
+The own checks beside it, on the final database:
+
+.. code-block:: text
+
+   check_floorplan        PASS  utilization 51.09%; SLVT 20,912 of 123,035 cells (17.0%); 16 chains
+                                of 1,184 to 1,185 scan flops and 2 lockup latches
+   scan_sim               PASS  16 chains, 18,945 flops, 1,281 shift cycles
+   xcheck                 PASS  22 outputs over 400 cycles
+   slot_gate_proof        PASS  update, div2_reset, por_reset
+   clock_report slow      FAIL  skew 71.5 / 68.6 / 67.1 ps; insertion 507.7 / 536.3 / 516.1 ps;
+                                clk_div2 to clk_core -83.1 ps; 11 of 11 macros 32.5 to 55.1 ps
+   clock_report fast      PASS  skew 51.1 / 48.8 / 46.5 ps; insertion 336.6 / 339.2 / 327.7 ps
+   clock_mismatch slow    FAIL  prp_wr_data[114] -83.1 ps (PRP bank 0), [432] -81.7 ps (PRP bank 3);
+                                5 of 11 macros outside 20 to 60 ps against their earliest or latest writer
+   check_m7_reservation   PASS  1,503 reserved tracks free; 5,382 merged M7 shapes in the GDS
+   views                  PASS  GDS, abstract, Liberty at SS and FF, netlist, SPEF, SDC, scan chains
+
+Against run 020's figures at SS: setup -14.5 against -41.9 ps; clk_div2 skew 68.6 against 76.6 ps; macros within 20
+to 60 ps of their writers' mean 11 against 10 of 11; clk_div2 insertion 536.3 against 512.9 ps, the one figure
+worse. The tree stage's trim buffers set it: 1,640 of clk_div2's 13,818 registers arrive after 512.9 ps.
+
 Not checked by this run
 -----------------------
 
-- Nothing of run 024 has been streamed or signed off: structure, crossings, constrained, equiv, rtl, gatesim, the
-  scan shift simulation, hold at FF and TT and clock slew at TT after the swaps, and the clock report are open.
-- Why the setup repair of sessions 5_4_5 and 5_4_8 strings buffers in series on the transmit select's net is not
-  known.
-- Macro offsets after routing are not measured.
+- ``.ci/run`` on a clean clone of the commit that records this run was not run in this session before the record.
+- The series buffers on the transmit select's net: why the setup repair builds them is not known, and they stay.
+- The last repair's second route ran without its slew and load repair (no global routes on its input, FLW-0952);
+  sign-off's electrical check passes.
+- Run 024's clk_core at placement (-46.5 ps with ideal clocks, against run 023's -15.9 ps on the earlier RTL) was
+  not analysed.

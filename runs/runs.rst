@@ -260,14 +260,15 @@ Runs
      - the RTL repairs streamed; hold, slew and open nets closed; one clock gate copy left unclocked by the tree
        builder fails six checks
    * - 024
-     - 3481113 (RTL), ac67afd (flow)
-     - second route of the repair on the routed database (session ended before the stream)
-     - placement clk_core -46.5; global routes -267.3 before repair, -10.0 after it; -134.4 after the repair's route
-       (679 endpoints)
-     - placement -5,103.5; after the repair's route -55,619
-     - +4.7 ps at SS after the repair's route (flow)
+     - 3481113 (RTL), ac67afd and e0b9b67 (flow)
+     - whole sign-off: SIGNOFF OPEN, 26 checks pass
+     - placement clk_core -46.5; global routes -267.3 before repair, -10.0 after it; -74.1 after the first swaps;
+       -14.5 at SS after the last repair (18 endpoints, sign-off)
+     - placement -5,103.5; -132 after routing
+     - met at SS, TT and FF in both modes (sign-off, worst +5.0 ps)
      - none (27.96% of resources)
-     - 0 after six passes (route stage); 41 after the repair's route, second route not finished
-     - 110,454 cells after synthesis, utilization 51.09% at the start of placement
-     - first layout of the tree stage mends and the constant registers' RTL; every clock pin with a net; setup repair
-       on the routed database strings buffers in series on the transmit select
+     - 0 after six passes (route stage), after the second route and after the last repair's route; sign-off drc
+       and routing pass, no open net
+     - 110,454 cells after synthesis, 123,035 standard cells routed (17.0% SLVT), utilization 51.09%
+     - one layout of main through the whole sign-off: structure, crossings, constrained, equiv, rtl and gatesim pass,
+       scan shift passes; setup at SS and clock slew at TT open; clk_div2 insertion 536.3 ps

@@ -8,48 +8,43 @@ completion on only after a one-dword flush read to the peer has returned. It is 
 
 ![routed layout](doc/layout.png)
 
-*Final database of run 023 (the repair on the routed database after its second route, streamed): the eleven SRAM
-macros, the cell density in 5 um bins, the routed clock trunk wires and the east edge of the fabric band, made by
-`make picture_final`. The placement picture of run 007 is `doc/place.png`.*
+*Final database of run 024 (after its last repair, streamed): the eleven SRAM macros, the cell density in 5 um
+bins, the routed clock trunk wires and the east edge of the fabric band, made by `make picture_final`. The placement
+picture of run 007 is `doc/place.png`.*
 
 ## Status
 
-The design is **not signed off**. The latest layout judged by sign-off is run 023: the RTL of commit ad1926e with the
-flow of commit d32e0e6 and the second route of commit 5fa989f, one whole sign-off run in both modes at SS, TT and FF
-(`make signoff SIGNOFF_ARGS=--record`), which gave SIGNOFF FAIL with 16 checks passing. Its record is
-`runs/023_rtl_repairs_streamed.rst`, the tables below are its figures unless they name another run, and every miss
-stands in `signoff/pending` with its figure and cause. Release 1.0 remains commit af44340 with run 018 (its record is
-`runs/018_repair_on_routed_database.rst`); the integration notes and the views they describe are run 018's, and runs
-019 to 024 are not declared releases.
+The design is **not signed off**. The latest layout judged by sign-off is run 024: main's RTL (commit 3481113) laid
+out from an empty build folder with the flow of commit ac67afd up to the threshold voltage swaps and the last repair
+of commit e0b9b67 on their database, one whole sign-off run in both modes at SS, TT and FF (`make signoff
+SIGNOFF_ARGS=--record`), which gave SIGNOFF OPEN: 26 checks pass, and only slack (setup at SS) and clocks (clock
+slew at TT) are open, each under its pending row. Its record is `runs/024_one_layout_of_main.rst`, the tables below are its figures unless they name another run, and every miss stands in `signoff/pending` with its figure and
+cause. Release 1.0 remains commit af44340 with run 018 (its record is `runs/018_repair_on_routed_database.rst`); the
+integration notes' figures are run 024's, and runs 019 to 024 are not declared releases.
 
-Run 023's layout is not fit for release, and main has the mend of each of its causes:
+Run 024 carries the mends of run 023's faults:
 
-- The tree builder left one clock gate copy's clock pin without a net, so three registers of record 21's block count
-  had no clock; structure, crossings, constrained, equiv, gatesim and the scan shift simulation failed on them. The
-  tree stage now joins a dropped sink to its root's tree again and stops on any clock pin without a net (commit
-  fe3f6af).
-- The rtl check found no partner in the final netlist for RTL registers that held only constant ones (the flush
-  address's dword bits, the SQE opcode bit and the completion type bits), which synthesis makes constants, and so
-  could not prove the context bank 0 and SQE bank 0 write data bits and `fab_tx_hdr[25]` and `[27]` that they feed.
-  Those bits are now constants beside their registers (commit 3481113).
-- Clock slew at TT (161 pins over 60 ps) came from clock gate groups of up to 24 registers on weak gates, some
-  spanning a macro. Groups are now split at macros with ICGx5 gates and ICGx8DC above 20 registers (commits 0e52a9b
-  and 449b58e); late group drivers move to earlier tree nets and trim chains are sized by measured delay (commits
+- Every clock pin has a net: the tree stage joins a dropped sink to its root's tree again and stops on any clock pin
+  without a net (commit fe3f6af).
+- The RTL registers that held only constant ones (the flush address's dword bits, the SQE opcode bit and the
+  completion type bits), which synthesis makes constants and the rtl check could not match, are constants beside
+  their registers (commit 3481113).
+- Clock gate groups are split at macros, with ICGx5 gates and ICGx8DC above 20 registers (commits 0e52a9b and
+  449b58e); late group drivers move to earlier tree nets and trim chains are sized by measured delay (commits
   c433e57, fc9a982, 2f48875); the macro trim leaves a macro within 15 ps of its advance alone (commit 0abac4b).
-- Setup at SS (-59.5 ps) was left by the fast-corner hold sessions' cells ahead of its registers. Setup is now
-  repaired last by threshold voltage swaps on the second route's extracted routes, which move no pin, with the
-  early register groups' clock cells one threshold voltage slower where hold and clock slew allow (commits 299a249,
-  f7bc4c1, 609f558): on run 023's second-route database this took setup at SS from -59.5 to -2.5 ps and clk_div2's
-  skew from 85.8 to 70.0 ps, with hold met at SS, TT and FF.
+- Setup is repaired last by threshold voltage swaps on the second route's extracted routes, with the early register
+  groups' clock cells one threshold voltage slower (commits 299a249, f7bc4c1, 609f558); then a last repair (stage
+  eco_late, commits b16f357 to e0b9b67) takes off the hold cells that the repair's stem walk had left on
+  `fab_tx_cr_type[1]` (62 ps at SS ahead of all 582 endpoints that missed setup, -74.1 ps), keeps the slower clock
+  cells of the earliest clk_div2 groups and mends their hold with hold cells, routes, and swaps again.
 
-Run 024 lays out main with all of these from an empty build folder. At this commit it has reached the threshold
-voltage swaps after the second route; it has no stream and no sign-off. Its figures so far: utilization 51.09% at
-the start of placement; every clock pin with a net after the tree stage (no sink dropped); no overflow at global
-route (27.96% of resources); 0 violations after the route stage's six passes and after the second route; on the
-second route's extracted routes at SS, setup -119.4 ps on 678 endpoints, behind eleven buffers in series that the
-repair on the routed database put on the transmit select's net (see Open, by cause), and -74.1 ps on 582 after the
-first swap session; clk_div2's registers from 454.1 to 536.3 ps (82.2 ps), and 467.6 to 536.3 ps (68.6 ps) after its
-clock step. Its record is `runs/024_one_layout_of_main.rst`.
+Run 024's figures, from its sign-off unless named: setup at SS -14.5 ps on 18 endpoints (run 020 -41.9 ps on 107,
+run 023 -59.5 ps on 38); hold, slew and load met at SS, TT and FF in both modes; structure, crossings, constrained,
+equiv, rtl and gatesim pass; the scan shift simulation passes through all 16 chains; clock slew at TT over 60 ps at 5
+of 18,947 pins (67.6 ps; run 023 161 pins). In the own clock report at SS, clk_div2's skew is 68.6 ps (run 020 76.6
+ps) and all 11 macros are clocked 32.5 to 55.1 ps before their writers' mean arrival (run 020 10 of 11), but
+clk_div2's insertion is 536.3 ps, 23.4 ps over run 020's 512.9 ps, and two PRP bank writers are clocked 83.1 and
+81.7 ps after their macros, over the 80 ps crossing target.
 
 `runs/runs.rst` lists what each earlier run closed or moved.
 
@@ -61,39 +56,39 @@ aa6b145, 017 RTL 1f530a3 with placement flow 9061347 and tree flow 78c40c7, 018 
 1f530a3 with flow 07e48af, 020 RTL 1f530a3 with flow 76469f9 on run 019's route stage database, 021 RTL 1f530a3 with
 flow c2bd528 (stopped in the repair on the routed database, no sign-off), 022 RTL ad1926e with flow a25d6f0 (stopped
 in the route stage, no sign-off), 023 RTL ad1926e with flow d32e0e6 and the second route of 5fa989f, 024 RTL 3481113 (as on main) with flow ac67afd
-(not streamed in its session, no sign-off); the
+and the last repair of e0b9b67; the
 bench, coverage and mutant percentages are of commit f5e4b7e. `runs/runs.rst` has
 the table, and each run its record.
 
 | Item | Target | Measured | State |
 |---|---|---|---|
-| Clock clk_core at placement | 888.889 ps at SS with 5% OCV; aim about -44 ps | WNS -15.9 ps, TNS -178.5 ps, ideal clocks (runs 022 and 023, the RTL of commit ad1926e with the flows of a25d6f0 and d32e0e6); runs 017 to 021 -57.3 ps, TNS -1,977 ps | met |
-| Setup at global route | all clocks met at SS | runs 022 and 023: before repair -183.7 ps (TNS -11,174 ps), after it -11.4 ps (TNS -37 ps), hold -19.0 ps on 20 endpoints, 41 slew misses; runs 018 and 019: -458.0 ps before repair, -164.8 ps (TNS -1,231 ps) after it | open |
-| Setup after routing | all clocks met at SS | sign-off, SS, func: -59.5 ps at fab_rx_hdr[29], 38 endpoints, 0.754 ns in all, behind hold cells that the fast-corner sessions put ahead of the registers (run 023; run 020 -41.9 ps, 107 endpoints, 1.471 ns); the flow reads the same | open |
-| Hold after routing | 8 ps uncertainty | sign-off: met at SS, TT and FF in both modes, worst +4.1 ps (run 023; run 020 -10.5 ps at TT and -28.4 ps at FF) | met |
-| Slew and load | Liberty limits, 320 ps at SS | sign-off: met at SS, TT and FF (run 023; run 020 9, 9 and 14 pins over) | met |
-| Routing | no violation | 0 router violations after six passes in the route stage (56 min) and after the second route of the repair, 0 nets without wires, 0 overflow at global route (28.50% of resources); sign-off drc passes, and routing and lvs find no open net (run 023; run 020 51 open nets) | met |
-| Placed cells | about 116,000, the specification's estimate by unit from run 014's synthesis (115,921 cells) | 111,208 cells after synthesis, counted by sign-off, and 119,424 standard cells in the final database counted by the floorplan check (run 023) | within the estimate; the first estimate, 50,000, gave the tracker's slot and record tables 1,500 flops, where they take 6,528 flops and 52,570 cells; below the limit of 150,000 synthesized |
-| Utilization at the start of placement | 52% | 51.23% (run 023's floorplan check on its final database; run 017 51.01%) | met |
-| Outline | 1.4:1, die at most 59,840 um2 | die 288.576 x 207.360 um (59,839 um2), core 285.120 x 203.040 um (floorplan of runs 014 to 023; die area 59,839.1 um2 in run 023's sign-off) | met |
-| SLVT share | at most 28% | 16.6% of the cells after routing (19,813 of 119,424 standard cells counted by the floorplan check, run 023; run 020 14.8%) | met |
-| Skew in each domain | 80 ps | routed, SS: clk_core 79.9 ps, clk_div2 85.8 ps, clk_div4 34.5 ps; FF 57.8, 63.5, 25.3 ps (run 023; run 020 SS 104.2, 76.6, 42.6 ps) | clk_div2 open at SS; met otherwise |
-| Insertion delay | 350 ps clk_core, 420 ps divided | routed: SS 499.1, 537.3, 488.8 ps; FF 330.9, 348.8, 311.7 ps (run 023; run 020 SS 503.5, 512.9, 493.6 ps) | open at SS, met at FF |
-| Crossing mismatch | 80 ps | routed, SS: clk_core to clk_div2 +67.0 / -14.7 ps, clk_div2 to clk_core +9.0 / -73.5 ps; FF passes (run 023) | met |
-| Macro clock offset | divided clocks 20 to 60 ps after the macros | routed, SS, against each macro's writers' mean arrival: 9 of 11 (SQE bank 1 2.0 ps, SQE bank 2 16.6 ps); against the earliest writer, 4 of 11 (`make clock_mismatch`) (run 023) | open |
-| Static IR drop | 1% of 0.7 V per rail, the block's share of 3% (the switch's grid has 2%) | 2.51 mV on VDD, 2.56 mV on VSS (0.36% and 0.37% of 0.7 V) in the flow's own analysis at SS (0.63 V, 62.1 mW), fed over every top strap (run 023's final report, `6_report.log`; run 018 2.22 and 2.48 mV) | met; the sign-off ir check passed on run 023, when the limits barred the block at 3%; they now bar it at its 1% share, and run 023's figures lie under it |
-| M7 reservation | one track in three free | 1,503 reserved tracks free in the GDS (none of 5,294 merged M7 shapes on them) and in the abstract (run 023, `make views` in its `make signoff`; run 018 the same with 5,579 shapes) | met |
-| Scan | 16 chains by location | 16 chains of 1,184 to 1,185 scan flops and 2 lockup latches; shift simulation on run 023's final database fails on chains 4 and 5, which hold the three registers without a clock (run 018's passed) | open |
-| Unknown outputs after reset | none | none of 22 outputs over 400 cycles (`make xcheck` in run 023's `make signoff`) | met |
-| completion_beat_interval | at most 2.0 clk_core cycles | 2.000 (run 023's sign-off, bench; run 018 the same) | met |
-| sqe_build_interval | at most 2.0 clk_div2 cycles | 1.993 (run 023's sign-off, bench; run 018 the same) | met |
-| completer_latency_cycles | at most 8 | 7 (run 023's sign-off, bench; run 018 the same) | met |
-| Testbench | every run passes | 12 runs pass on the RTL (run 023's sign-off: bench 16 of 16 items, the bench of commit f6dec86); on the routed netlist 10 runs fail from seed 2 and from all ones on the registers without a clock (gatesim 14 of 24, run 023) | met on the RTL, open on the routed netlist |
-| Coverage | 90% of lines and branches | coverage passes, 3 of 3 items (run 023's sign-off); 99.10% of lines, 97.85% of branches (`make ci_function` at commit f5e4b7e) | met |
-| Mutants | 26 of 30, 14 of 20 in control | mutants passes, 2 of 2 items (run 023's sign-off); 30 of 30, 19 of 20 (`make ci_function` at commit f5e4b7e) | met |
-| Sign-off | SIGNOFF PASS in both modes at both corners | run 023, whole: SIGNOFF FAIL, 16 checks pass; the unclocked registers fail six checks, setup at SS and clock slew at TT are open (run 020: 22 pass) | open |
+| Clock clk_core at placement | 888.889 ps at SS with 5% OCV; aim about -44 ps | WNS -46.5 ps, TNS -5,103.5 ps, ideal clocks (run 024, the RTL of commit 3481113); runs 022 and 023 -15.9 ps, TNS -178.5 ps | about the aim; run 024's is worse than run 023's by 30.6 ps, not analysed |
+| Setup at global route | all clocks met at SS | run 024: before repair -267.3 ps (TNS -80,056 ps), after it -10.0 ps (TNS -52 ps), hold -28.9 ps on 15 endpoints, 34 slew misses; runs 022 and 023 -183.7 ps before repair, -11.4 ps after it | open |
+| Setup after routing | all clocks met at SS | sign-off, SS, func: -14.5 ps at fab_tx_cr_type[1] to u_fabric_tx.fab_tx_data[448], 18 endpoints, 0.132 ns in all (run 024; run 020 -41.9 ps, 107 endpoints, 1.471 ns; run 023 -59.5 ps, 38 endpoints); the flow reads the same | open |
+| Hold after routing | 8 ps uncertainty | sign-off: met at SS, TT and FF in both modes, worst +5.0 ps at SS and FF, +7.1 ps at TT (run 024; run 020 -10.5 ps at TT and -28.4 ps at FF) | met |
+| Slew and load | Liberty limits, 320 ps at SS | sign-off: met at SS, TT and FF in both modes, worst slew 314.8 ps at SS (run 024; run 020 9, 9 and 14 pins over) | met |
+| Routing | no violation | 0 router violations after six passes in the route stage, after the second route of the repair and after the last repair's route (four passes), 0 nets without wires, 0 overflow at global route (27.96% of resources); sign-off drc and routing pass, and no net of 125,692 is open (run 024) | met |
+| Placed cells | about 116,000, the specification's estimate by unit from run 014's synthesis (115,921 cells) | 110,454 cells after synthesis (synthesis statistics; sign-off records 110,443), 99,748 counted by sign-off's size check without buffers and ties, and 123,035 standard cells in the final database counted by the floorplan check (run 024) | within the estimate; the first estimate, 50,000, gave the tracker's slot and record tables 1,500 flops, where they take 6,528 flops and 52,570 cells; below the limit of 150,000 synthesized |
+| Utilization at the start of placement | 52% | 51.09% (run 024's floorplan check on its final database; run 023 51.23%) | met |
+| Outline | 1.4:1, die at most 59,840 um2 | die 288.576 x 207.360 um (59,839 um2), core 285.120 x 203.040 um (floorplan of runs 014 to 024; die area 59,839 um2 in run 024's sign-off goals) | met |
+| SLVT share | at most 28% | 17.0% of the cells after routing (20,912 of 123,035 standard cells counted by the floorplan check, run 024; run 023 16.6%) | met |
+| Skew in each domain | 80 ps | routed, SS: clk_core 71.5 ps, clk_div2 68.6 ps, clk_div4 67.1 ps; FF 51.1, 48.8, 46.5 ps (run 024, `make clock_report`; run 020 SS 104.2, 76.6, 42.6 ps; run 023 79.9, 85.8, 34.5 ps) | met |
+| Insertion delay | 350 ps clk_core, 420 ps divided | routed: SS 507.7, 536.3, 516.1 ps; FF 336.6, 339.2, 327.7 ps (run 024; run 020 SS 503.5, 512.9, 493.6 ps) | open at SS, met at FF; worse than run 020 at SS |
+| Crossing mismatch | 80 ps | routed, SS: clk_core to clk_div2 +57.7 / -11.7 ps, clk_div2 to clk_core +22.1 / -83.1 ps (prp_wr_data[114] against PRP bank 0, and [432] against PRP bank 3 at -81.7 ps); FF passes, worst -41.1 ps (run 024; run 023 -73.5 ps at SS) | open at SS |
+| Macro clock offset | divided clocks 20 to 60 ps after the macros | routed, SS, against each macro's writers' mean arrival: 11 of 11, 32.5 to 55.1 ps; against the earliest and latest writer, 6 of 11 (`make clock_mismatch`) (run 024; run 020 10 of 11, run 023 9 of 11) | met against the writers' mean, open against each writer |
+| Static IR drop | 1% of 0.7 V per rail, the block's share (the switch's grid has 2%) | 2.26 mV on VDD, 2.25 mV on VSS (0.32% of 0.7 V each) in the flow's own analysis at SS (0.63 V, 64.0 mW), fed over every top strap (run 024's final report, `6_report.log`; run 023 2.51 and 2.56 mV) | met; the sign-off ir check passes at the block's 1% share (run 024) |
+| M7 reservation | one track in three free | 1,503 reserved tracks free in the GDS (none of 5,382 merged M7 shapes on them) and in the abstract (run 024, `make check_m7_reservation` and `make views` in its `make signoff`; run 023 the same with 5,294 shapes) | met |
+| Scan | 16 chains by location | 16 chains of 1,184 or 1,185 cells, 18,945 scan flops and 2 lockup latches; shift simulation through every chain of run 024's final database passes (1,281 cycles, `make scan_sim` in its `make signoff`) | met |
+| Unknown outputs after reset | none | none of 22 outputs over 400 cycles (`make xcheck` in run 024's `make signoff`) | met |
+| completion_beat_interval | at most 2.0 clk_core cycles | 2.000 (run 024's sign-off, bench; run 018 the same) | met |
+| sqe_build_interval | at most 2.0 clk_div2 cycles | 1.993 (run 024's sign-off, bench; run 018 the same) | met |
+| completer_latency_cycles | at most 8 | 7 (run 024's sign-off, bench; run 018 the same) | met |
+| Testbench | every run passes | 12 runs pass on the RTL (run 024's sign-off: bench 16 of 16 items); on the routed netlist gatesim passes 24 of 24 items (run 024; run 023 14 of 24, on its registers without a clock) | met |
+| Coverage | 90% of lines and branches | coverage passes, 3 of 3 items (run 024's sign-off); 99.10% of lines, 97.85% of branches (`make ci_function` at commit f5e4b7e) | met |
+| Mutants | 26 of 30, 14 of 20 in control | mutants passes, 2 of 2 items (run 024's sign-off); 30 of 30, 19 of 20 (`make ci_function` at commit f5e4b7e) | met |
+| Sign-off | SIGNOFF PASS in both modes at both corners | run 024, whole: SIGNOFF OPEN, 26 checks pass; setup at SS and clock slew at TT are open under their pending rows (run 023: SIGNOFF FAIL, 16 pass; run 020: 22 pass) | open |
 
-## Sign-off of run 023
+## Sign-off of run 024
 
 One whole `signoff run` from `make signoff SIGNOFF_ARGS=--record`, both modes at SS, TT and FF:
 
@@ -104,12 +99,12 @@ One whole `signoff run` from `make signoff SIGNOFF_ARGS=--record`, both modes at
 | bench | PASS | 16 of 16 items passed |
 | coverage | PASS | 3 of 3 items passed |
 | mutants | PASS | 2 of 2 items passed; the control survivor is record 54's write-finish condition (below) |
-| gatesim | FAIL | 14 of 24 items passed; 10 runs fail on the routed netlist from seed 2 and from all ones: tag 21's notices carry bit 12 of blocks_good, one of the three registers without a clock |
-| size | PASS | 2 of 2 items passed; 111,208 synthesized cells counted by sign-off |
-| equiv | FAIL | 4 of 6 items passed; 3 registers of record 21's block count have no clock |
-| rtl | FAIL | 2 of 6 items passed; the same 3 registers, and points that the check cannot match (fab_tx_hdr[25], fab_tx_hdr[27], context bank 0 wd_in[32:38], SQE bank 0 wd_in[1]) |
-| structure | FAIL | 6 of 7 items passed; 1 undriven pin, u_ordering_tracker.g_record[21].u_record_gate.u_icg_copy_10.CLK |
-| crossings | FAIL | 3 of 4 items passed; the 3 registers without a clock |
+| gatesim | PASS | 24 of 24 items passed |
+| size | PASS | 2 of 2 items passed; 99,748 cells, buffers and ties aside |
+| equiv | PASS | 6 of 6 items passed |
+| rtl | PASS | 7 of 7 items passed; 10 of 60,211 compare points rest on 20,000 random cycles, not a full proof (the check's note) |
+| structure | PASS | 7 of 7 items passed |
+| crossings | PASS | 4 of 4 items passed |
 | frozen | N/A | the configuration freezes nothing |
 | placement | PASS | 4 of 4 items passed |
 | macros | PASS | 11 of 11 items passed |
@@ -117,57 +112,57 @@ One whole `signoff run` from `make signoff SIGNOFF_ARGS=--record`, both modes at
 | antenna | N/A | the kit has no antenna rules |
 | power | PASS | 4 of 4 items passed |
 | drc | PASS | 3 of 3 items passed |
-| lvs | FAIL | 7 of 8 items passed; only the stale pending row for run 020's open nets; no net is open |
+| lvs | PASS | 7 of 7 items passed |
 | corners | PASS | 11 of 11 items passed |
-| parasitics | FAIL | 3 of 6 items passed; only the stale pending rows for run 020's open nets |
-| slack | FAIL | 35 of 40 items passed; setup/func/SS -59.5 ps on 38 endpoints; hold passes at every corner (worst +4.1 ps), the 4 stale hold rows fail |
-| electrical | FAIL | 13 of 19 items passed; only the stale pending rows for run 020's slew misses; slew and load pass |
+| parasitics | PASS | 3 of 3 items passed |
+| slack | OPEN | 35 of 36 items passed; setup/func/SS -14.5 ps on 18 of 40,398 endpoints; hold passes at every corner in both modes (worst +5.0 ps) |
+| electrical | PASS | 13 of 13 items passed |
 | rebuilt | N/A | no [[rebuilt]] view is listed |
-| routing | FAIL | 6 of 7 items passed; only the stale pending row for run 020's open nets |
-| ir | PASS | 2 of 2 items passed |
-| clocks | OPEN | 14 of 16 items passed; clock slew at TT 78.1 ps at 161 of 18,944 pins against 60 ps; port skew passes |
+| routing | PASS | 6 of 6 items passed; 0 of 125,692 signal nets open |
+| ir | PASS | 2 of 2 items passed, with the block's 1% bar |
+| clocks | OPEN | 14 of 16 items passed; clock slew at TT 67.6 ps at 5 of 18,947 pins against 60 ps; port skew passes |
 | sdc | PASS | 21 of 21 items passed |
-| constrained | FAIL | 14 of 19 items passed; the 3 registers without a clock, and 10 endpoints that they leave unconstrained |
+| constrained | PASS | 19 of 19 items passed |
 | exceptions | PASS | 3 of 3 items passed |
 | levels | N/A | no macro is a hardened block with a gds and no netlist |
 | goals | PASS | 4 of 4 items passed |
 | faults | N/A | no [[fault]] is listed for this run |
 | record | N/A | 19 figures were written to runs/signoff.csv, not compared |
 
-With run 023's pending rows, `signoff run --only lvs,parasitics,electrical,slack,routing` on the same layout gave lvs
-PASS (7 of 7), electrical PASS (13 of 13), parasitics PASS (3 of 3), routing PASS (6 of 6) and slack OPEN (35 of 36,
-setup at SS under its pending row).
+The own checks that `make signoff` runs beside it: the floorplan and scan check, the scan shift simulation (16
+chains, 1,281 cycles), `make xcheck`, `make slot_gate_proof`, `make check_m7_reservation` and `make views` pass;
+`make clock_report` fails at SS on the three insertion delays and the clk_div2 to clk_core mismatch (it passes at
+FF), and `make clock_mismatch` fails at SS on the two PRP bank writers and 5 of 11 macros against their earliest or
+latest writer; both stand in `signoff/pending`.
 
 ## Open, by cause
 
 Each miss below has its attempts in `signoff/pending`.
 
-- Sign-off of run 024. Run 024 has no stream and no sign-off yet, so structure, crossings, constrained, equiv, rtl,
-  gatesim and the scan shift simulation are not yet shown to pass on a layout with the mends above.
-- Setup at SS. Run 023's sign-off read -59.5 ps on 38 endpoints. In run 024 the repair on the routed database made
-  setup worse than it found it: its last setup session took -49.6 ps (126 endpoints) to -134.4 ps routed (679
-  endpoints, TNS -55.6 ns). The worst path runs from the input `fab_tx_cr_type[1]` through a 105 ps hold cell and
-  the transmit select's logic into eleven buffers in series (233.6 ps) that repair put on the select's net,
-  which fans out to the `fab_tx_data` registers. Why the repair strings buffers in series there is not known. After the
-  second route it read -119.4 ps (678 endpoints), and the first threshold voltage swap session took it to -74.1 ps
-  (582 endpoints, TNS -16.8 ns), where 590 paths had no cell left that could go faster; on run 023's second-route
-  database the same stage reached -2.5 ps.
-- Clock tree. Insertion at SS stays above the specification's 350 and 420 ps: 157 ps lie ahead of the tree's first
-  buffer (pin, pin buffer, two trunk buffers, the root mux and the root buffer), and the tree has four levels above
-  the group drivers. Run 023's routed figures at SS: skew 79.9, 85.8 and 34.5 ps, insertion 499.1, 537.3 and 488.8
-  ps, 9 of 11 macros 20 to 60 ps after their writers' mean arrival, 161 clock pins over 60 ps at TT. Run 024:
-  at the tree stage, on placement estimates, clk_div2 from 451.9 to 528.2 ps
-  (76.3 ps); on the global routes after the hold stage (a trial script, `estimate_parasitics -global_routing`)
-  clk_div2 from 485.4 to 571.8 ps (86.4 ps), clk_core 68.6 ps and clk_div4 68.3 ps of skew; the hold stage put 10 of
-  11 macros 32.5 to 49.4 ps ahead of their writers' mean arrival and context bank 0 at 6.9 ps; after the second
-  route, clk_div2's registers read 454.1 to 536.3 ps at SS (82.2 ps of skew, 536.3 ps of insertion against run
-  020's 512.9 ps), and 68.6 ps of skew after the swaps' clock step, before the hold sessions' give-backs.
+- Setup at SS: -14.5 ps on 18 endpoints, all `u_fabric_tx.fab_tx_data` registers reached from `fab_tx_cr_type[1]`
+  through the transmit select and eleven buffers in series that the setup repair on the routed database put on its
+  net; no cell on those paths can go one threshold voltage faster.
+- Clock slew at TT: 5 of 18,947 clock pins over 60 ps, worst 67.6 ps at
+  `u_axil_regs.g_queue[0].cqdb_high_value[25]`.
+- Crossing mismatch at SS: `u_command_builder.prp_wr_data[114]` is clocked 83.1 ps after PRP bank 0 and `[432]`
+  81.7 ps after PRP bank 3; against each writer, 5 of 11 macros lie outside 20 to 60 ps (`make clock_mismatch`),
+  though all 11 lie within it against their writers' mean arrival.
+- Clock tree. Insertion at SS stays above the specification's 350 and 420 ps, and run 024's clk_div2 insertion is
+  above run 020's 512.9 ps: 157 ps lie ahead of the tree's first buffer (pin, pin buffer, two trunk buffers, the
+  root mux and the root buffer), the tree has four levels above the group drivers, and the tree stage's trim
+  buffers lift the divided clocks' registers (their mean 486.5 ps at the tree stage on placement estimates, against
+  461.4 ps in run 023's tree stage); 1,640 of clk_div2's 13,818 registers arrive after 512.9 ps.
 - The second route's slew and load repair (commit b3f2a9f) needs global routes, and the repair's own route leaves
-  none; commit 5fa989f leaves it out on such an input (run 024 too).
-- Flow time. Run 024 had not reached the stream after about 7 h 20 min: three tree stages, the repair on the
-  routed database run again from its fifth session, and its second route started again on DRT-1231 (a pin without
-  an access point). Without them a run from an empty build folder takes about 5 h 30 min on this machine and
-  sign-off about an hour more, so a layout and its whole sign-off hardly fit one session together.
+  none; commit 5fa989f leaves it out on such an input (run 024's both second routes too).
+- The setup repair on the routed database strings buffers in series: run 024's final database keeps eleven on the
+  transmit select's net (220 ps at SS), and why the repair builds them is not known. The last repair's setup repair
+  by buffering stopped with RSZ-0074 on the new global routes, so that stage repairs setup by threshold voltage
+  swaps alone.
+- Flow time. Run 024 took two sessions: three tree stages, the repair on the routed database run again from its
+  fifth session, its second route started again on DRT-1231, and the last repair ran eight times from its start before its
+  finishing stage passed. Without them a run from an empty build folder takes about 5 h 30 min on this machine, the
+  last repair about 50 minutes more, and sign-off about an hour more, so a layout and its whole sign-off hardly fit
+  one session together.
 - Found by reading and not yet tested or changed: TLPs held in fabric_tx across a clk_div2 reset leave with requester
   ID 0; the tracker's cqe_event_ready stays high during a clk_div2 reset; the interface document's "fab_rx_ready low
   within 8 cycles" of a core reset is looser than the RTL, which is low from edge 7; a slot group's clock gate of a
@@ -242,7 +237,7 @@ of this repository.
 | `make picture_final` | the picture of the final database above (needs Debian's `python3-matplotlib`) |
 | `make xcheck` | four-state Icarus simulation of the RTL: no control output unknown after reset |
 | `make slot_gate_proof` | SymbiYosys proof that no slot group of the ordering tracker loads a new value while its clock gate enable is low, from every state and input, in place of the testbench's slot-table check, which read the tracker's internal signals, as a testbench may not (`make slot_gate_proof_bad` runs it on a tracker without one enable term, which must fail) |
-| `make cts`, `make route`, `make finish` | clock tree, macro clock wires, then setup and hold repair one corner and mode a session; global route, slew, load, hold and setup repair on the global routes one corner and mode a session, detailed routing until clean, the repair on the routed database one corner and mode a session with its routing in a child session, and a second detailed route around any violations that it leaves; setup repair at SS by threshold voltage swaps on the second route's extracted routes, each swapped cell on a path under the hold margin at FF or SS in either mode given its original back; fill with the final report and the GDS |
+| `make cts`, `make route`, `make finish` | clock tree, macro clock wires, then setup and hold repair one corner and mode a session; global route, slew, load, hold and setup repair on the global routes one corner and mode a session, detailed routing until clean, the repair on the routed database one corner and mode a session with its routing in a child session, and a second detailed route around any violations that it leaves; setup repair at SS by threshold voltage swaps on the second route's extracted routes, each swapped cell on a path under the hold margin at FF or SS in either mode given its original back; then the last repair: the swaps' clock step again, the hold cells taken off the stems of inputs whose setup misses, hold repair one corner and mode a session with its route, a second route and the swaps again; fill with the final report and the GDS |
 | `make abstract`, `make views` | abstract LEF; hand-off views in `build/flow/views` from the final database as it stands: GDS, abstract LEF, Liberty at SS and FF with the ports that get no arc listed, netlist, SPEF, SDC of both modes, scan chain list, and the M7 reservation check on them |
 | `make clock_report` | skew, insertion, crossing mismatch and macro offsets at SS and FF (`CLOCK_REPORT_STEM` picks the stage) |
 | `make clock_mismatch` | clk_core against clk_div2 and clk_div4 at every crossing register and macro clock pin at SS and FF, worst first (`CLOCK_MISMATCH_STEM` picks the stage) |
