@@ -83,8 +83,8 @@ Every signal pin is on the die edge. Pins on the west edge are on M4, pins on th
 
 The north span runs from the east edge of the fabric band to the first context macro, and the south span under the
 fabric band ends at the first SQE macro. Within each span the pin placer chooses the order by wire length, so the
-pins of a bus are not in bit order. The positions to use are those of the abstract LEF of the delivered layout. The
-positions in the layout now being made are not yet measured.
+pins of a bus are not in bit order. The positions to use are those of the abstract LEF of the delivered layout; for
+run 024's final database it is written by ``make views``.
 
 Clocks
 ======

@@ -158,9 +158,12 @@ Each miss below has its attempts in `signoff/pending`.
   transmit select's net (220 ps at SS), and why the repair builds them is not known. The last repair's setup repair
   by buffering stopped with RSZ-0074 on the new global routes, so that stage repairs setup by threshold voltage
   swaps alone.
+- Run 024's stages before the last repair were made by the flow of commit ac67afd and kept by stamps brought up to
+  date by hand (its record says why); run from an empty build folder, the repair stage would now itself turn one
+  cell (`slew_split27112`) to its row's orientation, which in run 024 the last repair turned.
 - Flow time. Run 024 took two sessions: three tree stages, the repair on the routed database run again from its
-  fifth session, its second route started again on DRT-1231, and the last repair ran eight times from its start before its
-  finishing stage passed. Without them a run from an empty build folder takes about 5 h 30 min on this machine, the
+  fifth session, its second route started again on DRT-1231, and the last repair ran eight times from its start
+  before its finishing stage passed. Without them a run from an empty build folder takes about 5 h 30 min on this machine, the
   last repair about 50 minutes more, and sign-off about an hour more, so a layout and its whole sign-off hardly fit
   one session together.
 - Found by reading and not yet tested or changed: TLPs held in fabric_tx across a clk_div2 reset leave with requester
