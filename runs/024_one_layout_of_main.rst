@@ -295,6 +295,8 @@ The own checks beside it, on the final database:
    check_m7_reservation   PASS  1,503 reserved tracks free; 5,382 merged M7 shapes in the GDS
    views                  PASS  GDS, abstract, Liberty at SS and FF, netlist, SPEF, SDC, scan chains
 
+``.ci/run`` on a clean clone of commit 6549122 passed its 7 steps in about 33 minutes.
+
 Against run 020's figures at SS: setup -14.5 against -41.9 ps; clk_div2 skew 68.6 against 76.6 ps; macros within 20
 to 60 ps of their writers' mean 11 against 10 of 11; clk_div2 insertion 536.3 against 512.9 ps, the one figure
 worse. The tree stage's trim buffers set it: 1,640 of clk_div2's 13,818 registers arrive after 512.9 ps.
@@ -302,7 +304,6 @@ worse. The tree stage's trim buffers set it: 1,640 of clk_div2's 13,818 register
 Not checked by this run
 -----------------------
 
-- ``.ci/run`` on a clean clone of the commit that records this run was not run in this session before the record.
 - The series buffers on the transmit select's net: why the setup repair builds them is not known, and they stay.
 - The last repair's second route ran without its slew and load repair (no global routes on its input, FLW-0952);
   sign-off's electrical check passes.
