@@ -40,6 +40,7 @@ module fabric_tx
   logic         flush_hold_long;
   logic [63:2]  flush_hold_addr;
   logic [9:0]   flush_hold_tag;
+  logic [15:0]  flush_hold_requester;
   logic         flush_hold_load;
   logic         flush_hold_clock;
 
@@ -47,6 +48,7 @@ module fabric_tx
   logic         db_hold_long;
   logic [63:2]  db_hold_addr;
   logic [15:0]  db_hold_value;
+  logic [15:0]  db_hold_requester;
   logic         db_hold_load;
   logic         db_hold_clock;
 
@@ -138,9 +140,12 @@ module fabric_tx
     .gated_clk   (flush_hold_clock)
   );
 
+  // each held request keeps the requester ID of the cycle in which it is taken, so that a clk_div2 reset that
+  // clears DEVICE_ID while it waits does not change the ID that it carries
   always_ff @(posedge flush_hold_clock) begin
     flush_hold_addr <= flush_addr;
     flush_hold_tag <= flush_tag;
+    flush_hold_requester <= device_id;
     flush_hold_long <= flush_addr[63:32] != 32'd0;
   end
 
@@ -154,6 +159,7 @@ module fabric_tx
   always_ff @(posedge db_hold_clock) begin
     db_hold_addr <= db_addr;
     db_hold_value <= db_value;
+    db_hold_requester <= device_id;
     db_hold_long <= db_addr[63:32] != 32'd0;
   end
 
@@ -297,7 +303,7 @@ module fabric_tx
     flush_hdr[23] = flush_hold_tag[9];
     flush_hdr[19] = flush_hold_tag[8];
     flush_hdr[9:0] = 10'd1;
-    flush_hdr[63:48] = device_id;
+    flush_hdr[63:48] = flush_hold_requester;
     flush_hdr[47:40] = flush_hold_tag[7:0];
     flush_hdr[35:32] = 4'hF;
     if (flush_hold_long) begin
@@ -313,7 +319,7 @@ module fabric_tx
     db_hdr[31:29] = db_hold_long ? FMT_4DW_DATA : FMT_3DW_DATA;
     db_hdr[28:24] = TYPE_MEMORY;
     db_hdr[9:0] = 10'd1;
-    db_hdr[63:48] = device_id;
+    db_hdr[63:48] = db_hold_requester;
     db_hdr[35:32] = 4'hF;
     if (db_hold_long) begin
       db_hdr[95:64] = db_hold_addr[63:32];
