@@ -28,8 +28,10 @@ export CLOCK_GROUP_BUFFER   = BUFx4f_ASAP7_75t_SL
 export CLOCK_TRIM_PERCENTILE = 90
 export CLOCK_TRIM_DELAY      = 20
 # the divided clocks' registers are clocked this many ps after clk_core's,
-# and clk_core is delayed only for a divided clock later than the maximum
-export DIVIDED_CLOCK_LAG     = 30
+# and clk_core is delayed only for a divided clock later than the maximum.
+# Every ps of lag adds to the divided clocks' insertion delay, which is
+# further from its target than clk_core's
+export DIVIDED_CLOCK_LAG     = 20
 export DIVIDED_CLOCK_LAG_MAX = 60
 # slew and load margins of every repair_design, from placement on
 # run 011 placed at -29.5 ps and read -589.2 ps on its global routes, mostly on

@@ -485,20 +485,39 @@ if { $moved > 0 } {
   sta::worst_slack_cmd max
 }
 
-# A chain only adds delay, and a trim buffer's delay varies with the group's
-# load and wire: in run 024's tree stage the clk_div2 buffers of the first
-# round gave 10.3 ps each on average where 20 ps were assumed, so that the
-# second round, sized by the average, put 2,033 buffers where the first had
-# put 1,113 and made groups late. The first round therefore puts in half the
-# buffers that the assumed delay calls for, and each later round sizes a
-# group's chain by that group's own measured delay a buffer where it is more
-# than the clock's average. Taken alone, the groups' own figures sent the
-# second round to 3,298 buffers and the third to 14,699 (clk_div2 groups up
-# to 792.7 ps), since some groups read almost no gain.
+# A chain only adds delay, so the first round puts in half the buffers that
+# the assumed CLOCK_TRIM_DELAY calls for, and each later round sizes a chain
+# by the delay that the chains in place measure from their first buffer's
+# input to their group driver's input. A group's change of mean arrival is
+# no measure of that: the trim buffers load the tree nets less than the
+# group drivers did, so the whole tree sped up as chains went in. In run
+# 025's first tree stage the first round's chains read 7.8 ps a buffer by
+# that change, where each gave about 20 ps, and the second round, sized by
+# it, took clk_div2's latest group from 478.7 to 567.7 ps.
+proc trim_chain { input clock } {
+  set count 0
+  set first ""
+  set net [$input getNet]
+  while { $net != "NULL" && [$net getFirstOutput] != "NULL"
+          && [string match clock_trim_buffer_* [[[$net getFirstOutput] getInst] getName]] } {
+    set first [[$net getFirstOutput] getInst]
+    incr count
+    set net [input_net $first]
+  }
+  if { $count == 0 } {
+    return [list 0 ""]
+  }
+  set end [clock_arrival [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]] $clock]
+  set start [clock_arrival [get_pins [$first getName]/A] $clock]
+  if { $end == "" || $start == "" } {
+    return [list $count ""]
+  }
+  return [list $count [expr { $end - $start }]]
+}
+
 set trim_delay [dict create]
 set group_delay [dict create]
-set trim_added [dict create]
-for { set round 0 } { $round < 3 } { incr round } {
+for { set round 0 } { $round < 4 } { incr round } {
   set groups [clock_groups $block $clock_root_cells]
   set targets [dict create]
   dict for {clock figures} [group_targets $groups] {
@@ -511,39 +530,34 @@ for { set round 0 } { $round < 3 } { incr round } {
     }
   }
   if { $round > 0 } {
-    # measured delay per buffer from the last round's groups, for each group
-    # and for each clock
-    set now [dict create]
+    # delay a buffer of the chains in place, for each group and each clock
+    set chain_delay [dict create]
+    set chain_buffers [dict create]
     foreach group $groups {
-      dict set now [lindex $group 0] [lindex $group 2]
+      lassign $group input clock time
+      lassign [trim_chain $input $clock] count delay
+      if { $count == 0 || $delay == "" || $delay <= 0.0 } {
+        continue
+      }
+      dict set group_delay $input [expr { $delay / $count }]
+      if { ![dict exists $chain_delay $clock] } {
+        dict set chain_delay $clock 0.0
+        dict set chain_buffers $clock 0
+      }
+      dict set chain_delay $clock [expr { [dict get $chain_delay $clock] + $delay }]
+      dict incr chain_buffers $clock $count
     }
-    dict for {clock added} $trim_added {
-      set gained 0.0
-      set buffers 0
-      foreach entry $added {
-        lassign $entry input count before
-        if { [dict exists $now $input] } {
-          set gain [expr { [dict get $now $input] - $before }]
-          set gained [expr { $gained + $gain }]
-          incr buffers $count
-          if { $gain > 0.0 } {
-            dict set group_delay $input [expr { $gain / $count }]
-          }
-        }
-      }
-      if { $buffers > 0 && $gained > 0.0 } {
-        dict set trim_delay $clock [expr { $gained / $buffers }]
-      }
-      utl::info FLW 886 [format "trim buffers on %s: %.1f ps each" $clock [dict get $trim_delay $clock]]
+    dict for {clock total} $chain_delay {
+      dict set trim_delay $clock [expr { $total / [dict get $chain_buffers $clock] }]
+      utl::info FLW 886 [format "trim buffers on %s: %.1f ps each, %d in chains" $clock \
+        [dict get $trim_delay $clock] [dict get $chain_buffers $clock]]
     }
   }
-  set trim_added [dict create]
   set inserted 0
   foreach group $groups {
     lassign $group input clock time
     set gap [expr { [dict get $targets $clock] - $time }]
-    # a group's own figure may read a few ps where other chains moved its
-    # input's net, so it only ever raises the clock's average
+    # the longer of the clock's and the group's own delay a buffer
     set delay [dict get $trim_delay $clock]
     if { [dict exists $group_delay $input] } {
       set delay [expr { max($delay, [dict get $group_delay $input]) }]
@@ -556,13 +570,48 @@ for { set round 0 } { $round < 3 } { incr round } {
       continue
     }
     insert_chain $block [list $input] $count clock_trim_buffer
-    dict lappend trim_added $clock [list $input $count $time]
     incr inserted $count
   }
   utl::info FLW 887 "trim round $round: $inserted trim buffers"
   if { $inserted == 0 } {
     break
   }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# pull back
+# a chain is rounded to whole buffers and later chains speed the tree up, so
+# some groups end past the last round's target. In run 025's tree stage the
+# latest clk_core groups were trimmed ones, 20 to 25 ps past it
+# (u_completer.g_capture[3] gate copies with four and five buffers). Each
+# group more than half a buffer past the target loses the buffers next to its
+# driver that bring it nearest.
+set groups [clock_groups $block $clock_root_cells]
+set removed 0
+foreach group $groups {
+  lassign $group input clock time
+  set delay [dict get $trim_delay $clock]
+  if { [dict exists $group_delay $input] } {
+    set delay [expr { max($delay, [dict get $group_delay $input]) }]
+  }
+  set count [expr { int(floor(($time - [dict get $targets $clock]) / $delay + 0.5)) }]
+  while { $count > 0 } {
+    set net [$input getNet]
+    set trim [$net getFirstOutput]
+    if { $trim == "NULL" || ![string match clock_trim_buffer_* [[$trim getInst] getName]] } {
+      break
+    }
+    set trim [$trim getInst]
+    $input connect [input_net $trim]
+    odb::dbInst_destroy $trim
+    odb::dbNet_destroy $net
+    incr removed
+    incr count -1
+  }
+}
+utl::info FLW 894 "$removed trim buffers taken out of groups past their target"
+if { $removed > 0 } {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 }

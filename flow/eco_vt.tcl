@@ -277,6 +277,7 @@ foreach step $::env(ECO_VT_STEPS) {
   switch $step {
     clock {
       set goal $::env(ECO_VT_SKEW_GOAL)
+      set clock_headroom 15.0
       set groups [clock_groups $block]
       report_spread $groups "before"
       set swapped 0
@@ -286,6 +287,10 @@ foreach step $::env(ECO_VT_STEPS) {
         foreach group $groups {
           lassign $group driver clock earliest latest
           if { $earliest >= [lindex [dict get $spread $clock] 1] - $goal } {
+            continue
+          }
+          # a group with registers near its clock's latest would make the clock later
+          if { $latest > [lindex [dict get $spread $clock] 1] - $clock_headroom } {
             continue
           }
           foreach cell [group_cells $driver] {

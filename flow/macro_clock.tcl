@@ -93,10 +93,16 @@ utl::info FLW 956 "[expr { [llength [get_cells *]] - $count }] clock buffers add
 # each macro's clock arrival is brought to MACRO_CLOCK_ADVANCE ps ahead of the
 # mean arrival of the divided-clock registers that write it, the reference of
 # the clock report's macro offset, by a chain of buffers ahead of the macro's
-# own clock buffer. The tree stage aims each macro at the divided clocks' mean
-# less the advance, so that most come out early here; a macro that is late
-# already is reported and left. Two rounds, the second with the buffers'
-# measured delay.
+# own clock buffer. Where its writers spread so far that the latest would land
+# more than latest_reach ps after the macro, the macro is brought to that
+# writer less latest_reach instead: in run 024 the PRP banks stood 47.3 and
+# 53.9 ps ahead of their writers' mean and 83.1 and 81.7 ps ahead of their
+# latest, over the 80 ps crossing mismatch. The 15 ps below that limit are
+# left for routing and the later repairs. The tree stage aims each macro at
+# the divided clocks' mean less the advance, so that most come out early
+# here; a macro that is late already is reported and left. Three rounds, the
+# later ones with the buffers' measured delay.
+set latest_reach 65.0
 proc macro_launch_mean { inst_name } {
   set times {}
   foreach clock {clk_div2 clk_div4} {
@@ -120,7 +126,7 @@ proc macro_launch_mean { inst_name } {
   if { [llength $times] == 0 } {
     return ""
   }
-  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  return [list [expr { [tcl::mathop::+ {*}$times] / [llength $times] }] [tcl::mathfunc::max {*}$times]]
 }
 
 # A chain only adds delay, so the first round puts in half the buffers that
@@ -144,11 +150,12 @@ for { set round 0 } { $round < 3 } { incr round } {
     set name [$inst getName]
     set pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock"]
     set arrival [clock_arrival $pin clk_core]
-    set launch [macro_launch_mean $name]
-    if { $arrival == "" || $launch == "" } {
+    set writers [macro_launch_mean $name]
+    if { $arrival == "" || $writers == "" } {
       utl::warn FLW 958 "$name has no clk_core arrival or no divided-clock register writing it, not trimmed"
       continue
     }
+    lassign $writers launch latest
     set offset [expr { $launch - $arrival }]
     if { $round > 0 && [dict exists $trimmed $name] } {
       lassign [dict get $trimmed $name] count before
@@ -157,15 +164,22 @@ for { set round 0 } { $round < 3 } { incr round } {
       }
     }
     set trim_delay [expr { [dict exists $measured $name] ? [dict get $measured $name] : $assumed_delay }]
-    set count [expr { int(floor(($offset - $::env(MACRO_CLOCK_ADVANCE)) / $trim_delay + 0.5)) }]
-    if { $offset - $::env(MACRO_CLOCK_ADVANCE) <= 15.0 } {
+    set gap [expr { max($offset - $::env(MACRO_CLOCK_ADVANCE), $latest - $latest_reach - $arrival) }]
+    set count [expr { int(floor($gap / $trim_delay + 0.5)) }]
+    if { $gap <= 15.0 } {
       set count 0
+    }
+    # the latest writer's reach is kept even where it takes a whole buffer
+    set short [expr { $latest - $latest_reach - $arrival }]
+    if { $short > 0.0 } {
+      set count [expr { max($count, int(ceil($short / $trim_delay))) }]
     }
     if { $round == 0 && $count > 1 } {
       set count [expr { ($count + 1) / 2 }]
     }
-    utl::info FLW 959 [format "round %d: %s at %.1f ps, its writers at %.1f ps, offset %.1f ps, %d trim buffers" \
-      $round $name $arrival $launch $offset [expr { max(0, $count) }]]
+    utl::info FLW 959 [format \
+      "round %d: %s at %.1f ps, its writers at %.1f ps (latest %.1f ps), offset %.1f ps, %d trim buffers" \
+      $round $name $arrival $launch $latest $offset [expr { max(0, $count) }]]
     if { $count <= 0 } {
       continue
     }
