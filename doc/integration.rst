@@ -127,7 +127,7 @@ Inside the block a BUFx16f on the first row above the pin drives the trunk throu
 the sink centroid. The root cells are the clock mux, which selects ``scan_clk`` in test, the clk_core root buffer and
 the two divider gates. The divider gates pass every second and every fourth root edge, so every rising edge of clk_div2
 and clk_div4 is a ``clk_core`` edge delayed by the gate and its tree. Buffer chains ahead of the divider gates bring the
-divided clocks' registers to about 30 ps after the mean arrival of clk_core's registers. clk_core itself is delayed only
+divided clocks' registers to about 20 ps after the mean arrival of clk_core's registers. clk_core itself is delayed only
 if a divided clock would still land more than 60 ps after it.
 
 Latency

@@ -357,8 +357,9 @@ that the block sends and are ignored on receive.
      - other
      - non-posted
 
-The block sends a 3DW header for an address below 4 GiB and a 4DW header otherwise, and it accepts both. Its requester
-and completer ID is the DEVICE_ID register.
+The block sends a 3DW header for an address below 4 GiB and a 4DW header otherwise, and it accepts both. A flush read
+or doorbell carries as requester ID the value that the DEVICE_ID register held when fabric_tx took the request, so a
+request held across a clk_div2 reset keeps the block's ID. A completion carries DEVICE_ID as its completer ID.
 
 Data
 ----

@@ -168,7 +168,7 @@ Because the rules are not visible to static timing, each crossing is timed again
 
 Hold at a crossing is checked at the common edge. The divided clocks are meant to arrive 20 to 60 ps after clk_core at
 the macros, which adds hold margin to clk_div2 launches and removes it from clk_core launches into clk_div2. At the
-other crossing registers the divided clocks are brought to about 30 ps after the mean arrival of clk_core's registers
+other crossing registers the divided clocks are brought to about 20 ps after the mean arrival of clk_core's registers
 (section Clock tree), and the mismatch must stay within 80 ps everywhere.
 
 Resets
@@ -646,25 +646,28 @@ the two divider gates, which stand together at the centroid of the sinks, so tha
 wire. Clock nets that reach no register get double spacing on M5 and M6 at the layers' own width, since a
 double-width wire on either layer meets its vias in shapes that break the rectangles-only rule.
 
-Every register hangs from one group driver. Every clock gate of the functional logic is an ICGx4 and is cloned before
-the tree is built: its registers are split into groups of at most 24 by repeated halving along the longer side of
+Every register hangs from one group driver. Every clock gate of the functional logic is cloned before the tree is
+built: its registers are split into groups of at most 24 by repeated halving along the longer side of
 their spread, and halved further while a group spreads over more than 30 um in either direction, and one copy of the
-gate stands at the centre of each group. The copies share the enable and the test enable of the gate, so the enable of
+gate stands at the centre of each group, an ICGx5, or an ICGx8DC for a group of more than 20 registers. The copies share the enable and the test enable of the gate, so the enable of
 a gate is checked against a clock arrival close to that of its own registers. The registers that no gate serves are
 grouped the same way on each root net, and each group gets a BUFx4f clock buffer at its centre. The tree builder then
 builds one tree on each root net alone (the clk_core root buffer's net and the two divider gates' nets), whose sinks
 are the group drivers, 24 to a cluster within 40 um, and builds nothing below a driver. The builder balances the
 drivers' clock inputs but not the drivers' own delay and load, so after the tree a trim step measures the mean arrival
 of each group's registers and puts a chain of BUFx4 trim buffers ahead of each group driver that lands earlier than the
-90th percentile of its clock's groups, the number of buffers nearest the gap, in two rounds, the second with the
-buffers' measured delay. The root clock mux is taken in its SLVT form. The divider gates are not cloned.
+90th percentile of its clock's groups, the number of buffers nearest the gap, in four rounds. The first round puts in half the
+buffers that 20 ps a buffer calls for, and the later rounds size each chain by the delay that the chains in place
+measure from their first buffer's input to their group driver's input. A group that then lands more than half a buffer
+past the target loses the buffers next to its driver that bring it nearest. The root clock mux is taken in its SLVT form. The divider gates are not cloned.
 
 The macro clock pins are taken off the tree during clock tree synthesis and joined to the register tree afterwards,
 each through a buffer of its own hung from a tree net within 80 um while one is near, so that the hold stage's
 long-wire repair leaves it alone, and aimed 20 ps earlier than its final offset. After that repair the hold stage
-brings each macro to 40 ps ahead of the mean arrival of the divided-clock registers that write it, with a chain of
-buffers ahead of its clock buffer; a macro that lands later than that is reported and left.
-After the tree is built, a chain of buffers ahead of each divider gate brings that clock's registers towards 30 ps after
+brings each macro to 40 ps ahead of the mean arrival of the divided-clock registers that write it, or to 65 ps ahead
+of the latest of them where that is later, with a chain of buffers ahead of its clock buffer, so that the crossing
+mismatch keeps 15 ps for routing and the later repairs. A macro that lands later than that is reported and left.
+After the tree is built, a chain of buffers ahead of each divider gate brings that clock's registers towards 20 ps after
 the mean arrival of clk_core's registers, inside the 0 to 70 ps that the insertion targets and the mismatch limit
 allow, and on the side that hold at the macros needs. Delay is only added, in whole buffers, so a divided clock that
 already lands later stays there. clk_core is delayed only if a divided clock lands more than 60 ps after it. After the

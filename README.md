@@ -166,9 +166,8 @@ Each miss below has its attempts in `signoff/pending`.
   before its finishing stage passed. Without them a run from an empty build folder takes about 5 h 30 min on this machine, the
   last repair about 50 minutes more, and sign-off about an hour more, so a layout and its whole sign-off hardly fit
   one session together.
-- Found by reading and not yet tested or changed: TLPs held in fabric_tx across a clk_div2 reset leave with requester
-  ID 0; the tracker's cqe_event_ready stays high during a clk_div2 reset; the interface document's "fab_rx_ready low
-  within 8 cycles" of a core reset is looser than the RTL, which is low from edge 7; a slot group's clock gate of a
+- Found by reading and not yet tested or changed: the tracker's cqe_event_ready stays high during a clk_div2 reset;
+  the interface document's "fab_rx_ready low within 8 cycles" of a core reset is looser than the RTL, which is low from edge 7; a slot group's clock gate of a
   disabled queue opens in idle cycles for the slot scan, which may raise idle power (not measured).
 - Bench weaknesses: the queue disable's bound (the interface document's 260 clk_div2 cycles and the scan's waits,
   then 7 + 2n for the notice, 538 clk_core cycles with no other traffic) is checked in two cases only, with the scan
