@@ -342,6 +342,8 @@ module p2p_initiator_tb;
     longint bind_edge;
     longint cqe_edge;
     longint flush_edge;
+    bit [15:0] doorbell_requester;
+    bit [15:0] flush_requester;
   } seg_t;
 
   typedef struct {
@@ -429,6 +431,7 @@ module p2p_initiator_tb;
   bit ssd_cq_phase[QUEUES];
   int ssd_cq_head[QUEUES];
   int sq_reported[QUEUES];
+  bit [15:0] cq_requester[QUEUES][32];
   cmd_t cmds[int];
   int cmd_next = 0;
   cqe_t cqe_q[QUEUES][$];
@@ -455,6 +458,7 @@ module p2p_initiator_tb;
     longint unsigned addr;
     longint unsigned value;
     bit [9:0] tag;
+    bit [15:0] requester;
     int seg;
     longint due;
   } peer_item_t;
@@ -820,7 +824,7 @@ module p2p_initiator_tb;
     if (fault != F_CMD_ERROR) begin
       for (int k = 0; k < c.blocks; k++) begin
         addr = prp_block_addr(c.prp1, c.prp2, list, k, c.pages);
-        peer_q.push_back('{PK_WRITE, addr, data_word(c.nsid, c.slba + 64'(k)), 10'd0, sid,
+        peer_q.push_back('{PK_WRITE, addr, data_word(c.nsid, c.slba + 64'(k)), 10'd0, 16'h0, sid,
                            edge_n + 64'(peer_write_delay)});
       end
     end
@@ -929,12 +933,12 @@ module p2p_initiator_tb;
       end else begin
         fault = (item.seg >= 0) ? segs[item.seg].fault : F_NONE;
         if (fault == F_FLUSH_UR || fault == F_FLUSH_CA) begin
-          b.hdr = cpl_header(1'b0, (fault == F_FLUSH_UR) ? CPL_UR : CPL_CA, 0, 4, PEER_ID, device_id, item.tag,
-                             item.addr[6:0]);
+          b.hdr = cpl_header(1'b0, (fault == F_FLUSH_UR) ? CPL_UR : CPL_CA, 0, 4, PEER_ID, item.requester,
+                             item.tag, item.addr[6:0]);
           b.data = '0;
           b.dwen = '0;
         end else begin
-          b.hdr = cpl_header(1'b1, CPL_SC, 1, 4, PEER_ID, device_id, item.tag, item.addr[6:0]);
+          b.hdr = cpl_header(1'b1, CPL_SC, 1, 4, PEER_ID, item.requester, item.tag, item.addr[6:0]);
           b.data = '0;
           b.data[item.addr[5:2] * 32 +: 32] = item.value[31:0];
           b.dwen = 16'd1 << item.addr[5:2];
@@ -974,8 +978,6 @@ module p2p_initiator_tb;
     row = int'(tag[7:0]);
     sid = slot_seg[row];
     check(hdr_length(hdr) == 1, $sformatf("flush read tag %h: length %0d DW, expected 1", tag, hdr_length(hdr)));
-    check(hdr[63:48] == device_id, $sformatf("flush read tag %h: requester ID %h, expected %h", tag, hdr[63:48],
-                                             device_id));
     check(hdr[35:32] == 4'hf && hdr[39:36] == 4'h0, $sformatf("flush read tag %h: byte enables %h", tag, hdr[39:32]));
     check(hdr[29] == (addr[63:32] != 0), $sformatf("flush read tag %h: %0d-DW header for address %h", tag,
                                                   hdr[29] ? 4 : 3, addr));
@@ -985,6 +987,9 @@ module p2p_initiator_tb;
       fail($sformatf("flush read for slot %0d, which holds no command", row));
       return;
     end
+    check(hdr[63:48] == segs[sid].flush_requester, $sformatf(
+        "flush read for slot %0d: requester ID %h, expected %h, the DEVICE_ID when its CQE was taken", row, hdr[63:48],
+        segs[sid].flush_requester));
     check(segs[sid].cqe_in && !segs[sid].flush_out, $sformatf(
         "flush read for slot %0d before its CQE was delivered or twice", row));
     check(segs[sid].fault != F_CMD_ERROR && segs[sid].fault != F_DROP_CQE && segs[sid].fault != F_LATE_CQE,
@@ -995,7 +1000,7 @@ module p2p_initiator_tb;
         "flush read for slot %0d: address %h, expected %h", row, addr, flush_addr(segs[sid].trans, segs[sid].blocks)));
     segs[sid].flush_out = 1'b1;
     segs[sid].flush_edge = edge_n + 1;
-    peer_q.push_back('{PK_FLUSH, addr, 64'(addr), tag, sid, edge_n + 64'(peer_flush_delay)});
+    peer_q.push_back('{PK_FLUSH, addr, 64'(addr), tag, hdr[63:48], sid, edge_n + 64'(peer_flush_delay)});
   endfunction
 
   function automatic void bind_slot(int q, int slot);
@@ -1025,11 +1030,11 @@ module p2p_initiator_tb;
     int advance;
     int pending;
     bit found;
+    bit [15:0] want;
     addr = hdr_addr(hdr);
     value = data[addr[5:2] * 32 +: 32];
     check(hdr_length(hdr) == 1, $sformatf("doorbell write to %h: length %0d", addr, hdr_length(hdr)));
     check(dwen == 16'd1 << addr[5:2], $sformatf("doorbell write to %h: dwen %h", addr, dwen));
-    check(hdr[63:48] == device_id, $sformatf("doorbell write to %h: requester ID %h", addr, hdr[63:48]));
     check(hdr[35:32] == 4'hf && hdr[39:36] == 4'h0, $sformatf("doorbell write to %h: byte enables %h", addr,
                                                              hdr[39:32]));
     check(hdr[29] == (addr[63:32] != 0), $sformatf("doorbell write to %h: wrong header size", addr));
@@ -1043,6 +1048,12 @@ module p2p_initiator_tb;
         check(advance != 0, $sformatf(
             "SQ %0d tail doorbell repeats %0d, where each value must be ahead of the previous by 1 to 31 (two queues on one doorbell path)",
             q, value));
+        if (advance > 0 && seg_fifo[q].size() >= advance) begin
+          want = segs[seg_fifo[q][advance - 1]].doorbell_requester;
+          check(hdr[63:48] == want, $sformatf(
+              "SQ %0d tail doorbell %0d: requester ID %h, expected %h, the DEVICE_ID when its request was taken", q,
+              value, hdr[63:48], want));
+        end
         for (int i = 0; i < advance; i++) bind_slot(q, (ssd_sq_db[q] + i) % 32);
         ssd_sq_db[q] = int'(value) % 32;
         sq_commits[q] += advance;
@@ -1057,6 +1068,10 @@ module p2p_initiator_tb;
         check(advance != 0 && advance <= pending, $sformatf(
             "CQ %0d head doorbell %0d: head was %0d with %0d entries posted, where each value must be ahead of the previous by 1 to 31 and within the posted entries (two queues on one doorbell path)",
             q, value, ssd_cq_head[q], pending));
+        want = cq_requester[q][(int'(value) + 31) % 32];
+        check(hdr[63:48] == want, $sformatf(
+            "CQ %0d head doorbell %0d: requester ID %h, expected %h, the DEVICE_ID when its CQE was taken", q, value,
+            hdr[63:48], want));
         ssd_cq_head[q] = int'(value) % 32;
       end
     end
@@ -1193,6 +1208,8 @@ module p2p_initiator_tb;
         s.bind_edge = -1;
         s.cqe_edge = -1;
         s.flush_edge = -1;
+        s.doorbell_requester = device_id;
+        s.flush_requester = device_id;
         if (fault_times_out(s.fault)) exp_timeouts++;
         for (int k = 0; k < s.blocks; k++) begin
           peer_mem.delete((s.trans >> 9) + 64'(k));
@@ -1328,6 +1345,7 @@ module p2p_initiator_tb;
         q = int'(hdr_addr(b.hdr) - aperture) / 4096 - 8;
         if (q >= 0 && q < QUEUES && q_enabled[q]) begin
           sq_reported[q] = int'(b.data[(int'(hdr_addr(b.hdr) >> 2) % 16 + 2) * 32 +: 5]);
+          cq_requester[q][int'((hdr_addr(b.hdr) - cq_base(q)) >> 4) % 32] = device_id;
         end
         if (q < 0 || q >= QUEUES || !q_enabled[q]) begin
           exp_rx_dropped++;
@@ -1336,6 +1354,7 @@ module p2p_initiator_tb;
         end else if (sid >= 0) begin
           segs[sid].cqe_in = 1'b1;
           segs[sid].cqe_edge = edge_n + 1;
+          segs[sid].flush_requester = device_id;
           if (segs[sid].fault == F_CMD_ERROR || segs[sid].fault == F_LATE_CQE) segment_released(sid, 1'b0);
         end
       end
@@ -3558,7 +3577,8 @@ module p2p_initiator_tb;
 
   // a clk_div2 reset while flush reads and doorbells wait for transmit credits. fabric_tx holds at most one request
   // of each kind and gets no new one while clk_div2 is in reset, so with the credits granted in the reset it sends at
-  // most one flush read and one doorbell until the queues are enabled again
+  // most one flush read and one doorbell until the queues are enabled again. both keep the requester ID with which
+  // they were made, while DEVICE_ID reads 0
   task automatic div2_reset_transmit();
     int tag;
     int waited;
@@ -3628,6 +3648,77 @@ module p2p_initiator_tb;
       ssd_live[q] = 1'b0;
       cqe_q[q].delete();
     end
+    ssd_stop = 1'b0;
+    rx_hold = 1'b0;
+    ec_hold = 1'b0;
+    tick(400);
+    clear_counters();
+    reconfigure();
+  endtask
+
+  // the switch holds fab_tx_ready low, so that one SQ tail doorbell stalls in the transmit register and a flush read
+  // and a second SQ tail doorbell wait behind it in fabric_tx across a clk_div2 reset. fab_tx_ready returns while
+  // DEVICE_ID still reads 0, and the monitor holds both to the DEVICE_ID with which they were made
+  task automatic requests_stalled_across_div2(int low);
+    int ids[$];
+    int gone[$];
+    int tag;
+    int flushes;
+    int doorbells;
+    longint fall;
+    longint ready;
+    string what;
+    what = $sformatf("resets: flush read and doorbell stalled by fab_tx_ready across a clk_div2 reset of %0d cycles",
+                     low);
+    axi_write(R_DEVICE_ID, 32'h0000_d6db);
+    device_id = 16'hd6db;
+
+    // a CQE held at the device, then the transmit register fills and stalls
+    hold_requests(1, 0, ids);
+    tx_ready_low = 1'b1;
+    flushes = tx_mrd_count;
+    doorbells = tx_mwr_count;
+    tag = alloc_tag();
+    void'(new_request(tag_region(tag) + 64'h4000, 64'h8_2000, 8, 4, tag));
+    for (int k = 0; k < 1000 && !fab_tx_valid; k++) tick();
+    check(fab_tx_valid && hdr_addr(fab_tx_hdr) == sqdb_addr[4], $sformatf(
+        "%s: bench: the SQ 4 tail doorbell did not stall in the transmit register", what));
+    tag = alloc_tag();
+    void'(new_request(tag_region(tag) + 64'h4000, 64'h8_3000, 8, 5, tag));
+    tick(300);
+    release_held_cqes(1, gone);
+    tick(300);
+
+    // the reset, then fab_tx_ready returns before software writes DEVICE_ID again
+    ssd_stop = 1'b1;
+    rx_hold = 1'b1;
+    ec_hold = 1'b1;
+    while (ec_presenting || rx_cur_valid) tick();
+    div2_drive = 1'b0;
+    fall = edge_n + 1;
+    while (edge_n < clock_edge(fall, 2, 5)) tick();
+    device_id = 16'h0000;
+    while (edge_n + 1 < fall + 64'(low)) tick();
+    div2_drive = 1'b1;
+    tick(40);
+    axi_expect(R_DEVICE_ID, 32'h0, 32'hffff_ffff, {what, ": DEVICE_ID before fab_tx_ready returns"});
+    tx_ready_low = 1'b0;
+    ready = edge_n + 1;
+    tick(100);
+    check(tx_mrd_count - flushes == 1 && tx_mwr_count - doorbells == 2, $sformatf(
+        "%s: %0d flush reads and %0d doorbells sent once fab_tx_ready returned, expected the 1 and 2 that fabric_tx held",
+        what, tx_mrd_count - flushes, tx_mwr_count - doorbells));
+    $display("%s: fell at edge %0d, fab_tx_ready high from edge %0d, %0d flush reads and %0d doorbells sent", what,
+             fall, ready, tx_mrd_count - flushes, tx_mwr_count - doorbells);
+
+    // the model drops what the reset dropped
+    forget_requests(1'b1);
+    registers_after_reset();
+    for (int q = 0; q < QUEUES; q++) begin
+      ssd_live[q] = 1'b0;
+      cqe_q[q].delete();
+    end
+    ssd_hold_cqe = 1'b0;
     ssd_stop = 1'b0;
     rx_hold = 1'b0;
     ec_hold = 1'b0;
@@ -3859,6 +3950,8 @@ module p2p_initiator_tb;
     check_counters("after traffic following the clk_div2 reset");
     check_queues("after traffic following the clk_div2 reset");
     div2_reset_transmit();
+    requests_stalled_across_div2(16);
+    requests_stalled_across_div2(120);
 
     // power-on reset in mid-traffic, released against each div_sync phase
     for (int phase = 0; phase < 4; phase++) begin
