@@ -582,39 +582,63 @@ for { set round 0 } { $round < 4 } { incr round } {
 
 # pull back
 # a chain is rounded to whole buffers and later chains speed the tree up, so
-# some groups end past the last round's target. In run 025's tree stage the
-# latest clk_core groups were trimmed ones, 20 to 25 ps past it
-# (u_completer.g_capture[3] gate copies with four and five buffers). Each
-# group more than half a buffer past the target loses the buffers next to its
-# driver that bring it nearest.
-set groups [clock_groups $block $clock_root_cells]
-set removed 0
-foreach group $groups {
-  lassign $group input clock time
-  set delay [dict get $trim_delay $clock]
-  if { [dict exists $group_delay $input] } {
-    set delay [expr { max($delay, [dict get $group_delay $input]) }]
+# some groups end past the last round's target, and the macro clock buffers
+# hung from the tree later load the nets that they hang from. In run 025's
+# tree stage the latest clk_core groups were trimmed ones, 10 to 25 ps past
+# it after the macros were hung (u_completer.g_capture[3] gate copies with
+# four and five buffers, on the nets of SQE bank 3 and the CQE ring). Each
+# group more than half a buffer past its clock's target, moved by the shift
+# of its clock's mean group arrival since the trim, loses the buffers next to
+# its driver that bring it nearest. It runs after the trim and again once the
+# macros are hung.
+proc clock_group_means { groups } {
+  set sums [dict create]
+  foreach group $groups {
+    lassign $group input clock time
+    dict lappend sums $clock $time
   }
-  set count [expr { int(floor(($time - [dict get $targets $clock]) / $delay + 0.5)) }]
-  while { $count > 0 } {
-    set net [$input getNet]
-    set trim [$net getFirstOutput]
-    if { $trim == "NULL" || ![string match clock_trim_buffer_* [[$trim getInst] getName]] } {
-      break
+  set means [dict create]
+  dict for {clock times} $sums {
+    dict set means $clock [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  }
+  return $means
+}
+
+proc pull_back { block root_cells targets reference trim_delay group_delay } {
+  set groups [clock_groups $block $root_cells]
+  set means [clock_group_means $groups]
+  set removed 0
+  foreach group $groups {
+    lassign $group input clock time
+    set delay [dict get $trim_delay $clock]
+    if { [dict exists $group_delay $input] } {
+      set delay [expr { max($delay, [dict get $group_delay $input]) }]
     }
-    set trim [$trim getInst]
-    $input connect [input_net $trim]
-    odb::dbInst_destroy $trim
-    odb::dbNet_destroy $net
-    incr removed
-    incr count -1
+    set target [expr { [dict get $targets $clock] + [dict get $means $clock] - [dict get $reference $clock] }]
+    set count [expr { int(floor(($time - $target) / $delay + 0.5)) }]
+    while { $count > 0 } {
+      set net [$input getNet]
+      set trim [$net getFirstOutput]
+      if { $trim == "NULL" || ![string match clock_trim_buffer_* [[$trim getInst] getName]] } {
+        break
+      }
+      set trim [$trim getInst]
+      $input connect [input_net $trim]
+      odb::dbInst_destroy $trim
+      odb::dbNet_destroy $net
+      incr removed
+      incr count -1
+    }
+  }
+  utl::info FLW 894 "$removed trim buffers taken out of groups past their target"
+  if { $removed > 0 } {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
   }
 }
-utl::info FLW 894 "$removed trim buffers taken out of groups past their target"
-if { $removed > 0 } {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-}
+
+set trim_reference [clock_group_means [clock_groups $block $clock_root_cells]]
+pull_back $block $clock_root_cells $targets $trim_reference $trim_delay $group_delay
 
 # root balance
 # clk_core is never delayed to meet the divided clocks. Each divided clock's
@@ -811,6 +835,14 @@ foreach macro $macros {
   set pin [get_pins $pin_name]
   set measured [clock_arrival $pin [get_name [lindex [get_property $pin clocks] 0]]]
   utl::info FLW 876 [format "%s at %.1f ps, %.1f ps off the target" $pin_name $measured [expr { $measured - $target }]]
+}
+
+pull_back $block $clock_root_cells $targets $trim_reference $trim_delay $group_delay
+foreach macro $macros {
+  set pin_name [lindex $macro 0]
+  set pin [get_pins $pin_name]
+  utl::info FLW 899 [format "%s at %.1f ps after the pull-back" $pin_name \
+    [clock_arrival $pin [get_name [lindex [get_property $pin clocks] 0]]]]
 }
 
 # constraints again, now that port budgets refer to the built tree
