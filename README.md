@@ -168,12 +168,25 @@ Each miss below has its attempts in `signoff/pending`.
   one session together.
 - Found by reading and not yet tested or changed: the tracker's cqe_event_ready stays high during a clk_div2 reset;
   the interface document's "fab_rx_ready low within 8 cycles" of a core reset is looser than the RTL, which is low from edge 7; a slot group's clock gate of a
-  disabled queue opens in idle cycles for the slot scan, which may raise idle power (not measured).
+  disabled queue opens in idle cycles for the slot scan, which may raise idle power (not measured); a slot marked as
+  the orphan of a flush read that a clk_div2 reset dropped before it was sent may never clear that mark, and so stay
+  quarantined until por_n.
 - Bench weaknesses: the queue disable's bound (the interface document's 260 clk_div2 cycles and the scan's waits,
   then 7 + 2n for the notice, 538 clk_core cycles with no other traffic) is checked in two cases only, with the scan
   at whatever slot it has reached, and the segments that the scan ends take 238 of the 538 cycles. The walk stopped
   while it waits for a slot has no figure of its own and is held to the same bound (it takes 16 cycles), and the
   requests behind it are only checked to get their notices within 2,000 cycles.
+- Bench weaknesses of the requester ID checks: the bench takes a request's expected ID when it learns of the request
+  (its acceptance or its CQE), which equals the ID of the cycle in which fabric_tx takes it only while software leaves
+  DEVICE_ID alone during traffic, as every test does. The stalled-request case waits fixed times (300 cycles) for the
+  flush read and the second doorbell to reach fabric_tx's hold registers, and fails if exactly one flush read and two
+  doorbells do not leave. A completion held across a clk_div2 reset is kept out of that case, so its completer ID there
+  is unchecked.
+- Bench misses outside the signed-off seed: test=resets fails at bench seeds 3 and 12 of 1 to 16 (flush read tags
+  2a0 and 2a1, bank bit 1 where the bench expects 0). At a clk_div2 reset the bench flips a slot's bank bit only once
+  its flush read was sent, and the tracker flips it for every slot waiting for its flush from the CQE on; the bench's
+  rule is the one in doubt, and the requester ID cases move the random stream onto it. reset_ports at seeds 2 and 3 and
+  credits at seed 4 fail with the bench of commit c7dcce3 as well. Sign-off runs the default seed alone.
 - The control mutant that forces record 54's write-finish condition survives. It changes only the outstanding count
   of an inactive record, whose clock runs while the record is active only with scan_en high, so no functional test
   can see it.
