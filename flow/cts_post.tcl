@@ -323,6 +323,32 @@ foreach entry $divider_clock_pins {
 utl::info FLW 866 "[llength $divider_clock_pins] divider gate clock pins joined to $root_net_name"
 
 set_propagated_clock [all_clocks]
+
+# long clock wires
+# the hold stage's long-wire repair (80 um) buffered 24 nets of run 025's
+# first kept tree, the clk_core trunk and upper clk_core and clk_div2 nets
+# among them, after the trim and the balance had been measured: clk_core's
+# mean register arrival went from 467.0 to 511.7 ps and clk_div2's latest
+# from 496.9 to 528.2 ps. The repair runs here first, so that the trim and
+# the balance measure the tree as it stays, and its buffers become the
+# tree's buffer as in the hold stage.
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length [expr { [info exists ::env(MACRO_CLOCK_REACH)] ? $::env(MACRO_CLOCK_REACH) : 80.0 }]
+set tree_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+set wire_buffers 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $existing [$inst getName]] } {
+    if { [[$inst getMaster] getName] != $::env(CTS_BUFFER) } {
+      $inst swapMaster $tree_master
+    }
+    incr wire_buffers
+  }
+}
+utl::info FLW 815 "$wire_buffers clock buffers on long wires, all $::env(CTS_BUFFER)"
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
