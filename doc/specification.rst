@@ -647,19 +647,21 @@ wire. Clock nets that reach no register get double spacing on M5 and M6 at the l
 double-width wire on either layer meets its vias in shapes that break the rectangles-only rule.
 
 Every register hangs from one group driver. Every clock gate of the functional logic is cloned before the tree is
-built: its registers are split into groups of at most 24 by repeated halving along the longer side of
-their spread, and halved further while a group spreads over more than 30 um in either direction, and one copy of the
-gate stands at the centre of each group, an ICGx5, or an ICGx8DC for a group of more than 20 registers. The copies share the enable and the test enable of the gate, so the enable of
-a gate is checked against a clock arrival close to that of its own registers. The registers that no gate serves are
-grouped the same way on each root net, and each group gets a BUFx4f clock buffer at its centre. The tree builder then
-builds one tree on each root net alone (the clk_core root buffer's net and the two divider gates' nets), whose sinks
-are the group drivers, 24 to a cluster within 40 um, and builds nothing below a driver. The builder balances the
-drivers' clock inputs but not the drivers' own delay and load, so after the tree a trim step measures the mean arrival
-of each group's registers and puts a chain of BUFx4 trim buffers ahead of each group driver that lands earlier than the
-90th percentile of its clock's groups, the number of buffers nearest the gap, in four rounds. The first round puts in half the
-buffers that 20 ps a buffer calls for, and the later rounds size each chain by the delay that the chains in place
-measure from their first buffer's input to their group driver's input. A group that then lands more than half a buffer
-past the target loses the buffers next to its driver that bring it nearest. The root clock mux is taken in its SLVT form. The divider gates are not cloned.
+built: its registers are split into groups of at most 24 by repeated halving along the longer side of their spread,
+and halved further while a group spreads over more than 30 um in either direction, and one copy of the gate stands at
+the centre of each group, an ICGx5, or an ICGx8DC for a group of more than 20 registers. The copies share the enable
+and the test enable of the gate, so the enable of a gate is checked against a clock arrival close to that of its own
+registers. The registers that no gate serves are grouped the same way on each root net, and each group gets a BUFx4f
+clock buffer at its centre. The tree builder then builds one tree on each root net alone (the clk_core root buffer's
+net and the two divider gates' nets), whose sinks are the group drivers, 24 to a cluster within 40 um, and builds
+nothing below a driver. Every tree net longer than 80 um is then buffered, before any measurement. The builder
+balances the drivers' clock inputs but not the drivers' own delay and load, so after the tree a trim step measures the
+mean arrival of each group's registers and puts a chain of BUFx4 trim buffers ahead of each group driver that lands
+earlier than the 90th percentile of its clock's groups, the number of buffers nearest the gap, in four rounds. The
+first round puts in half the buffers that 20 ps a buffer calls for, and the later rounds size each chain by the delay
+that the chains in place measure from their first buffer's input to their group driver's input. A group that then
+lands more than half a buffer past the target loses the buffers next to its driver that bring it nearest. The root
+clock mux is taken in its SLVT form. The divider gates are not cloned.
 
 The macro clock pins are taken off the tree during clock tree synthesis and joined to the register tree afterwards,
 each through a buffer of its own hung from a tree net within 80 um while one is near, so that the hold stage's
