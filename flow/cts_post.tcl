@@ -325,19 +325,21 @@ utl::info FLW 866 "[llength $divider_clock_pins] divider gate clock pins joined 
 set_propagated_clock [all_clocks]
 
 # long clock wires
-# the hold stage's long-wire repair (80 um) buffered 24 nets of run 025's
+# the hold stage's long-wire repair at 80 um buffered 24 nets of run 025's
 # first kept tree, the clk_core trunk and upper clk_core and clk_div2 nets
-# among them, after the trim and the balance had been measured: clk_core's
-# mean register arrival went from 467.0 to 511.7 ps and clk_div2's latest
-# from 496.9 to 528.2 ps. The repair runs here first, so that the trim and
-# the balance measure the tree as it stays, and its buffers become the
-# tree's buffer as in the hold stage.
+# among them, after the trim and the balance had been measured, and took
+# clk_core's mean register arrival from 467.0 to 511.7 ps. Below 151 um the
+# repair adds delay (RSZ-0065), so both repairs now take 160 um, which still
+# buffers the 325 um macro wires of run 011, and this one runs ahead of the
+# trim and the balance, so that they measure the tree as it stays. Its
+# buffers become the tree's buffer as in the hold stage.
+set wire_limit 160.0
 set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length [expr { [info exists ::env(MACRO_CLOCK_REACH)] ? $::env(MACRO_CLOCK_REACH) : 80.0 }]
+repair_clock_nets -max_wire_length $wire_limit
 set tree_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
 set wire_buffers 0
 foreach inst [$block getInsts] {

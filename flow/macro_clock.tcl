@@ -43,7 +43,6 @@ proc clock_arrival { pin clock } {
 
 
 set block [ord::get_db_block]
-set reach [expr { [info exists ::env(MACRO_CLOCK_REACH)] ? $::env(MACRO_CLOCK_REACH) : 80.0 }]
 
 proc macro_arrivals {} {
   set arrivals [dict create]
@@ -66,7 +65,9 @@ set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
-repair_clock_nets -max_wire_length $reach
+# the tree stage's repair takes the same length, below which the repair adds
+# delay (RSZ-0065)
+repair_clock_nets -max_wire_length 160
 # the repair picks the smallest buffer that serves, BUFx4f_ASAP7_75t_L on 37
 # clock nets in run 011, one of which then drove a register's clock pin with
 # 323 ps of slew on the global routes. Its buffers become the tree's buffer.
@@ -87,7 +88,7 @@ set after [macro_arrivals]
 dict for {pin time} $after {
   utl::info FLW 955 [format "%s at %.1f ps, before %.1f ps" $pin $time [dict get $before $pin]]
 }
-utl::info FLW 956 "[expr { [llength [get_cells *]] - $count }] clock buffers added on wires over $reach um"
+utl::info FLW 956 "[expr { [llength [get_cells *]] - $count }] clock buffers added on wires over 160 um"
 
 # macro trim
 # each macro's clock arrival is brought to MACRO_CLOCK_ADVANCE ps ahead of the
