@@ -334,25 +334,28 @@ set_propagated_clock [all_clocks]
 # trim and the balance, so that they measure the tree as it stays. Its
 # buffers become the tree's buffer as in the hold stage.
 set wire_limit 160.0
-set existing [dict create]
-foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
-}
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length $wire_limit
-set tree_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
-set wire_buffers 0
-foreach inst [$block getInsts] {
-  if { ![dict exists $existing [$inst getName]] } {
-    if { [[$inst getMaster] getName] != $::env(CTS_BUFFER) } {
-      $inst swapMaster $tree_master
-    }
-    incr wire_buffers
+proc repair_long_clock_wires { block limit } {
+  set existing [dict create]
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
   }
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $limit
+  set tree_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+  set added 0
+  foreach inst [$block getInsts] {
+    if { ![dict exists $existing [$inst getName]] } {
+      if { [[$inst getMaster] getName] != $::env(CTS_BUFFER) } {
+        $inst swapMaster $tree_master
+      }
+      incr added
+    }
+  }
+  utl::info FLW 815 "$added clock buffers on long wires, all $::env(CTS_BUFFER)"
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
 }
-utl::info FLW 815 "$wire_buffers clock buffers on long wires, all $::env(CTS_BUFFER)"
-estimate_parasitics -placement
-sta::worst_slack_cmd max
+repair_long_clock_wires $block $wire_limit
 
 # group trim
 # every register hangs from one group driver, a clock gate copy or a group
@@ -615,10 +618,11 @@ for { set round 0 } { $round < 4 } { incr round } {
 # tree stage the latest clk_core groups were trimmed ones, 10 to 25 ps past
 # it after the macros were hung (u_completer.g_capture[3] gate copies with
 # four and five buffers, on the nets of SQE bank 3 and the CQE ring). Each
-# group more than half a buffer past its clock's target, moved by the shift
+# group more than 0.3 buffer past its clock's target, moved by the shift
 # of its clock's mean group arrival since the trim, loses the buffers next to
-# its driver that bring it nearest. It runs after the trim and again once the
-# macros are hung.
+# its driver that leave it at most 0.3 buffer past the target, since a late
+# group sets its clock's insertion delay and an early one only its skew. It
+# runs after the trim and again once the macros are hung.
 proc clock_group_means { groups } {
   set sums [dict create]
   foreach group $groups {
@@ -643,7 +647,7 @@ proc pull_back { block root_cells targets reference trim_delay group_delay } {
       set delay [expr { max($delay, [dict get $group_delay $input]) }]
     }
     set target [expr { [dict get $targets $clock] + [dict get $means $clock] - [dict get $reference $clock] }]
-    set count [expr { int(floor(($time - $target) / $delay + 0.5)) }]
+    set count [expr { int(floor(($time - $target) / $delay + 0.7)) }]
     while { $count > 0 } {
       set net [$input getNet]
       set trim [$net getFirstOutput]
@@ -865,6 +869,10 @@ foreach macro $macros {
   utl::info FLW 876 [format "%s at %.1f ps, %.1f ps off the target" $pin_name $measured [expr { $measured - $target }]]
 }
 
+# the macro branches lengthen the nets that they hang from, and in run
+# 025's hold stage the repair of three such nets made u_completer.g_capture[2]
+# 17 ps later, so the repair runs once more here, ahead of the pull-back
+repair_long_clock_wires $block $wire_limit
 pull_back $block $clock_root_cells $targets $trim_reference $trim_delay $group_delay
 foreach macro $macros {
   set pin_name [lindex $macro 0]
