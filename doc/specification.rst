@@ -661,8 +661,8 @@ earlier than the 90th percentile of its clock's groups, the number of buffers ne
 first round puts in half the buffers that 20 ps a buffer calls for, and the later rounds size each chain by the delay
 that the chains in place measure from their first buffer's input to their group driver's input. Long tree nets are
 buffered again once the macros hang from the tree, and a group that then lands more than 0.3 buffer past the target
-loses the buffers next to its driver that leave it at most that far past. The root
-clock mux is taken in its SLVT form. The divider gates are not cloned.
+loses the buffers next to its driver that leave it at most that far past. The root clock mux is taken in its SLVT
+form. The divider gates are not cloned.
 
 The macro clock pins are taken off the tree during clock tree synthesis and joined to the register tree afterwards,
 each through a buffer of its own hung from a tree net within 80 um while one is near, so that the hold stage's
