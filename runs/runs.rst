@@ -272,3 +272,16 @@ Runs
      - 110,454 cells after synthesis, 123,035 standard cells routed (17.0% SLVT), utilization 51.09%
      - one layout of main through the whole sign-off: structure, crossings, constrained, equiv, rtl and gatesim pass,
        scan shift passes; setup at SS and clock slew at TT open; clk_div2 insertion 536.3 ps
+   * - 025
+     - 35e136b (RTL), 8adce25 (flow)
+     - repair on the global routes, routing running (in progress when recorded)
+     - placement clk_core -38.5; hold stage -9.2; global routes -239.4 before repair, -72.6 after the slew and load
+       session
+     - placement -5,334.2; global routes -31,038 before repair
+     - hold stage -39.5 at SS (8 endpoints) after the fast-corner sessions
+     - none (27.20% of resources)
+     - not routed yet
+     - 112,045 cells after synthesis
+     - the requester ID mend laid out; the tree stage's trim sized by each chain's own delay and pulled back, the
+       divided clocks 20 ps after clk_core and long clock wires repaired at 160 um in the tree stage: latest arrivals
+       482.6, 496.9 and 492.8 ps at the hold stage on placement estimates (run 024's tree stage 491.0 and 528.2 ps)

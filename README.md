@@ -46,6 +46,22 @@ ps) and all 11 macros are clocked 32.5 to 55.1 ps before their writers' mean arr
 clk_div2's insertion is 536.3 ps, 23.4 ps over run 020's 512.9 ps, and two PRP bank writers are clocked 83.1 and
 81.7 ps after their macros, over the 80 ps crossing target.
 
+Main has moved on from run 024, and no layout of main's RTL has been signed off yet:
+
+- RTL (commit 35e136b): a flush read or doorbell held in fabric_tx across a clk_div2 reset kept the reset DEVICE_ID
+  (0) as its requester ID; each hold register now keeps the ID of the cycle in which fabric_tx took the request. The
+  bench's new case fails on the earlier fabric_tx and passes on the mend (`make ci_function` passes).
+- Tree stage (commits f8a200e to 8adce25): trim chains are sized by their own measured delay and pulled back past
+  their target, the divided clocks are balanced 20 ps after clk_core instead of 30, long clock wires are repaired at
+  160 um inside the tree stage instead of at 80 um after it, and the macro trim keeps each macro within 65 ps of its
+  latest writer.
+
+Run 025 lays these out from an empty build folder (record `runs/025_requester_id_and_tree_trim.rst`). Its hold stage
+read, at SS on placement estimates, latest register arrivals of 482.6 ps (clk_core), 496.9 ps (clk_div2) and 492.8
+ps (clk_div4), skew 64.2, 48.4 and 14.4 ps and a crossing mismatch within 60.6 ps, where run 024's tree stage read
+491.0 and 528.2 ps for clk_core and clk_div2. Run 025 had not reached routing when these lines were written, so the
+sign-off figures below are run 024's, on the RTL of commit 3481113.
+
 `runs/runs.rst` lists what each earlier run closed or moved.
 
 ## Targets
