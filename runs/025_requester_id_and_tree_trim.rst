@@ -80,3 +80,32 @@ clock report there reads the crossing mismatch at -60.6 ps at the worst (clk_div
 
 Swap stage (commit f8a200e). The clock step leaves alone a group whose latest register lies within 15 ps of its
 clock's latest arrival, so that a slower clock cell cannot make the clock later.
+
+From the tree stage to routing
+------------------------------
+
+Flow timing at SS unless named (``flow/backend.mk``'s sessions, each one corner and one mode):
+
+.. code-block:: text
+
+   stage                              end     figures
+   placement                          02:09   clk_core -38.5 ps, TNS -5,334.2 ps, ideal clocks (run 024 -46.5 ps)
+   tree stage (kept, 8adce25)         04:00   30 min; 0 long wires at 160 um before the trim, 3 buffers on 2 nets
+                                              after the macros; 15 and 35 trim buffers pulled back
+   hold stage                         04:25   setup session -19.9 ps; FF func 3,295 hold buffers (3,532 endpoints,
+                                              -69.5 ps); last session setup -9.2 ps, hold -39.5 ps (8 endpoints)
+                                              (run 024: -31.2 ps and -37.3 ps)
+   global route                       04:39   no overflow, 27.20% of resources, 1,216,877 um
+   repair on the global routes        05:01   before: -239.4 ps (TNS -31,038 ps), 245 slew misses (run 024 -267.3
+                                              ps); its last session's setup repair read -3.8 ps on its estimates
+                                              and -106.9 ps (TNS -481 ps) on the new global routes, hold -15.2 ps
+                                              (12 endpoints), 101 slew misses (run 024: -10.0 ps, TNS -52 ps)
+
+The worst path of the repair on the global routes was not read before the route stage started.
+
+Not done in this run yet
+------------------------
+
+The route stage started at 05:01. The routed repairs, the swap stage, the last repair, the finishing stage and the
+whole sign-off (``make signoff SIGNOFF_ARGS=--record``) are still to run, so none of part 2's routed figures
+(insertion delay, crossing mismatch at SS after routing) nor the sign-off checks exist for this layout yet.
