@@ -91,7 +91,7 @@ Flow timing at SS unless named (``flow/backend.mk``'s sessions, each one corner 
    stage                              end     figures
    placement                          02:09   clk_core -38.5 ps, TNS -5,334.2 ps, ideal clocks (run 024 -46.5 ps)
    tree stage (kept, 8adce25)         04:00   30 min; 0 long wires at 160 um before the trim, 3 buffers on 2 nets
-                                              after the macros; 15 and 35 trim buffers pulled back
+                                              after the macros; 13 and 35 trim buffers pulled back
    hold stage                         04:25   setup session -19.9 ps; FF func 3,295 hold buffers (3,532 endpoints,
                                               -69.5 ps); last session setup -9.2 ps, hold -39.5 ps (8 endpoints)
                                               (run 024: -31.2 ps and -37.3 ps)
