@@ -101,7 +101,10 @@ Flow timing at SS unless named (``flow/backend.mk``'s sessions, each one corner 
                                               and -106.9 ps (TNS -481 ps) on the new global routes, hold -15.2 ps
                                               (12 endpoints), 101 slew misses (run 024: -10.0 ps, TNS -52 ps)
 
-The worst path of the repair on the global routes was not read before the route stage started.
+The worst path on the global routes after that repair (read again from 5_1_5_grt_slow_func.odb at SS) runs from
+``u_completer.issue_group`` to ``u_completer.g_capture[2].slice_data[118]`` through ``place19404`` (BUFx5, 46 loads,
+285.6 ps) and an AO21x1 whose output slew is 322.8 ps, one of the 101 slew misses that the new global routes left. The
+first session of the repair on the routed database repairs slew and load at SS before any setup move.
 
 Not done in this run yet
 ------------------------
