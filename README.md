@@ -100,7 +100,7 @@ the table, and each run its record.
 | completion_beat_interval | at most 2.0 clk_core cycles | 2.000 (run 024's sign-off, bench; run 018 the same) | met |
 | sqe_build_interval | at most 2.0 clk_div2 cycles | 1.993 (run 024's sign-off, bench; run 018 the same) | met |
 | completer_latency_cycles | at most 8 | 7 (run 024's sign-off, bench; run 018 the same) | met |
-| Testbench | every run passes | 12 runs pass on the RTL (run 024's sign-off: bench 16 of 16 items); on the routed netlist gatesim passes 24 of 24 items (run 024; run 023 14 of 24, on its registers without a clock) | met |
+| Testbench | every run passes | 12 runs pass on the RTL of commit 35e136b, with the requester ID case (bench 16 of 16 items in `.ci/run` on a clean clone of commit 2a62c49; run 024's sign-off 16 of 16 on the RTL of 3481113); on the routed netlist gatesim passes 24 of 24 items (run 024; run 023 14 of 24, on its registers without a clock) | met |
 | Coverage | 90% of lines and branches | coverage passes, 3 of 3 items (run 024's sign-off); 99.10% of lines, 97.85% of branches (`make ci_function` at commit f5e4b7e) | met |
 | Mutants | 26 of 30, 14 of 20 in control | mutants passes, 2 of 2 items (run 024's sign-off); 30 of 30, 19 of 20 (`make ci_function` at commit f5e4b7e) | met |
 | Sign-off | SIGNOFF PASS in both modes at both corners | run 024, whole: SIGNOFF OPEN, 26 checks pass; setup at SS and clock slew at TT are open under their pending rows (run 023: SIGNOFF FAIL, 16 pass; run 020: 22 pass) | open |
