@@ -109,7 +109,7 @@ first session of the repair on the routed database repairs slew and load at SS b
 Not done in this run yet
 ------------------------
 
-The route stage started at 05:01; its detailed routing read 48,563 violations after its first pass and 9,233 after
-its second (run 023: 46,541 and 8,635) and was in its third pass at 05:55. The routed repairs, the swap stage, the last repair, the finishing stage and the
+The route stage ran from 05:01 to about 06:10 and routed clean (0 violations after its last pass, from 48,563 after
+its first and 9,233 after its second; run 023 46,541 and 8,635). The repair on the routed database started then. The routed repairs, the swap stage, the last repair, the finishing stage and the
 whole sign-off (``make signoff SIGNOFF_ARGS=--record``) are still to run, so none of part 2's routed figures
 (insertion delay, crossing mismatch at SS after routing) nor the sign-off checks exist for this layout yet.

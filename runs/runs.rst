@@ -274,13 +274,13 @@ Runs
        scan shift passes; setup at SS and clock slew at TT open; clk_div2 insertion 536.3 ps
    * - 025
      - 35e136b (RTL), 8adce25 (flow)
-     - repair on the global routes, routing running (in progress when recorded)
+     - route stage (0 violations); the repair on the routed database running when recorded
      - placement clk_core -38.5; hold stage -9.2; global routes -239.4 before repair, -72.6 after the slew and load
        session
      - placement -5,334.2; global routes -31,038 before repair
      - hold stage -39.5 at SS (8 endpoints) after the fast-corner sessions
      - none (27.20% of resources)
-     - not routed yet
+     - 0 after the route stage
      - 112,045 cells after synthesis
      - the requester ID mend laid out; the tree stage's trim sized by each chain's own delay and pulled back, the
        divided clocks 20 ps after clk_core and long clock wires repaired at 160 um in the tree stage: latest arrivals

@@ -59,7 +59,7 @@ Main has moved on from run 024, and no layout of main's RTL has been signed off 
 Run 025 lays these out from an empty build folder (record `runs/025_requester_id_and_tree_trim.rst`). Its hold stage
 read, at SS on placement estimates, latest register arrivals of 482.6 ps (clk_core), 496.9 ps (clk_div2) and 492.8
 ps (clk_div4), skew 64.2, 48.4 and 14.4 ps and a crossing mismatch within 60.6 ps, where run 024's tree stage read
-491.0 and 528.2 ps for clk_core and clk_div2. Run 025 was in its route stage when these lines were written, so the
+491.0 and 528.2 ps for clk_core and clk_div2. Run 025 had routed clean and was in its repair on the routed database when these lines were written, so the
 sign-off figures below, the pending rows and the integration notes' figures are run 024's, on the RTL of commit
 3481113. A run from an empty build folder with its whole sign-off takes about 7 h 30 min on this machine.
 
