@@ -110,6 +110,7 @@ Not done in this run yet
 ------------------------
 
 The route stage ran from 05:01 to about 06:10 and routed clean (0 violations after its last pass, from 48,563 after
-its first and 9,233 after its second; run 023 46,541 and 8,635). The repair on the routed database started then. The routed repairs, the swap stage, the last repair, the finishing stage and the
-whole sign-off (``make signoff SIGNOFF_ARGS=--record``) are still to run, so none of part 2's routed figures
-(insertion delay, crossing mismatch at SS after routing) nor the sign-off checks exist for this layout yet.
+its first and 9,233 after its second; run 023 46,541 and 8,635). The repair on the routed database started then. The
+routed repairs, the swap stage, the last repair, the finishing stage and the whole sign-off (``make signoff
+SIGNOFF_ARGS=--record``) are still to run, so none of part 2's routed figures (insertion delay, crossing mismatch at
+SS after routing) nor the sign-off checks exist for this layout yet.
