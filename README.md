@@ -72,14 +72,14 @@ Each figure names its run. The runs' commits (RTL, and the flow where it differs
 aa6b145, 017 RTL 1f530a3 with placement flow 9061347 and tree flow 78c40c7, 018 RTL 1f530a3 with flow af44340, 019 RTL
 1f530a3 with flow 07e48af, 020 RTL 1f530a3 with flow 76469f9 on run 019's route stage database, 021 RTL 1f530a3 with
 flow c2bd528 (stopped in the repair on the routed database, no sign-off), 022 RTL ad1926e with flow a25d6f0 (stopped
-in the route stage, no sign-off), 023 RTL ad1926e with flow d32e0e6 and the second route of 5fa989f, 024 RTL 3481113 (as on main) with flow ac67afd
-and the last repair of e0b9b67; the
+in the route stage, no sign-off), 023 RTL ad1926e with flow d32e0e6 and the second route of 5fa989f, 024 RTL 3481113 with flow ac67afd
+and the last repair of e0b9b67, 025 RTL 35e136b (as on main) with flow 8adce25 (in progress, routed, not signed off); the
 bench, coverage and mutant percentages are of commit f5e4b7e. `runs/runs.rst` has
 the table, and each run its record.
 
 | Item | Target | Measured | State |
 |---|---|---|---|
-| Clock clk_core at placement | 888.889 ps at SS with 5% OCV; aim about -44 ps | WNS -46.5 ps, TNS -5,103.5 ps, ideal clocks (run 024, the RTL of commit 3481113); runs 022 and 023 -15.9 ps, TNS -178.5 ps | about the aim; run 024's is worse than run 023's by 30.6 ps, not analysed |
+| Clock clk_core at placement | 888.889 ps at SS with 5% OCV; aim about -44 ps | WNS -38.5 ps, TNS -5,334.2 ps, ideal clocks (run 025, the RTL of commit 35e136b); run 024 -46.5 ps on the RTL of 3481113; runs 022 and 023 -15.9 ps | about the aim; runs 024 and 025 are worse than run 023 by 22.6 to 30.6 ps, not analysed |
 | Setup at global route | all clocks met at SS | run 024: before repair -267.3 ps (TNS -80,056 ps), after it -10.0 ps (TNS -52 ps), hold -28.9 ps on 15 endpoints, 34 slew misses; runs 022 and 023 -183.7 ps before repair, -11.4 ps after it | open |
 | Setup after routing | all clocks met at SS | sign-off, SS, func: -14.5 ps at fab_tx_cr_type[1] to u_fabric_tx.fab_tx_data[448], 18 endpoints, 0.132 ns in all (run 024; run 020 -41.9 ps, 107 endpoints, 1.471 ns; run 023 -59.5 ps, 38 endpoints); the flow reads the same | open |
 | Hold after routing | 8 ps uncertainty | sign-off: met at SS, TT and FF in both modes, worst +5.0 ps at SS and FF, +7.1 ps at TT (run 024; run 020 -10.5 ps at TT and -28.4 ps at FF) | met |
