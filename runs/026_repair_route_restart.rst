@@ -109,24 +109,85 @@ counts lead one to expect:
                                               routes); 279 nets around the 5 violations routed again; pin access
                                               moved no access point; one session, 1,679, 107, 59, 1, 1 and 0
                                               violations, 0 nets without wires, no stop on DRT-1231
-   threshold voltage swaps            RUNNING when this record was written
+   threshold voltage swaps            10:54   (next day's session; the stop of the session before had ended the
+                                              stage in 5_4_12, so make ran it again from 5_4_10) setup -79.3 ps
+                                              (206 endpoints) to -47.1 ps (50 endpoints) with 119 swaps of 161 cells,
+                                              46 clock cells of early clk_div2 groups slower; 9 cells given back at FF
+                                              (hold +2.2 ps, margin 5 ps); 11 register clock pins over 60 ps at TT
+   last repair (stage eco_late)       12:13   5_4_16: 2 hold cells off the stems of 2 inputs, setup -5.3 ps (9
+                                              endpoints) on estimates; 5_4_20 routed 208 nets in one session (0
+                                              violations, 0 nets without wires, no DRT-1231), setup -6.5 ps (9
+                                              endpoints) on the routes; 5_4_21 took it as it was; 5_4_22 to 5_4_26 no
+                                              swap helped, 1 clock cell given back at TT for clock slew
+   finishing, stream and abstract     12:25   6_final.gds
+   sign-off                           13:54   SIGNOFF FAIL (below), beside run 027's stages
 
 Both stops fell on pins whose shapes cross the edge of a router worker of the pass in which they stopped. The D pin
 of ``u_ordering_tracker.g_flush_entry[3].entry_addr[26]`` (SDFHx1) has an M2 shape from x 91.760 to 91.912 um, across
 the gcell line at 91.770 um (161 gcells of 0.570 um, 23 blocks of 7), and its preferred access point lies east of it at
 91.881 um. The SE pin of ``u_completer.cpl_data[334]`` has an M1 stub from x 18.810 um, on the gcell line 33 (5 blocks
-of 7 less 2), while its preferred access point lies at 17.829 um. The router raises DRT-1231 when a worker takes a pin
-and none of the pin's access points lies in the worker's box. Workers of 7 gcells, the first pass at offset 0 and the
-second at offset -2, would put both lines on a worker's edge, which the router's log does not print, so that part is
-inferred. The new access point step therefore cannot prevent these stops, and the restart, which changes the routes
-that reach the pin, stays the flow's answer.
+of 7 less 2), while its preferred access point lies at 17.829 um. Why the router stops there, from the detailed router's published source (OpenROAD, the worker's net set-up in
+``FlexDRWorker::initNet_term_helper``, ``initNets_initDR`` and ``initNets_searchRepair``; read, not stepped through
+in the installed build, version 26Q2): a worker keeps only those access points of a pin that lie in its route box,
+and raises DRT-1231 when it takes a pin and keeps none. In the first pass it takes the pins of each net that it
+routes anew from the global route's pin points (the centre of each gcell where the net's guide meets an access point
+of the pin) and from any wire of the same net that lies on the worker's edge and ends on the pin's shapes, which a
+neighbouring worker of the same pass may have written. In the later passes it takes the pins on which the ends of the
+net's wires in its box lie. In the incremental mode of the repair's route a net that has wires when the session
+starts is not routed in the first pass, so only the nets routed anew can be taken so in it: in 5_4_8 the 5,255 nets
+that the repair changed or cleared. A pin whose shapes cross a worker's edge while its access points lie on the other
+side can therefore be taken by the worker that holds none of them. The workers' boxes are not printed, so which of
+these paths took each of the two pins is not shown, and the stop is not reproduced outside the full route. No
+setting of the flow fixes where the workers' edges fall, so the restart, which changes the routes that reach the pin,
+stays the flow's answer, and the access point step cannot prevent these stops.
 
-Where the record ends
----------------------
+The restart takes the wires off signal nets only. In the databases that the two repair routes take, 5_4_7 (for
+5_4_8) and 5_4_19 (for 5_4_20), all 4,041 clock nets have wires, while 5,288 and 250 signal nets have none, so no
+clock net is routed anew in either, and a clock pin can be taken only in a later pass, by a wire end on it inside the
+worker's box.
 
-The repair on the routed database ran through its last session with two restarts, so ``make signoff`` no longer
-stops where it stopped on commit ecace12, and the second route ended clean in one session. The threshold voltage
-swaps, the last repair (whose
-session 5_4_20 routes through the same restarts), the finishing stage and the whole sign-off were still to run when
-this record was written, so run 026 has no sign-off figures, and part 2 of the routed clock figures (insertion delay
-and crossing mismatch at SS after routing) do not exist for main's RTL yet.
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` from the build folder that the previous session left (its stages' stamps
+matched main's files, so it went on from the threshold voltage swaps) exited with status 2 at 13:54, 1 h 41 min after
+the routed database was written; the run from synthesis to the end took 5 h 43 min in the first session (03:44 to
+09:27) and 3 h 10 min in the second (10:44 to 13:54). The sign-off ran alongside run 027's swap stage and last
+repair on the same machine.
+
+.. code-block:: text
+
+   SIGNOFF FAIL p2p_initiator (not signed off): 25 passed; failed: electrical; open: slack, clocks
+   FAIL  electrical  slew/func/SS and slew/shift/SS: u_clock_reset.u_root_mux.u_mux/B2 0.3248 ns (at most 0.32)
+   OPEN  slack       setup/func/SS -6.5 ps, fab_tx_cr_type[1] to u_fabric_tx.u_transmit_gate.u_icg_copy_8/ENA,
+                     9 of 40,118 endpoints, 0.034 ns in all (run 024 -14.5 ps on 18)
+   OPEN  clocks      slew/func/TT and slew/shift/TT 69.674 ps at 11 of 18,979 pins (run 024 67.632 ps at 5)
+   PASS  bench, coverage, mutants, gatesim (24 of 24), equiv, rtl, structure, crossings, constrained, drc, lvs,
+         routing (6 of 6), ir, power, corners, parasitics, placement, macros, grid, sdc, exceptions, size, lock,
+         design, goals
+
+The own checks: the floorplan and scan check, the scan shift simulation, ``make xcheck``, ``make slot_gate_proof``,
+``make check_m7_reservation`` and ``make views`` pass; ``make clock_report`` fails at SS on the three insertion
+delays and on the clk_div2 to clk_core mismatch (passes at FF), and ``make clock_mismatch`` fails at SS.
+
+.. code-block:: text
+
+   clock report at SS on 6_final (extracted)   run 026     run 020     run 024
+   insertion, clk_core                         473.5 ps    503.5 ps    507.7 ps
+   insertion, clk_div2                         519.7 ps    512.9 ps    536.3 ps
+   insertion, clk_div4                         472.3 ps    493.6 ps    516.1 ps
+   crossing, clk_div2 to clk_core              -96.0 ps    -76.0 ps    -83.1 ps
+   crossing, clk_core to clk_div2              +60.2 ps    -           +57.7 ps
+   macros against their writers' mean          3 of 11 within 20 to 60 ps (run 024 11 of 11)
+
+The worst crossing is ``u_ordering_tracker.alloc_blocks[1]``, clocked 96.0 ps after context bank 0. The electrical
+miss is the ``scan_mode`` port's own net, which drives the root mux's select directly over about 160 um (29.6 fF of
+wire): the tree stage places the root cells at the clock sinks' centroid, and none of the repairs buffers that net
+(the first repair session on the routed database took the slew misses from 76 to this one, 5_4_1). Run 024's sign-off
+passed electrical; its database is gone, so what differed there is not known. The clock slew at TT is one leaf net,
+``u_window_translator.g_window[6].u_window_gate.gated_clk_copy_6`` (ICGx8DC, 22 loads, 13.6 fF of wire): 25.7 ps at
+the gate's output and up to 69.7 ps at the loads at TT, so the net's wire resistance sets it, not its driver.
+
+Run 026 carries main's RTL through the whole sign-off: rtl, equiv and gatesim pass on its final netlist, with the
+requester ID mend of commit 35e136b. Its clock figures are worse than run 020's at clk_div2's insertion and the
+crossing mismatch, which run 027 takes up.

@@ -288,15 +288,15 @@ Runs
        482.6, 496.9 and 492.8 ps at the hold stage on placement estimates (run 024's tree stage 491.0 and 528.2 ps)
    * - 026
      - 35e136b (RTL), 8c67e29 (flow)
-     - second route (0 violations); the repair's route restarted twice on DRT-1231; the threshold voltage swaps
-       running when recorded
+     - whole sign-off: SIGNOFF FAIL, 25 pass; electrical fails (the scan_mode net at the root mux, 324.8 ps at SS),
+       slack and clocks open; the repair's route restarted twice on DRT-1231; make signoff exit 2
      - as run 025 up to the route stage: placement clk_core -38.5; global routes -239.4 before repair, -106.9 after;
-       -90.1 on the repair's routes (341 endpoints)
+       -90.1 on the repair's routes (341 endpoints); sign-off -6.5 (9 endpoints)
      - placement -5,334.2; global routes -31,038 before repair, -481 after
-     - hold stage -39.5 at SS (8 endpoints); global routes -15.2 (12 endpoints)
+     - hold stage -39.5 at SS (8 endpoints); global routes -15.2 (12 endpoints); sign-off met at every corner
      - none
      - 0 after the route stage's eight passes; 5 after the repair's route and 0 after the second route, 0 nets
-       without wires
+       without wires; sign-off drc and routing pass
      - 112,045 cells after synthesis
      - main laid out again, with the repair's route restart mended (shared procs, no pin reconnected, access points
        made again before the first routing session)

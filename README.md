@@ -222,9 +222,11 @@ Each miss below has its attempts in `signoff/pending`.
   credits at seed 4 fail with the bench of commit c7dcce3 as well. Sign-off runs the default seed alone.
 - The repair's route restart after DRT-1231 takes the wires off signal nets only, so a stop on a pin of a clock net
   would repeat until the attempts run out (seen with `make eco_restart` on a routed trial database, where the first
-  input is the clock; the check now takes a signal input). Why the router stops on DRT-1231 in the repair is not
-  shown: the new access point step removes one mismatch between the global and the detailed router, and no test can
-  show the stop itself, which needs a routed database of this design (about 5 h of flow).
+  input is the clock; the check now takes a signal input). In the databases that run 026's two repair routes take,
+  every one of the 4,041 clock nets has wires, and the router's published source takes pins so in its first pass
+  only for nets routed anew; in later passes a clock pin could still be taken (record of run 026). Why the router
+  took the two pins is read from that source and not reproduced: a worker raises DRT-1231 when it takes a pin whose
+  access points all lie outside its box, and both pins' shapes cross a worker's edge.
 - Bench weaknesses of the counter checks: the clk_div2 reset cases of the transmit side and of the stalled requests
   clear the counters after their resets, the registers test checks only UR_COUNT and RX_DROPPED across its reset,
   the bench copies the expected NTC_DROPPED from the register after the notices settle, saturation at 0xffff is not
