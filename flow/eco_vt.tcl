@@ -16,6 +16,21 @@
 # voltage faster (R to L, L to SL), a round at a time, until no such path is
 # left, no cell on them can go faster, or ECO_VT_ROUNDS rounds. Cells that a
 # hold session gave back are not swapped again.
+# The clock step (slow corner, func mode) then moves two kinds of clock cells
+# that no register group owns, toward the specification's clock targets at
+# SS (insertion delay 420 ps on the divided clocks, the divided clocks' writers
+# of a macro 20 to 60 ps after the macro, and at most 80 ps of mismatch at a
+# crossing). A divided clock whose latest register is over 420 ps gets the
+# cells that clock only its tree, its divider gate and the buffers ahead of it,
+# one threshold voltage faster a cell at a time, as long as its registers'
+# mean arrival stays after clk_core's. Then each macro whose writers' mean
+# arrival lies outside 20 to 60 ps after it, or whose earliest or latest
+# writer lies more than 75 ps from it (5 ps inside the mismatch target), gets
+# the buffers that clock only that macro at the one threshold voltage (SL, L
+# or R, the same for all of them) that puts every writer within 75 ps, then
+# the mean within 20 to 60 ps, then the mean nearest 40 ps. These moves
+# stay out of the swap list, since giving a slower launching clock cell back
+# would shorten hold, and each is logged.
 # hold (either corner and mode): every swapped cell on a path
 # whose hold slack is under ECO_HOLD_MARGIN (ps) gets its original cell back,
 # a round at a time, until no such path holds a swapped cell.
@@ -257,6 +272,95 @@ proc give_back_clock { inst } {
   return $count
 }
 
+# the clock cells that clock only the pin's instance: the chain of buffers
+# back from the pin, each driving a net with that one load, up to the first
+# cell that drives more
+proc own_clock_cells { iterm } {
+  set cells {}
+  set net [$iterm getNet]
+  while { $net != "NULL" && [llength [$net getITerms]] == 2 && [$net getFirstOutput] != "NULL" } {
+    set driver [[$net getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    if { $input == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      break
+    }
+    lappend cells $driver
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+# the same function at a threshold voltage (SL, L or R), or ""
+proc vt_master { name vt } {
+  if { [regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem -] } {
+    set master [[ord::get_db] findMaster $stem$vt]
+    if { $master != "NULL" && ![get_property [get_lib_cells $stem$vt] dont_use] } {
+      return $master
+    }
+  }
+  return ""
+}
+
+# mean, earliest and latest arrival of the divided clocks' registers that
+# write a macro, one per written pin by its worst path, in ps
+proc macro_writers { inst } {
+  set times {}
+  foreach end [find_timing_paths -path_delay max -from [get_clocks {clk_div2 clk_div4}] \
+                 -to [get_pins -of_objects [get_cells [$inst getName]]] \
+                 -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set start [get_property $end startpoint]
+    if { [get_property $start is_port] } {
+      continue
+    }
+    # the path starts at the register's output, and its clock pin is taken
+    set clock_pin ""
+    foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+      if { [get_property $pin is_register_clock] } {
+        set clock_pin $pin
+        break
+      }
+    }
+    if { $clock_pin == "" } {
+      continue
+    }
+    set arrival [register_arrival $clock_pin]
+    if { $arrival != "" } {
+      lappend times [lindex $arrival 1]
+    }
+  }
+  if { $times == {} } {
+    return {}
+  }
+  return [list [expr { [tcl::mathop::+ {*}$times] / [llength $times] }] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+
+# whether the first list of figures is lower than the second, the first
+# figure deciding, then the next
+proc score_less { a b } {
+  foreach x $a y $b {
+    if { $x < $y } {
+      return 1
+    }
+    if { $x > $y } {
+      return 0
+    }
+  }
+  return 0
+}
+
+# mean and latest arrival of a clock's registers, in ps
+proc clock_figures { clock } {
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [register_arrival $pin]
+    if { $arrival != "" && [lindex $arrival 0] == $clock } {
+      lappend times [lindex $arrival 1]
+    }
+  }
+  return [list [expr { [tcl::mathop::+ {*}$times] / [llength $times] }] [tcl::mathfunc::max {*}$times]]
+}
+
 proc swap { inst master } {
   replace_cell [get_cells [$inst getName]] [get_lib_cells [$master getName]]
 }
@@ -315,6 +419,111 @@ foreach step $::env(ECO_VT_STEPS) {
         sta::worst_slack_cmd max
         set groups [clock_groups $block]
         report_spread $groups "round $round"
+      }
+
+      # the divided clocks' own cells ahead of their trees
+      set insertion_target 420.0
+      foreach clock {clk_div2 clk_div4} {
+        set source [lindex [get_property [get_clocks $clock] sources] 0]
+        set gate [[sta::sta_to_db_pin $source] getInst]
+        set cells [concat [list $gate] [own_clock_cells [$gate findITerm CLK]]]
+        lassign [clock_figures $clock] mean latest
+        lassign [clock_figures clk_core] core_mean -
+        utl::info FLW 715 [format "%s: latest register %.1f ps, mean %.1f ps, clk_core's mean %.1f ps" \
+          $clock $latest $mean $core_mean]
+        foreach cell $cells {
+          if { $latest <= $insertion_target } {
+            break
+          }
+          set master [faster_master [[$cell getMaster] getName]]
+          if { $master == "" } {
+            continue
+          }
+          set original [$cell getMaster]
+          swap $cell $master
+          # the timer takes a generated clock's latency from its source anew
+          # only when the clocks' propagation is set again: after a swap of
+          # run 026's clk_div2 gate it read 518.2 ps for the latest register
+          # until then and 510.4 ps after, as a new session reads
+          set_propagated_clock [all_clocks]
+          sta::worst_slack_cmd max
+          lassign [clock_figures $clock] new_mean new_latest
+          lassign [clock_figures clk_core] core_mean -
+          if { $new_mean < $core_mean } {
+            swap $cell $original
+            set_propagated_clock [all_clocks]
+            sta::worst_slack_cmd max
+            utl::info FLW 716 [format "%s: %s kept as %s, faster would put its mean at %.1f ps, before clk_core's" \
+              $clock [$cell getName] [$original getName] $new_mean]
+            break
+          }
+          utl::info FLW 716 [format "%s: %s %s -> %s, latest register %.1f -> %.1f ps, mean %.1f -> %.1f ps" \
+            $clock [$cell getName] [$original getName] [$master getName] $latest $new_latest $mean $new_mean]
+          set mean $new_mean
+          set latest $new_latest
+        }
+      }
+
+      # each macro's own clock buffers
+      set offset_range {20.0 60.0}
+      set writer_limit 75.0
+      foreach inst [$block getInsts] {
+        if { ![[$inst getMaster] isBlock] } {
+          continue
+        }
+        set clock_pin ""
+        foreach iterm [$inst getITerms] {
+          if { [$iterm getNet] != "NULL" && [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+                 is_register_clock] } {
+            set clock_pin $iterm
+          }
+        }
+        set writers [macro_writers $inst]
+        if { $clock_pin == "" || $writers == {} } {
+          continue
+        }
+        lassign $writers mean earliest latest count
+        set pin [get_pins [$inst getName]/[[$clock_pin getMTerm] getName]]
+        set arrival [lindex [register_arrival $pin] 1]
+        set offset [expr { $mean - $arrival }]
+        set early [expr { $earliest - $arrival }]
+        set late [expr { $latest - $arrival }]
+        if { $offset >= [lindex $offset_range 0] && $offset <= [lindex $offset_range 1]
+             && $late <= $writer_limit && $early >= -$writer_limit } {
+          continue
+        }
+        set cells [own_clock_cells $clock_pin]
+        set originals [lmap cell $cells { $cell getMaster }]
+        set best ""
+        foreach vt {SL L R} {
+          set masters [lmap cell $cells { vt_master [[$cell getMaster] getName] $vt }]
+          if { [lsearch -exact $masters ""] >= 0 } {
+            continue
+          }
+          foreach cell $cells master $masters {
+            swap $cell $master
+          }
+          sta::worst_slack_cmd max
+          set time [lindex [register_arrival $pin] 1]
+          set beyond [expr { max(0.0, $latest - $time - $writer_limit, $time - $earliest - $writer_limit) }]
+          lassign $offset_range low high
+          set outside [expr { max(0.0, $low - ($mean - $time), ($mean - $time) - $high) }]
+          set score [list $beyond $outside [expr { abs($mean - $time - ($low + $high) / 2.0) }]]
+          if { $best == "" || [score_less $score [lrange $best 0 2]] } {
+            set best [list {*}$score $vt $time $masters]
+          }
+        }
+        if { $best == "" } {
+          continue
+        }
+        lassign $best - - - vt time masters
+        foreach cell $cells master $masters {
+          swap $cell $master
+        }
+        sta::worst_slack_cmd max
+        utl::info FLW 717 [format "%s: %d writers, mean %.1f ps after it -> %.1f ps, latest %.1f -> %.1f ps,\
+ earliest %.1f -> %.1f ps; %d own clock buffers at %s" [$inst getName] $count $offset [expr { $mean - $time }] \
+          $late [expr { $latest - $time }] $early [expr { $earliest - $time }] [llength $cells] $vt]
       }
     }
     slew {
