@@ -84,7 +84,7 @@ Every signal pin is on the die edge. Pins on the west edge are on M4, pins on th
 The north span runs from the east edge of the fabric band to the first context macro, and the south span under the
 fabric band ends at the first SQE macro. Within each span the pin placer chooses the order by wire length, so the
 pins of a bus are not in bit order. The positions to use are those of the abstract LEF of the delivered layout; for
-run 024's final database it is written by ``make views``.
+run 027's final database it is written by ``make views``.
 
 Clocks
 ======
@@ -119,16 +119,20 @@ pin at least 1 um inside it. The candidates are the five 10 um channels of the r
      - PRP bank 3 and the CQE ring
      - 260.128 to 270.128
 
-In run 024 the pin lies in channel 1 at x 150.816 to 150.840 um, the channel nearest the clock sinks' centroid at
-global placement (x 144.071 um), with its buffer at x 150.228 um. The switch's clock tree must reach the pin from the
+In run 027 the pin lies in channel 1 at x 155.424 to 155.448 um, the channel nearest the clock sinks' centroid at
+global placement (x 154.277 um), with its buffer at x 154.224 um. The switch's clock tree must reach the pin from the
 south, since macros stand on both sides of it for 84 um.
 
 Inside the block a BUFx16f on the first row above the pin drives the trunk through the channel to the root cells at
 the sink centroid. The root cells are the clock mux, which selects ``scan_clk`` in test, the clk_core root buffer and
 the two divider gates. The divider gates pass every second and every fourth root edge, so every rising edge of clk_div2
 and clk_div4 is a ``clk_core`` edge delayed by the gate and its tree. Buffer chains ahead of the divider gates bring the
-divided clocks' registers to about 20 ps after the mean arrival of clk_core's registers. clk_core itself is delayed only
-if a divided clock would still land more than 60 ps after it.
+divided clocks' registers to about 20 ps after the mean arrival of clk_core's registers at the tree stage. clk_core
+itself is delayed only if a divided clock would still land more than 60 ps after it. After routing, a divided clock
+whose latest register is over its insertion target gets its divider gate one threshold voltage faster while its
+registers' mean stays after clk_core's: in run 027 clk_div2's gate went from L to SL, which brought its mean to 7.3
+ps after clk_core's, and clk_div4's stayed at L. Each macro's own clock buffers take the threshold voltage that puts
+its writers 20 to 60 ps after it.
 
 Latency
 -------
@@ -155,33 +159,34 @@ source latency of its own. The switch's latency up to the pin is added to all th
    * - Divided clock after clk_core at the macros
      - 20 to 60 ps
 
-Run 024's final database, extracted, reads the following latencies from the pin (``make clock_report``). The
+Run 027's final database, extracted, reads the following latencies from the pin (``make clock_report``). The
 insertion targets at SS are not met.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Clock, run 024
+   * - Clock, run 027
      - Earliest to latest at SS (ps)
      - Mean at SS (ps)
      - Earliest to latest at FF (ps)
    * - clk_core, registers and macros
-     - 436.3 to 507.7
-     - 471.9
-     - 285.5 to 336.6
+     - 415.5 to 473.5
+     - 453.2
+     - 275.3 to 324.9
    * - clk_div2
-     - 467.6 to 536.3
-     - 497.7
-     - 290.5 to 339.2
+     - 435.7 to 510.4
+     - 460.5
+     - 276.7 to 350.1
    * - clk_div4
-     - 449.1 to 516.1
-     - 483.0
-     - 281.2 to 327.7
+     - 458.8 to 472.3
+     - 463.1
+     - 287.2 to 305.7
 
-The crossing mismatch is within 80 ps at FF (worst -41.1 ps). At SS two writers of the PRP banks are clocked more
-than 80 ps after their macro, ``u_command_builder.prp_wr_data[114]`` 83.1 ps after PRP bank 0 and ``[432]`` 81.7 ps
-after PRP bank 3; every other crossing is within 73.5 ps. The figures are also given by ``make clock_mismatch`` at
+The crossing mismatch is within 80 ps at SS (worst -73.7 ps, ``u_ordering_tracker.alloc_flush_addr[61]`` clocked
+73.7 ps after context bank 1) and at FF (worst -48.2 ps). Against their writers' mean arrival all 11 macros are
+clocked 29.4 to 55.7 ps ahead at SS; against each writer, context bank 1's latest writer lies 73.7 ps and context bank
+0's earliest 18.0 ps after the bank. The figures are also given by ``make clock_mismatch`` at
 every crossing and by the clock tree arcs of the Liberty model (section Liberty model).
 
 Port budgets
@@ -190,8 +195,8 @@ Port budgets
 Each port delay is written against the mean clock arrival of the registers of the port's own clock, with the
 ``-reference_pin`` of the register nearest that mean. An external budget therefore starts when the clock edge reaches
 the block's registers, that is the edge at the ``clk_core`` pin plus the block's mean insertion delay of that clock,
-and not at the pin. The switch's launching and capturing registers must be timed against that point. In run 024's final
-database clk_core's mean arrival at its registers and macros is 471.9 ps at SS and 309.7 ps at FF.
+and not at the pin. The switch's launching and capturing registers must be timed against that point. In run 027's final
+database clk_core's mean arrival at its registers and macros is 453.2 ps at SS and 306.8 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -284,10 +289,10 @@ straps with their vias and 2 mV to the M1 and M2 rails.
 
    * - Figure
      - Value
-   * - Static drop, flow's own analysis at SS (run 024)
-     - 2.26 mV on VDD, 2.25 mV on VSS (0.32% of 0.7 V each, against the block's 1%), 64.0 mW at 0.63 V
-   * - Sign-off ir check (run 024)
-     - PASS, 2 of 2 items, with the block's 1% bar
+   * - Static drop, flow's own analysis at SS (run 027)
+     - 2.33 mV on VDD, 2.34 mV on VSS (0.33% of 0.7 V each, against the block's 1%), 60.3 mW at 0.63 V
+   * - Sign-off ir check (run 027)
+     - PASS, 2 of 2 items, with the block's 1% bar: 5.44 mV (0.78%) on VDD, 4.19 mV (0.60%) on VSS
    * - Power at TT (specification estimate)
      - about 31 mW of SRAMs and 40 to 60 mW of logic and clock, 101 to 130 mA at 0.7 V
 
@@ -389,14 +394,14 @@ Test
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - One input and one output for each chain. Each output is driven by a buffer from the chain's last stage.
 
-Every flop is a scan flop, 18,945 in all, stitched by location into 16 chains of 1,184 or 1,185 cells with the
-lockup latches (run 024). The chains
+Every flop is a scan flop, 18,977 in all, stitched by location into 16 chains of 1,186 or 1,187 scan flops, with two
+lockup latches (run 027). The chains
 take the clk_core tree's flops first, then clk_div2's and clk_div4's, so only the chains that hold a tree boundary
 change tree, and a lockup latch (``DLLx1_ASAP7_75t_L``, clocked from the previous flop's clock) stands at each of the
 two boundaries (runs 011 and 014). The ASAP7 scan flop shifts through its inverted output, so the data is inverted at
 every flop and not at the latches. The order of every chain, with the tree and inversion of each stage, is the scan
-chain list delivered with the views. Shifting through every chain of run 024's final database was simulated over
-1,281 cycles and passed (``make scan_sim``).
+chain list delivered with the views. Shifting through every chain of run 027's final database was simulated over
+1,283 cycles and passed (``make scan_sim``).
 
 Shift mode is timed at 100 MHz with ``scan_mode`` and ``scan_en`` high and 4,000 ps of external delay on every port.
 The capture cycle, with ``scan_mode`` high and ``scan_en`` low, is not a mode of the delivered constraints and is not
@@ -407,7 +412,7 @@ Hand-off views
 
 ``make views`` writes the views from the final routed database into ``build/flow/views``, outside the repository. It
 never runs the flow and stops with the name of the first input that is missing. ``make signoff`` runs it, and the
-views of run 024's final database were made so.
+views of run 027's final database were made so.
 
 .. list-table::
    :header-rows: 1
@@ -486,14 +491,14 @@ power rests on that view and is an estimate until views of the macros at SS and 
      - 41 ps before delay cells, with a 50 ps hold + 10%
      - specification, budget
    * - Divided clock after clk_core at the macros
-     - 32.5 to 55.1 ps at SS, against each macro's writers' mean arrival
-     - run 024, clock report
+     - 29.4 to 55.7 ps at SS, against each macro's writers' mean arrival
+     - run 027, clock report
    * - SRAM power
      - 30.6 mW (9 x 3.0 mW + 2 x 1.8 mW)
      - specification, estimate
    * - Static drop, with the macros' typical power
-     - 2.26 mV on VDD, 2.25 mV on VSS
-     - run 024, flow's analysis
+     - 2.33 mV on VDD, 2.34 mV on VSS
+     - run 027, flow's analysis
 
 Setup and hold slack on every path into or out of a macro, in every run, rests on the same view. The Liberty model's
 port arcs run between ports and the registers beside them and hold no macro delay.

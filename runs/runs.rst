@@ -300,3 +300,15 @@ Runs
      - 112,045 cells after synthesis
      - main laid out again, with the repair's route restart mended (shared procs, no pin reconnected, access points
        made again before the first routing session)
+   * - 027
+     - 35e136b (RTL), 810f5f9 (flow), run 026's stages up to the second route
+     - whole sign-off: SIGNOFF FAIL, 25 pass; electrical fails (the scan_mode net at the root mux, 324.8 ps at SS),
+       slack and clocks open; make signoff exit 2
+     - -47.1 after the swaps' first session; -5.3 on the last repair's routes and in sign-off (9 endpoints)
+     - -0.023 ns in sign-off
+     - met at every corner in sign-off (worst +2.6 at SS)
+     - none
+     - 0 after the last repair's route (one session); sign-off drc and routing pass, 0 of 124,951 nets open
+     - 122,282 standard cells in the final database, 11.3% SLVT
+     - the clock step moves the divider gates and the macros' own clock buffers: clk_div2 insertion 510.4 ps, worst
+       crossing -73.7 ps, 11 of 11 macros within 20 to 60 ps of their writers' mean

@@ -8,75 +8,58 @@ completion on only after a one-dword flush read to the peer has returned. It is 
 
 ![routed layout](doc/layout.png)
 
-*Final database of run 024 (after its last repair, streamed): the eleven SRAM macros, the cell density in 5 um
+*Final database of run 027 (after its last repair, streamed): the eleven SRAM macros, the cell density in 5 um
 bins, the routed clock trunk wires and the east edge of the fabric band, made by `make picture_final`. The placement
 picture of run 007 is `doc/place.png`.*
 
 ## Status
 
-The design is **not signed off**. The latest layout judged by sign-off is run 024: main's RTL (commit 3481113) laid
-out from an empty build folder with the flow of commit ac67afd up to the threshold voltage swaps and the last repair
-of commit e0b9b67 on their database, one whole sign-off run in both modes at SS, TT and FF (`make signoff
-SIGNOFF_ARGS=--record`), which gave SIGNOFF OPEN: 26 checks pass, and only slack (setup at SS) and clocks (clock
-slew at TT) are open, each under its pending row. Its record is `runs/024_one_layout_of_main.rst`, the tables below are its figures unless they name another run, and every miss stands in `signoff/pending` with its figure and
-cause. Release 1.0 remains commit af44340 with run 018 (its record is `runs/018_repair_on_routed_database.rst`); the
-integration notes' figures are run 024's, and runs 019 to 024 are not declared releases.
+The design is **not signed off**. The latest layout is run 027: main's RTL (commit 35e136b, with the requester ID
+mend) and main's flow (commit 810f5f9), made by `make signoff SIGNOFF_ARGS=--record`. Its stages up to the second
+route of the repair on the routed database are run 026's, which made them from an empty build folder on a clean
+checkout of commit 8c67e29; their inputs are unchanged since, so `make` kept them by their stamps and ran the
+threshold voltage swaps, the last repair, the finishing stage and the whole sign-off again with the new clock step.
+The sign-off, both modes at SS, TT and FF, gave SIGNOFF FAIL: 25 checks pass, electrical fails on one pin's slew at
+SS (the root clock mux's select), and slack (setup at SS) and clocks (clock slew at TT) are open under their pending
+rows; `make signoff` exited with status 2 at its end. `signoff/pending` now also lists the electrical miss, and a run
+of the electrical, slack and clocks checks alone with it (`signoff run --only`, its own `--out`) reads OPEN for electrical and slack (clocks had not finished when this was written).
+Its record is `runs/027_clock_arrival_swaps.rst`,
+and the tables below are its figures unless they name another run. Every miss stands in `signoff/pending` with its
+figure and cause. Release 1.0 remains commit af44340 with run 018 (record `runs/018_repair_on_routed_database.rst`);
+runs 019 to 027 are not declared releases.
 
-Run 024 carries the mends of run 023's faults:
+Run 027 against the figures that the project stated before (SS after routing; run 020 and run 024 are the earlier
+layouts with a whole sign-off):
 
-- Every clock pin has a net: the tree stage joins a dropped sink to its root's tree again and stops on any clock pin
-  without a net (commit fe3f6af).
-- The RTL registers that held only constant ones (the flush address's dword bits, the SQE opcode bit and the
-  completion type bits), which synthesis makes constants and the rtl check could not match, are constants beside
-  their registers (commit 3481113).
-- Clock gate groups are split at macros, with ICGx5 gates and ICGx8DC above 20 registers (commits 0e52a9b and
-  449b58e); late group drivers move to earlier tree nets and trim chains are sized by measured delay (commits
-  c433e57, fc9a982, 2f48875); the macro trim leaves a macro within 15 ps of its advance alone (commit 0abac4b).
-- Setup is repaired last by threshold voltage swaps on the second route's extracted routes, with the early register
-  groups' clock cells one threshold voltage slower (commits 299a249, f7bc4c1, 609f558); then a last repair (stage
-  eco_late, commits b16f357 to e0b9b67) takes off the hold cells that the repair's stem walk had left on
-  `fab_tx_cr_type[1]` (62 ps at SS ahead of all 582 endpoints that missed setup, -74.1 ps), keeps the slower clock
-  cells of the earliest clk_div2 groups and mends their hold with hold cells, routes, and swaps again.
+| Item | Target | Run 020 | Run 024 | Run 027 |
+|---|---|---|---|---|
+| Crossing mismatch, worst | 80 ps | -76.0 ps | -83.1 ps | -73.7 ps (`alloc_flush_addr[61]` against context bank 1) |
+| Insertion, clk_core | 350 ps | 503.5 ps | 507.7 ps | 473.5 ps |
+| Insertion, clk_div2 | 420 ps | 512.9 ps | 536.3 ps | 510.4 ps |
+| Insertion, clk_div4 | 420 ps | 493.6 ps | 516.1 ps | 472.3 ps |
+| Macros against their writers' mean | 20 to 60 ps | 10 of 11 | 11 of 11 | 11 of 11 (29.4 to 55.7 ps) |
+| Setup at SS | met | -41.9 ps, 107 endpoints | -14.5 ps, 18 endpoints | -5.3 ps, 9 endpoints |
+| Clock slew at TT | 60 ps | 108.3 ps at 7 pins | 67.6 ps at 5 pins | 69.7 ps at 11 pins (one leaf net) |
+| Slew at SS | 320 ps | 9 pins over | met | 324.8 ps at 1 pin (the scan_mode net at the root mux) |
+| Hold | met with 8 ps uncertainty | -28.4 ps at FF | met | met, worst +2.6 ps at SS, +3.2 ps at TT, +5.0 ps at FF |
 
-Run 024's figures, from its sign-off unless named: setup at SS -14.5 ps on 18 endpoints (run 020 -41.9 ps on 107,
-run 023 -59.5 ps on 38); hold, slew and load met at SS, TT and FF in both modes; structure, crossings, constrained,
-equiv, rtl and gatesim pass; the scan shift simulation passes through all 16 chains; clock slew at TT over 60 ps at 5
-of 18,947 pins (67.6 ps; run 023 161 pins). In the own clock report at SS, clk_div2's skew is 68.6 ps (run 020 76.6
-ps) and all 11 macros are clocked 32.5 to 55.1 ps before their writers' mean arrival (run 020 10 of 11), but
-clk_div2's insertion is 536.3 ps, 23.4 ps over run 020's 512.9 ps, and two PRP bank writers are clocked 83.1 and
-81.7 ps after their macros, over the 80 ps crossing target.
+The clock figures come from the clock step that run 027 added to the threshold voltage swaps: clk_div2's divider
+gate one threshold voltage faster, and six macros' own clock buffers slower (record of run 027). Two misses are worse
+than run 024's: clock slew at TT, on one leaf net of the window translator whose wire resistance takes the loads to
+69.7 ps, and the slew at the root mux's select, on the `scan_mode` port's own net, which no repair buffers and which
+run 024 passed. Both need a change of routes, which no threshold voltage swap makes.
 
-Main has moved on from run 024, and no layout of main's RTL has been signed off yet:
-
-- RTL (commit 35e136b): a flush read or doorbell held in fabric_tx across a clk_div2 reset kept the reset DEVICE_ID
-  (0) as its requester ID; each hold register now keeps the ID of the cycle in which fabric_tx took the request. The
-  bench's new case fails on the earlier fabric_tx and passes on the mend (`make ci_function` passes).
-- Tree stage (commits f8a200e to 8adce25): trim chains are sized by their own measured delay and pulled back past
-  their target, the divided clocks are balanced 20 ps after clk_core instead of 30, long clock wires are repaired at
-  160 um inside the tree stage instead of at 80 um after it, and the macro trim keeps each macro within 65 ps of its
-  latest writer.
-
-Run 025 laid these out from an empty build folder and routed clean, and its hold stage read, at SS on placement
-estimates, latest register arrivals of 482.6 ps (clk_core), 496.9 ps (clk_div2) and 492.8 ps (clk_div4), skew 64.2,
-48.4 and 14.4 ps and a crossing mismatch within 60.6 ps, where run 024's tree stage read 491.0 and 528.2 ps for
-clk_core and clk_div2 (record `runs/025_requester_id_and_tree_trim.rst`). Its build folder went with the machine
-during the repair on the routed database. Run 026 lays out main again from an empty build folder with the mended
-restart of the repair's detailed route (record `runs/026_repair_route_restart.rst`); it passed the repair on the
-routed database and its second route and was in the threshold voltage swaps when these lines were written. Until a layout of main's RTL
-passes through sign-off, the sign-off figures below, the pending rows and the integration notes' figures are run
-024's, on the RTL of commit 3481113. A run from an empty build folder with its whole sign-off takes about 7 h 30 min
-on this machine.
+Run 026 laid out the same RTL with the flow before the clock step and ran through the whole sign-off as well (record
+`runs/026_repair_route_restart.rst`): SIGNOFF FAIL, 25 checks pass, electrical failing on the same pin, setup -6.5 ps
+on 9 endpoints, clk_div2's insertion 519.7 ps and a crossing 96.0 ps apart. Its repair route stopped twice on
+DRT-1231 and went on past both stops; in the last repair's route of runs 026 and 027 the router did not stop.
 
 The repair's detailed route runs in child sessions and starts again when the router stops with DRT-1231 (a pin
 without an access point), after taking the wires off the nets around the named pin. Before the first session the
 repair makes the access points again for the cells as placed and routes every net without wires globally on them,
 since the global router places pins at the access points that the database holds and a resized cell keeps its old
 master's (4,892 pins on 2,453 cells moved in run 026). `make eco_restart` runs that restart on the placed database
-with a stand-in router, every cell dont_touch, and is part of `make ci`. In run 026 the router stopped on the same two
-pins as on commit ecace12, each a pin whose shapes cross the edge of a router worker of that pass with its access
-point on the other side. Each restart went on past its pin, ODB-0370 did not recur, and the third session routed
-the repair to 5 violations with every net wired, which the second route then routed clean in one session (record
-of run 026).
+with a stand-in router, every cell dont_touch, and is part of `make ci`.
 
 `runs/runs.rst` lists what each earlier run closed or moved.
 
@@ -89,41 +72,43 @@ aa6b145, 017 RTL 1f530a3 with placement flow 9061347 and tree flow 78c40c7, 018 
 flow c2bd528 (stopped in the repair on the routed database, no sign-off), 022 RTL ad1926e with flow a25d6f0 (stopped
 in the route stage, no sign-off), 023 RTL ad1926e with flow d32e0e6 and the second route of 5fa989f, 024 RTL 3481113 with flow ac67afd
 and the last repair of e0b9b67, 025 RTL 35e136b with flow 8adce25 (its build folder lost in the repair on the routed database, no sign-off), 026 RTL
-35e136b (as on main) with flow 8c67e29 (in progress, no sign-off); the
+35e136b with flow 8c67e29 (SIGNOFF FAIL), 027 RTL 35e136b (as on main) with flow 810f5f9 (as on main) on run 026's
+databases up to the second route; the
 bench, coverage and mutant percentages are of commit 5fa74fc. `runs/runs.rst` has
 the table, and each run its record.
 
 | Item | Target | Measured | State |
 |---|---|---|---|
 | Clock clk_core at placement | 888.889 ps at SS with 5% OCV; aim about -44 ps | WNS -38.5 ps, TNS -5,334.2 ps, ideal clocks (run 025, the RTL of commit 35e136b); run 024 -46.5 ps on the RTL of 3481113; runs 022 and 023 -15.9 ps | about the aim; runs 024 and 025 are worse than run 023 by 22.6 to 30.6 ps, not analysed |
-| Setup at global route | all clocks met at SS | run 024: before repair -267.3 ps (TNS -80,056 ps), after it -10.0 ps (TNS -52 ps), hold -28.9 ps on 15 endpoints, 34 slew misses; runs 022 and 023 -183.7 ps before repair, -11.4 ps after it | open |
-| Setup after routing | all clocks met at SS | sign-off, SS, func: -14.5 ps at fab_tx_cr_type[1] to u_fabric_tx.fab_tx_data[448], 18 endpoints, 0.132 ns in all (run 024; run 020 -41.9 ps, 107 endpoints, 1.471 ns; run 023 -59.5 ps, 38 endpoints); the flow reads the same | open |
-| Hold after routing | 8 ps uncertainty | sign-off: met at SS, TT and FF in both modes, worst +5.0 ps at SS and FF, +7.1 ps at TT (run 024; run 020 -10.5 ps at TT and -28.4 ps at FF) | met |
-| Slew and load | Liberty limits, 320 ps at SS | sign-off: met at SS, TT and FF in both modes, worst slew 314.8 ps at SS (run 024; run 020 9, 9 and 14 pins over) | met |
-| Routing | no violation | 0 router violations after six passes in the route stage, after the second route of the repair and after the last repair's route (four passes), 0 nets without wires, 0 overflow at global route (27.96% of resources); sign-off drc and routing pass, and no net of 125,692 is open (run 024) | met |
-| Placed cells | about 116,000, the specification's estimate by unit from run 014's synthesis (115,921 cells) | 110,454 cells after synthesis (synthesis statistics; sign-off records 110,443), 99,748 counted by sign-off's size check without buffers and ties, and 123,035 standard cells in the final database counted by the floorplan check (run 024) | within the estimate; the first estimate, 50,000, gave the tracker's slot and record tables 1,500 flops, where they take 6,528 flops and 52,570 cells; below the limit of 150,000 synthesized |
-| Utilization at the start of placement | 52% | 51.09% (run 024's floorplan check on its final database; run 023 51.23%) | met |
-| Outline | 1.4:1, die at most 59,840 um2 | die 288.576 x 207.360 um (59,839 um2), core 285.120 x 203.040 um (floorplan of runs 014 to 024; die area 59,839 um2 in run 024's sign-off goals) | met |
-| SLVT share | at most 28% | 17.0% of the cells after routing (20,912 of 123,035 standard cells counted by the floorplan check, run 024; run 023 16.6%) | met |
-| Skew in each domain | 80 ps | routed, SS: clk_core 71.5 ps, clk_div2 68.6 ps, clk_div4 67.1 ps; FF 51.1, 48.8, 46.5 ps (run 024, `make clock_report`; run 020 SS 104.2, 76.6, 42.6 ps; run 023 79.9, 85.8, 34.5 ps) | met |
-| Insertion delay | 350 ps clk_core, 420 ps divided | routed: SS 507.7, 536.3, 516.1 ps; FF 336.6, 339.2, 327.7 ps (run 024; run 020 SS 503.5, 512.9, 493.6 ps) | open at SS, met at FF; worse than run 020 at SS |
-| Crossing mismatch | 80 ps | routed, SS: clk_core to clk_div2 +57.7 / -11.7 ps, clk_div2 to clk_core +22.1 / -83.1 ps (prp_wr_data[114] against PRP bank 0, and [432] against PRP bank 3 at -81.7 ps); FF passes, worst -41.1 ps (run 024; run 023 -73.5 ps at SS) | open at SS |
-| Macro clock offset | divided clocks 20 to 60 ps after the macros | routed, SS, against each macro's writers' mean arrival: 11 of 11, 32.5 to 55.1 ps; against the earliest and latest writer, 6 of 11 (`make clock_mismatch`) (run 024; run 020 10 of 11, run 023 9 of 11) | met against the writers' mean, open against each writer |
-| Static IR drop | 1% of 0.7 V per rail, the block's share (the switch's grid has 2%) | 2.26 mV on VDD, 2.25 mV on VSS (0.32% of 0.7 V each) in the flow's own analysis at SS (0.63 V, 64.0 mW), fed over every top strap (run 024's final report, `6_report.log`; run 023 2.51 and 2.56 mV) | met; the sign-off ir check passes at the block's 1% share (run 024) |
-| M7 reservation | one track in three free | 1,503 reserved tracks free in the GDS (none of 5,382 merged M7 shapes on them) and in the abstract (run 024, `make check_m7_reservation` and `make views` in its `make signoff`; run 023 the same with 5,294 shapes) | met |
-| Scan | 16 chains by location | 16 chains of 1,184 or 1,185 cells, 18,945 scan flops and 2 lockup latches; shift simulation through every chain of run 024's final database passes (1,281 cycles, `make scan_sim` in its `make signoff`) | met |
-| Unknown outputs after reset | none | none of 22 outputs over 400 cycles (`make xcheck` in run 024's `make signoff`) | met |
-| completion_beat_interval | at most 2.0 clk_core cycles | 2.000 (run 024's sign-off, bench; run 018 the same) | met |
-| sqe_build_interval | at most 2.0 clk_div2 cycles | 1.993 (run 024's sign-off, bench; run 018 the same) | met |
-| completer_latency_cycles | at most 8 | 7 (run 024's sign-off, bench; run 018 the same) | met |
-| Testbench | every run passes | 12 runs pass on the RTL of commit 35e136b, with the requester ID case and the counters across resets (bench 16 of 16 items in `.ci/run` on a clean clone of commit e83f8e0; run 024's sign-off 16 of 16 on the RTL of 3481113); on the routed netlist gatesim passes 24 of 24 items (run 024; run 023 14 of 24, on its registers without a clock) | met |
-| Coverage | 90% of lines and branches | coverage passes, 3 of 3 items (run 024's sign-off); 99.10% of lines, 97.85% of branches (the same items at commit 5fa74fc, and 3 of 3 in `.ci/run` at e83f8e0) | met |
-| Mutants | 26 of 30, 14 of 20 in control | mutants passes, 2 of 2 items (run 024's sign-off); 30 of 30, 19 of 20 with record 54's write-finish condition the survivor (the mutants check at commit 5fa74fc; 2 of 2 items in `.ci/run` at e83f8e0) | met |
-| Sign-off | SIGNOFF PASS in both modes at both corners | run 024, whole: SIGNOFF OPEN, 26 checks pass; setup at SS and clock slew at TT are open under their pending rows (run 023: SIGNOFF FAIL, 16 pass; run 020: 22 pass) | open |
+| Setup at global route | all clocks met at SS | run 026 (runs 026 and 027 share it): before repair -239.4 ps (TNS -31,038 ps), after it -106.9 ps (TNS -481 ps), hold -15.2 ps on 12 endpoints, 101 slew misses; run 024 -267.3 ps before repair, -10.0 ps after it | open |
+| Setup after routing | all clocks met at SS | sign-off, SS, func: -5.3 ps at fab_tx_cr_type[1] to the enable of u_fabric_tx.u_transmit_gate.u_icg_copy_8, 9 endpoints, 0.023 ns in all (run 027; run 026 -6.5 ps on 9, run 024 -14.5 ps on 18, run 020 -41.9 ps on 107); the flow reads the same | open |
+| Hold after routing | 8 ps uncertainty | sign-off: met at SS, TT and FF in both modes, worst +2.6 ps at SS, +3.2 ps at TT, +5.0 ps at FF (run 027; run 024 +5.0, +7.1 and +5.0 ps; run 020 -10.5 ps at TT and -28.4 ps at FF) | met |
+| Slew and load | Liberty limits, 320 ps at SS | sign-off: load met everywhere, slew met at TT and FF; at SS one pin over in both modes, u_clock_reset.u_root_mux.u_mux/B2 324.8 ps, the root clock mux's select on the scan_mode port's own net (run 027; run 026 the same; run 024 met, worst 314.8 ps; run 020 9, 9 and 14 pins over) | open; worse than run 024 |
+| Routing | no violation | 0 router violations after the route stage's eight passes, after the second route of the repair (one session) and after the last repair's route (one session), 0 nets without wires, 0 overflow at global route (runs 026 and 027); sign-off drc and routing pass, and no net of 124,951 is open (run 027) | met |
+| Placed cells | about 116,000, the specification's estimate by unit from run 014's synthesis (115,921 cells) | 112,045 cells after synthesis (synthesis statistics of run 026; sign-off records 112,034), 101,294 counted by sign-off's size check without buffers and ties, and 122,282 standard cells in the final database counted by the floorplan check (run 027) | within the estimate; the first estimate, 50,000, gave the tracker's slot and record tables 1,500 flops, where they take 6,528 flops and 52,570 cells; below the limit of 150,000 synthesized |
+| Utilization at the start of placement | 52% | 51.25% (run 027's floorplan check on its final database; run 024 51.09%) | met |
+| Outline | 1.4:1, die at most 59,840 um2 | die 288.576 x 207.360 um (59,839 um2), core 285.120 x 203.040 um (floorplan of runs 014 to 027; die area 59,839 um2 in run 027's sign-off goals) | met |
+| SLVT share | at most 28% | 11.3% of the cells after routing (13,828 of 122,282 standard cells counted by the floorplan check, run 027; run 024 17.0%) | met |
+| Skew in each domain | 80 ps | routed, SS: clk_core 58.0 ps, clk_div2 74.7 ps, clk_div4 13.5 ps; FF 49.6, 73.5, 18.5 ps (run 027, `make clock_report`; run 024 SS 71.5, 68.6, 67.1 ps; run 020 104.2, 76.6, 42.6 ps) | met |
+| Insertion delay | 350 ps clk_core, 420 ps divided | routed: SS 473.5, 510.4, 472.3 ps; FF 324.9, 350.1, 305.7 ps (run 027; run 020 SS 503.5, 512.9, 493.6 ps; run 024 507.7, 536.3, 516.1 ps) | open at SS, met at FF; below run 020's at SS in all three |
+| Crossing mismatch | 80 ps | routed, SS: clk_core to clk_div2 +50.9 / -20.5 ps, clk_div2 to clk_core +22.2 / -73.7 ps (alloc_flush_addr[61] against context bank 1); FF worst -48.2 ps (run 027; run 026 -96.0 ps at SS, run 024 -83.1 ps, run 020 -76.0 ps) | met |
+| Macro clock offset | divided clocks 20 to 60 ps after the macros | routed, SS, against each macro's writers' mean arrival: 11 of 11, 29.4 to 55.7 ps; against the earliest and latest writer, 9 of 11 (`make clock_mismatch`; context bank 1's latest writer 73.7 ps, context bank 0's earliest 18.0 ps) (run 027; run 026 3 of 11 against the mean, run 024 11 of 11 and 6 of 11) | met against the writers' mean, open against each writer |
+| Static IR drop | 1% of 0.7 V per rail, the block's share (the switch's grid has 2%) | 2.33 mV on VDD, 2.34 mV on VSS (0.33% of 0.7 V each) in the flow's own analysis at SS (0.63 V, 60.3 mW), fed over every top strap (run 027's final report, `6_report.log`; run 024 2.26 and 2.25 mV) | met; the sign-off ir check passes at the block's 1% share, 0.78% on VDD (5.44 mV) and 0.60% on VSS (run 027) |
+| M7 reservation | one track in three free | 1,503 reserved tracks free in the GDS (none of 5,404 merged M7 shapes on them) and in the abstract (run 027, `make check_m7_reservation` and `make views` in its `make signoff`; run 024 the same with 5,382 shapes) | met |
+| Scan | 16 chains by location | 16 chains of 1,186 or 1,187 scan flops and 2 lockup latches; shift simulation through every chain of run 027's final database passes (18,977 flops, 1,283 cycles, `make scan_sim` in its `make signoff`) | met |
+| Unknown outputs after reset | none | none of 22 outputs over 400 cycles (`make xcheck` in run 027's `make signoff`) | met |
+| completion_beat_interval | at most 2.0 clk_core cycles | 2.000 (run 027's sign-off, bench; run 024 2.000) | met |
+| sqe_build_interval | at most 2.0 clk_div2 cycles | 1.993 (run 027's sign-off, bench; run 024 1.993) | met |
+| completer_latency_cycles | at most 8 | 7 (run 027's sign-off, bench; run 024 7) | met |
+| Testbench | every run passes | bench 16 of 16 items on the RTL of commit 35e136b, with the requester ID case and the counters across resets (run 027's sign-off; runs 026 and 027 the same); on the routed netlist gatesim passes 24 of 24 items (run 027; run 024 24 of 24) | met |
+| Coverage | 90% of lines and branches | coverage passes, 3 of 3 items (run 027's sign-off); 99.10% of lines, 97.85% of branches (the same items at commit 5fa74fc) | met |
+| Mutants | 26 of 30, 14 of 20 in control | mutants passes, 2 of 2 items (run 027's sign-off); 30 of 30, 19 of 20 with record 54's write-finish condition the survivor (the mutants check at commit 5fa74fc) | met |
+| Sign-off | SIGNOFF PASS in both modes at both corners | run 027, whole: SIGNOFF FAIL, 25 checks pass; electrical fails (one pin's slew at SS), setup at SS and clock slew at TT are open under their pending rows; with the electrical row added to `signoff/pending`, those three checks read OPEN alone (run 026: SIGNOFF FAIL, 25 pass; run 024: SIGNOFF OPEN, 26 pass) | open |
 
-## Sign-off of run 024
+## Sign-off of run 027
 
-One whole `signoff run` from `make signoff SIGNOFF_ARGS=--record`, both modes at SS, TT and FF:
+One whole `signoff run` from `make signoff SIGNOFF_ARGS=--record`, both modes at SS, TT and FF, with the pending
+list of run 026 (whose rows name run 024's figures):
 
 | Sign-off check | Result | Figure or first miss |
 |---|---|---|
@@ -133,9 +118,9 @@ One whole `signoff run` from `make signoff SIGNOFF_ARGS=--record`, both modes at
 | coverage | PASS | 3 of 3 items passed |
 | mutants | PASS | 2 of 2 items passed; the control survivor is record 54's write-finish condition (below) |
 | gatesim | PASS | 24 of 24 items passed |
-| size | PASS | 2 of 2 items passed; 99,748 cells, buffers and ties aside |
+| size | PASS | 2 of 2 items passed |
 | equiv | PASS | 6 of 6 items passed |
-| rtl | PASS | 7 of 7 items passed; 10 of 60,211 compare points rest on 20,000 random cycles, not a full proof (the check's note) |
+| rtl | PASS | 7 of 7 items passed; 10 of 60,306 compare points rest on 20,000 random cycles, not a full proof (the check's note) |
 | structure | PASS | 7 of 7 items passed |
 | crossings | PASS | 4 of 4 items passed |
 | frozen | N/A | the configuration freezes nothing |
@@ -148,12 +133,12 @@ One whole `signoff run` from `make signoff SIGNOFF_ARGS=--record`, both modes at
 | lvs | PASS | 7 of 7 items passed |
 | corners | PASS | 11 of 11 items passed |
 | parasitics | PASS | 3 of 3 items passed |
-| slack | OPEN | 35 of 36 items passed; setup/func/SS -14.5 ps on 18 of 40,398 endpoints; hold passes at every corner in both modes (worst +5.0 ps) |
-| electrical | PASS | 13 of 13 items passed |
+| slack | OPEN | 35 of 36 items passed; setup/func/SS -5.3 ps on 9 of 40,118 endpoints, under its pending row; hold passes at every corner in both modes (worst +2.6 ps at SS) |
+| electrical | FAIL | 11 of 13 items passed; slew/func/SS and slew/shift/SS: u_clock_reset.u_root_mux.u_mux/B2 324.8 ps against 320 ps |
 | rebuilt | N/A | no [[rebuilt]] view is listed |
-| routing | PASS | 6 of 6 items passed; 0 of 125,692 signal nets open |
+| routing | PASS | 6 of 6 items passed |
 | ir | PASS | 2 of 2 items passed, with the block's 1% bar |
-| clocks | OPEN | 14 of 16 items passed; clock slew at TT 67.6 ps at 5 of 18,947 pins against 60 ps; port skew passes |
+| clocks | OPEN | 14 of 16 items passed; clock slew at TT 69.7 ps at 11 of 18,979 pins against 60 ps, under its pending rows; port skew passes |
 | sdc | PASS | 21 of 21 items passed |
 | constrained | PASS | 19 of 19 items passed |
 | exceptions | PASS | 3 of 3 items passed |
@@ -162,43 +147,38 @@ One whole `signoff run` from `make signoff SIGNOFF_ARGS=--record`, both modes at
 | faults | N/A | no [[fault]] is listed for this run |
 | record | N/A | 19 figures were written to runs/signoff.csv, not compared |
 
-The own checks that `make signoff` runs beside it: the floorplan and scan check, the scan shift simulation (16
-chains, 1,281 cycles), `make xcheck`, `make slot_gate_proof`, `make check_m7_reservation` and `make views` pass;
-`make clock_report` fails at SS on the three insertion delays and the clk_div2 to clk_core mismatch (it passes at
-FF), and `make clock_mismatch` fails at SS on the two PRP bank writers and 5 of 11 macros against their earliest or
-latest writer; both stand in `signoff/pending`.
+Verdict: `SIGNOFF FAIL p2p_initiator (not signed off): 25 passed; failed: electrical; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
 
 ## Open, by cause
 
 Each miss below has its attempts in `signoff/pending`.
 
-- Setup at SS: -14.5 ps on 18 endpoints, all `u_fabric_tx.fab_tx_data` registers reached from `fab_tx_cr_type[1]`
-  through the transmit select and eleven buffers in series that the setup repair on the routed database put on its
-  net; no cell on those paths can go one threshold voltage faster.
-- Clock slew at TT: 5 of 18,947 clock pins over 60 ps, worst 67.6 ps at
-  `u_axil_regs.g_queue[0].cqdb_high_value[25]`.
-- Crossing mismatch at SS: `u_command_builder.prp_wr_data[114]` is clocked 83.1 ps after PRP bank 0 and `[432]`
-  81.7 ps after PRP bank 3; against each writer, 5 of 11 macros lie outside 20 to 60 ps (`make clock_mismatch`),
-  though all 11 lie within it against their writers' mean arrival.
-- Clock tree. Insertion at SS stays above the specification's 350 and 420 ps, and run 024's clk_div2 insertion is
-  above run 020's 512.9 ps: 157 ps lie ahead of the tree's first buffer (pin, pin buffer, two trunk buffers, the
-  root mux and the root buffer), the tree has four levels above the group drivers, and the tree stage's trim
-  buffers lift the divided clocks' registers (their mean 486.5 ps at the tree stage on placement estimates, against
-  461.4 ps in run 023's tree stage); 1,640 of clk_div2's 13,818 registers arrive after 512.9 ps.
+- Setup at SS: -5.3 ps on 9 endpoints, all the clock gating checks of `u_fabric_tx.u_transmit_gate` copies reached
+  from `fab_tx_cr_type[1]` through the transmit select and six buffers in series; the gate's clock pin sees 111 ps of
+  slew from a leaf buffer with 24 loads, which makes its setup time 96 ps, and every cell on the path is SLVT.
+- Slew at SS: the root clock mux's select, on the `scan_mode` port's own net (about 160 um, 29.6 fF of wire), reads
+  324.8 ps against 320 ps in both modes; no repair buffers that net (runs 026 and 027; run 024 passed).
+- Clock slew at TT: 11 of 18,979 clock pins over 60 ps, worst 69.7 ps, all loads of one leaf net of the window
+  translator (`g_window[6]`'s gate copy 6, 22 loads, 13.6 fF of wire), where the wire's resistance takes 25.7 ps at
+  the gate to 69.7 ps at the loads; run 024 had 5 pins at 67.6 ps.
+- Macro clock offset against each writer: context banks 0 and 1 have writers 18.0 and 73.7 ps after them
+  (`make clock_mismatch`), since their writers spread over more than the 40 ps of the range; against their writers'
+  mean all 11 macros lie within 20 to 60 ps, and every writer within 75 ps.
+- Clock tree. Insertion at SS stays above the specification's 350 and 420 ps (473.5, 510.4 and 472.3 ps, each below
+  run 020's): 137 ps lie ahead of the tree's first buffer, the tree has four levels above the group drivers, and
+  the tree stage's trim buffers lift early groups. clk_div2's latest groups, the ordering tracker's record gates 22
+  to 31, arrive about 26 ps later on the routes than on the tree stage's estimates; the clock step took the divider
+  gate to SL, the last cell on those paths that was not.
 - The second route's slew and load repair (commit b3f2a9f) needs global routes, and the repair's own route leaves
   none; commit 5fa989f leaves it out on such an input (run 024's both second routes too).
-- The setup repair on the routed database strings buffers in series: run 024's final database keeps eleven on the
-  transmit select's net (220 ps at SS), and why the repair builds them is not known. The last repair's setup repair
-  by buffering stopped with RSZ-0074 on the new global routes, so that stage repairs setup by threshold voltage
-  swaps alone.
-- Run 024's stages before the last repair were made by the flow of commit ac67afd and kept by stamps brought up to
-  date by hand (its record says why); run from an empty build folder, the repair stage would now itself turn one
-  cell (`slew_split27112`) to its row's orientation, which in run 024 the last repair turned.
-- Flow time. Run 024 took two sessions: three tree stages, the repair on the routed database run again from its
-  fifth session, its second route started again on DRT-1231, and the last repair ran eight times from its start
-  before its finishing stage passed. Without them a run from an empty build folder takes about 5 h 30 min on this machine, the
-  last repair about 50 minutes more, and sign-off about an hour more, so a layout and its whole sign-off hardly fit
-  one session together.
+- The setup repair on the routed database strings buffers in series: run 024's final database kept eleven on the
+  transmit select's net (220 ps at SS), and run 027's failing path has six; why the repair builds them is not known.
+  The last repair's setup repair by buffering stopped with RSZ-0074 on the new global routes in run 024, so that stage
+  repairs setup by threshold voltage swaps alone.
+- Flow time. Run 026 took 5 h 43 min from an empty build folder to the second route of the repair, and 3 h 10 min
+  more to the end of its sign-off in a second session, which ran alongside run 027's stages; run 027's stages from the
+  threshold voltage swaps to the end of its sign-off took 2 h 55 min (12:05 to 15:00). A layout and its whole
+  sign-off from an empty build folder do not fit one session.
 - Found by reading and not yet tested or changed: the tracker's cqe_event_ready stays high during a clk_div2 reset;
   the interface document's "fab_rx_ready low within 8 cycles" of a core reset is looser than the RTL, which is low from edge 7; a slot group's clock gate of a
   disabled queue opens in idle cycles for the slot scan, which may raise idle power (not measured); a slot marked as
@@ -231,6 +211,11 @@ Each miss below has its attempts in `signoff/pending`.
   clear the counters after their resets, the registers test checks only UR_COUNT and RX_DROPPED across its reset,
   the bench copies the expected NTC_DROPPED from the register after the notices settle, saturation at 0xffff is not
   reached, and a counter write is tried only with 0 and never in the cycle of an increment.
+- The clock step's divider and macro moves are judged at SS alone in their session; what they do to hold is repaired
+  by the last repair's hold sessions (38 and 36 delay cells at FF in run 027, against 22 and 13 in run 026), and the
+  step has no test of its own in `make ci`, since it needs a routed database (its trial is in the record of run 027).
+  The timer takes a divided clock's new latency only after the clocks' propagation is set again, which the step
+  does after each divider swap.
 - The control mutant that forces record 54's write-finish condition survives. It changes only the outstanding count
   of an inactive record, whose clock runs while the record is active only with scan_en high, so no functional test
   can see it.
@@ -297,7 +282,7 @@ of this repository.
 | `make picture_final` | the picture of the final database above (needs Debian's `python3-matplotlib`) |
 | `make xcheck` | four-state Icarus simulation of the RTL: no control output unknown after reset |
 | `make slot_gate_proof` | SymbiYosys proof that no slot group of the ordering tracker loads a new value while its clock gate enable is low, from every state and input, in place of the testbench's slot-table check, which read the tracker's internal signals, as a testbench may not (`make slot_gate_proof_bad` runs it on a tracker without one enable term, which must fail) |
-| `make cts`, `make route`, `make finish` | clock tree, macro clock wires, then setup and hold repair one corner and mode a session; global route, slew, load, hold and setup repair on the global routes one corner and mode a session, detailed routing until clean, the repair on the routed database one corner and mode a session with its routing in a child session, and a second detailed route around any violations that it leaves; setup repair at SS by threshold voltage swaps on the second route's extracted routes, each swapped cell on a path under the hold margin at FF or SS in either mode given its original back; then the last repair: the swaps' clock step again, the hold cells taken off the stems of inputs whose setup misses, hold repair one corner and mode a session with its route, a second route and the swaps again; fill with the final report and the GDS |
+| `make cts`, `make route`, `make finish` | clock tree, macro clock wires, then setup and hold repair one corner and mode a session; global route, slew, load, hold and setup repair on the global routes one corner and mode a session, detailed routing until clean, the repair on the routed database one corner and mode a session with its routing in a child session, and a second detailed route around any violations that it leaves; a clock step on the second route's extracted routes (the early register groups' clock cells one threshold voltage slower, the divider gates faster while a divided clock is over its insertion target, and each macro's own clock buffers at the threshold voltage that puts its writers 20 to 60 ps after it), setup repair at SS by threshold voltage swaps on those routes, each swapped cell on a path under the hold margin at FF or SS in either mode given its original back; then the last repair: the swaps' clock step again, the hold cells taken off the stems of inputs whose setup misses, hold repair one corner and mode a session with its route, a second route and the swaps again; fill with the final report and the GDS |
 | `make abstract`, `make views` | abstract LEF; hand-off views in `build/flow/views` from the final database as it stands: GDS, abstract LEF, Liberty at SS and FF with the ports that get no arc listed, netlist, SPEF, SDC of both modes, scan chain list, and the M7 reservation check on them |
 | `make clock_report` | skew, insertion, crossing mismatch and macro offsets at SS and FF (`CLOCK_REPORT_STEM` picks the stage) |
 | `make clock_mismatch` | clk_core against clk_div2 and clk_div4 at every crossing register and macro clock pin at SS and FF, worst first (`CLOCK_MISMATCH_STEM` picks the stage) |
