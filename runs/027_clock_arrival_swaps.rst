@@ -137,7 +137,8 @@ swap: the first is set by the leaf net's wire resistance (25.7 ps at the gate's 
 the second by an unbuffered net of about 160 um from the port to the root cells. Both are in ``signoff/pending``.
 
 With the electrical miss added to ``signoff/pending``, ``signoff run --only electrical,slack,clocks`` (its own
-``--out``) on the same build folder reads OPEN for electrical and slack; clocks had not finished when this was written.
+``--out``) on the same build folder reads OPEN for each of the three (SIGNOFF PARTIAL, as a run of some checks does): every check that failed in the
+whole run now stands on the pending list.
 
 Run 027 carries main's RTL and main's flow through the whole sign-off: rtl, equiv and gatesim pass on its final
 netlist, and its clock figures meet the crossing target and are at or below run 020's insertion delays.
