@@ -22,12 +22,12 @@ threshold voltage swaps, the last repair, the finishing stage and the whole sign
 The sign-off, both modes at SS, TT and FF, gave SIGNOFF FAIL: 25 checks pass, electrical fails on one pin's slew at
 SS (the root clock mux's select), and slack (setup at SS) and clocks (clock slew at TT) are open under their pending
 rows; `make signoff` exited with status 2 at its end. `signoff/pending` now also lists the electrical miss, and a run
-of the electrical, slack and clocks checks alone with it (`signoff run --only`, its own `--out`) reads OPEN for each of the three (SIGNOFF PARTIAL, as a run of some checks does), so every check that failed in
-the whole run now stands on the pending list.
-Its record is `runs/027_clock_arrival_swaps.rst`,
-and the tables below are its figures unless they name another run. Every miss stands in `signoff/pending` with its
-figure and cause. Release 1.0 remains commit af44340 with run 018 (record `runs/018_repair_on_routed_database.rst`);
-runs 019 to 027 are not declared releases.
+of the electrical, slack and clocks checks alone with it (`signoff run --only`, its own `--out`) reads OPEN for
+each of the three (SIGNOFF PARTIAL, as a run of some checks does), so every check that failed in the whole run now
+stands on the pending list. Its record is `runs/027_clock_arrival_swaps.rst`, and the tables below are its figures
+unless they name another run. Every miss stands in `signoff/pending` with its figure and cause. Release 1.0
+remains commit af44340 with run 018 (record `runs/018_repair_on_routed_database.rst`); runs 019 to 027 are not
+declared releases.
 
 Run 027 against the figures that the project stated before (SS after routing; run 020 and run 024 are the earlier
 layouts with a whole sign-off):
