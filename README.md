@@ -292,7 +292,8 @@ of this repository.
 
 `make ci` took 36 minutes on a clean checkout of commit cc163de with four threads for the flow (run 003), and the
 continuous integration run of commit 3b236f7 took 62 minutes with its installation. `.ci/run` on a clean clone of
-commit e83f8e0 took 46 minutes with run 026's flow running beside it, 10 of them in `make eco_restart`. In run 009 the detailed route took
+commit ee8a028 passed its 8 steps in 40 minutes with an empty HOME, on an otherwise idle machine but for one sign-off
+check; on commit e83f8e0 it took 46 minutes with run 026's flow beside it, 10 of them in `make eco_restart`. In run 009 the detailed route took
 62 minutes, the finishing stage and the GDS 16 minutes, and the whole sign-off run 149 minutes. In run 011 the tree
 stage took 59 minutes, the hold stage about 20, global route 42 and the route stage's first detailed pass 52, on
 four threads up to the hold stage and fourteen after it. In run 013 the hold stage took 21 minutes, global route 68
